@@ -63,6 +63,10 @@ export HOLD_SLACK_MARGIN      = 10
 # enable path (pwr_iso_q to pb_) where global-route estimates left it alone.
 export SETUP_SLACK_MARGIN     = 30
 
+# Slews are repaired to 80% of the Liberty limit. The clamp enable, 83 loads on one buffer
+# along the north edge, passed the flow's estimate and reached 0.35 ns at FF once extracted.
+export SLEW_MARGIN            = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6

@@ -3,6 +3,7 @@ TILE_CONFIG   := $(CURDIR)/flow/crc_tile/config.mk
 TILE_THREADS  ?= 4
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_RESULTS   = $(TILE_WORK)/results/asap7/crc_tile/base
+TILE_VIEWS    ?= $(TILE_WORK)/views
 
 # ECO on the routed database, once sign-off has found what is left (empty: none)
 TILE_ECO ?=
@@ -59,8 +60,6 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_2_route.odb flow/crc_tile/fill.tc
 # VIEWS
 # Each corner's Liberty is written in a session that holds only that corner, from the
 # functional SDC without its driving cells.
-TILE_VIEWS ?= $(TILE_WORK)/views
-
 $(TILE_VIEWS)/crc_tile_%.lib: $(TILE_RESULTS)/6_final.gds flow/crc_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/crc_tile/views.tcl \

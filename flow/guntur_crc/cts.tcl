@@ -3,6 +3,11 @@
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform bars
+# with its *xp* pattern. With buffers alone, the port inputs took 6,442 buffers and still
+# missed by 148 ps.
+unset_dont_use [get_lib_cells */HB*]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

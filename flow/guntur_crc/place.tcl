@@ -83,14 +83,22 @@ proc join_columns {} {
 }
 
 # The stock scripts place and legalize through global_placement and detailed_placement, so
-# both are wrapped once per session.
+# both are wrapped once per session. Hold cells crowd the columns beside the bus pins, and a
+# column is 300 rows tall, so the legalizer may move a cell further than its default 100 rows.
 if {[info commands ::stock_detailed_placement] eq ""} {
-  foreach command {global_placement detailed_placement} {
-    rename ::$command ::stock_$command
-    proc ::$command {args} [string map [list COMMAND $command] {
-      join_columns
-      uplevel 1 [list ::stock_COMMAND {*}$args]
-    }]
+  rename ::global_placement ::stock_global_placement
+  proc ::global_placement {args} {
+    join_columns
+    uplevel 1 [list ::stock_global_placement {*}$args]
+  }
+
+  rename ::detailed_placement ::stock_detailed_placement
+  proc ::detailed_placement {args} {
+    join_columns
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {500 320}
+    }
+    uplevel 1 [list ::stock_detailed_placement {*}$args]
   }
 }
 
