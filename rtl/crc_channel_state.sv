@@ -57,8 +57,10 @@ module crc_channel_state
   end
 
   // CHANNEL STATE
-  logic [31:0] residue_q [16];
-  logic [15:0] length_q  [16];
+  // The per-channel words are packed arrays, so that synthesis names every bit as the RTL
+  // does. As unpacked arrays they were mapped as memories, whose flops carry one flat index.
+  logic [15:0][31:0] residue_q;
+  logic [15:0][15:0] length_q;
   logic [15:0] error_q;
   logic [15:0] fcs32_q;
   logic [15:0] in_frame_q;
