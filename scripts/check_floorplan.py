@@ -203,12 +203,22 @@ def main(path):
         layers = sorted({box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}) if bterm else []
         check(layers == ["M6"], f"{name} block pins on {layers}")
 
-    span_bottom = min(pins[name][0].yMin() for name in signals if name.startswith("pt_in_"))
-    straps = [box for net in block.getNets() if net.isSpecial() for swire in net.getSWires()
-              for box in swire.getWires() if not box.isVia() and box.getTechLayer().getName() == "M6"
-              and box.yMax() > span_bottom]
-    check(not straps, f"no M6 strap over the pass-through span ({len(straps)} found)")
-
+    # M6 straps across the whole tile, the band and the pass-through span included, with
+    # every M6 pin of the bus clear of them
+    straps = {}
+    for name in ("VDD", "VDD_RX", "VSS"):
+        net = block.findNet(name)
+        straps[name] = [box for swire in (net.getSWires() if net else []) for box in swire.getWires()
+                        if not box.isVia() and box.getTechLayer().getName() == "M6"]
+    band = {name: sum(1 for box in straps[name] if box.yMin() >= die.yMax() - 14.0 * units) for name in ("VDD", "VSS")}
+    check(min(band.values()) >= 2, f"VDD and VSS M6 straps over the always-on band {band}")
+    clearance = 0.1 * units
+    crossing = [name for name in signals if name.startswith(("pt_in_", "pt_out_")) and name in pins
+                and pins[name][1] == "M6"
+                and any(abs(pins[name][0].yMin() + pins[name][0].yMax() - box.yMin() - box.yMax()) / 2
+                        < (box.yMax() - box.yMin()) / 2 + clearance
+                        for boxes in straps.values() for box in boxes)]
+    check(not crossing, f"pass-through M6 pins clear of the M6 straps ({len(crossing)} too near) {crossing[:3]}")
 
 if __name__ == "__main__":
     if len(sys.argv) != 2:

@@ -35,6 +35,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export TILE_UTILIZATION = 52
 export TILE_BAND_HEIGHT = 13
 export TILE_PIN_SPAN    = 30
+
+# M6 straps of VDD_RX, VSS and VDD: centres from the core's lower edge, repeated at the pitch.
+# They run across the band and the pass-through span too, whose M6 pins keep off them.
+export TILE_M6_PITCH   = 5.4
+export TILE_M6_WIDTH   = 0.288
+export TILE_M6_OFFSETS = 0.513 0.897 3.2
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/core_size.tcl
 export FOOTPRINT_TCL      = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl

@@ -94,11 +94,19 @@ tile_place_edge_pins $pb_ports north M5 [expr {$apb_end + 1}] [expr {$control_st
 tile_place_edge_pins $control_ports north M5 $control_start [expr {$width - $margin}]
 
 # Pass-through bus over the north end of the west and east edges, shared between M4 and M6.
-# Bit n enters and leaves at the same height on the same layer.
+# Bit n enters and leaves at the same height on the same layer. M6 pins keep clear of the
+# power straps' tracks, which run across the whole tile.
 set span_top [expr {$height - $margin}]
 set span_bottom [expr {$span_top - $::env(TILE_PIN_SPAN)}]
-tile_place_edge_pins [tile_bterms pt_in_valid pt_in_data*] west {M4 M6} $span_bottom $span_top
-tile_place_edge_pins [tile_bterms pt_out_valid pt_out_data*] east {M4 M6} $span_bottom $span_top
+set strap_clearance [expr {$::env(TILE_M6_WIDTH) / 2 + 0.1}]
+set strap_tracks {}
+foreach offset $::env(TILE_M6_OFFSETS) {
+  for {set centre [expr {$margin + $offset}]} {$centre < $height} {set centre [expr {$centre + $::env(TILE_M6_PITCH)}]} {
+    lappend strap_tracks [list [expr {$centre - $strap_clearance}] [expr {$centre + $strap_clearance}]]
+  }
+}
+tile_place_edge_pins [tile_bterms pt_in_valid pt_in_data*] west {M4 M6} $span_bottom $span_top [dict create M6 $strap_tracks]
+tile_place_edge_pins [tile_bterms pt_out_valid pt_out_data*] east {M4 M6} $span_bottom $span_top [dict create M6 $strap_tracks]
 
 set unplaced [lmap bterm [$block getBTerms] {expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]}}]
 if {[llength $unplaced]} {

@@ -1,6 +1,5 @@
 source $::env(TILE_LIB)/regions.tcl
 set block [ord::get_db_block]
-odb::dbObstruction_destroy $::tile_span_blockage
 
 # STRAPS ACROSS THE GAP
 # pdngen builds each domain's grid apart, so the band's VDD and VSS straps stop short of the

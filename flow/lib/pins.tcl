@@ -26,8 +26,9 @@ proc tile_bterms {args} {
 
 # Place ports along one die edge between low and high (um, along the edge), dealt in turn
 # to the given layers. Each layer spreads its share evenly over the whole span on its own
-# tracks, so neighbours on a layer are at least one track apart.
-proc tile_place_edge_pins {bterms edge layer_names low high} {
+# tracks, so neighbours on a layer are at least one track apart. keepout maps a layer to
+# intervals (um, along the edge) whose tracks take no pin.
+proc tile_place_edge_pins {bterms edge layer_names low high {keepout {}}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set units [$block getDbUnitsPerMicron]
@@ -45,6 +46,14 @@ proc tile_place_edge_pins {bterms edge layer_names low high} {
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
     set slots [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
+    if {[dict exists $keepout [$layer getName]]} {
+      foreach interval [dict get $keepout [$layer getName]] {
+        lassign $interval from to
+        set from [expr {round($from * $units)}]
+        set to [expr {round($to * $units)}]
+        set slots [lmap track $slots {expr {$track >= $from && $track <= $to ? [continue] : $track}}]
+      }
+    }
     set pins [llength $share]
     set free [llength $slots]
     if {$pins > $free} {
