@@ -2,7 +2,7 @@ export PLATFORM    = asap7
 export DESIGN_NAME = guntur_crc
 export DESIGN_NICKNAME = guntur_crc
 
-BLOCK_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export BLOCK_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT   := $(abspath $(BLOCK_FLOW_DIR)/../..)
 
 # SOURCES
@@ -23,8 +23,10 @@ export TILE_VIEWS ?= $(PROJECT_ROOT)/build/crc_tile/views
 export TILE_LEF       = $(TILE_VIEWS)/crc_tile.lef
 export TILE_SLOW_LIB  = $(TILE_VIEWS)/crc_tile_slow.lib
 export TILE_FAST_LIB  = $(TILE_VIEWS)/crc_tile_fast.lib
+export TILE_GDS       = $(TILE_VIEWS)/crc_tile.gds
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
+export ADDITIONAL_GDS  = $(TILE_GDS)
 
 # SYNTHESIS
 # The stock adder map (FAx1, HAxp5) builds the 32-bit event counters as ripple carry, which
@@ -81,12 +83,13 @@ export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/place.tcl
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing is repaired in cts.tcl after the constraints are
 # read again.
-export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/place.tcl
+export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts.tcl

@@ -2,6 +2,11 @@
 # is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
+estimate_parasitics -placement
+
+source $::env(BLOCK_FLOW_DIR)/tile_clock.tcl
+build_tile_clock_trunk clk clk $::env(TILE_SLOW_LIB)
+build_tile_clock_trunk pclk pclk $::env(TILE_SLOW_LIB)
 
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform bars
 # with its *xp* pattern. With buffers alone, the port inputs took 6,442 buffers and still

@@ -77,7 +77,9 @@ foreach {name hierarchy x0 x1} $columns {
 
 # PINS
 # Line inputs sit straight below their tile pin and packet buffer outputs straight above it,
-# on the tile pin's layer. The bus pins take the height and layer of the tile's own.
+# on the tile pin's layer, and so do the scan inputs above the tile that each chain enters:
+# from the middle of the edge, functional mode's line budget left 150 ps too little for the
+# wire. The bus pins take the height and layer of the tile's own.
 proc pin_layer {iterm} {
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -125,6 +127,7 @@ foreach bterm [$block getBTerms] {
     pb_*     { place_on_edge $bterm [tile_pin_of $bterm] north }
     pt_in_*  { place_on_edge $bterm [$west_tile findITerm $name] west }
     pt_out_* { place_on_edge $bterm [$east_tile findITerm $name] east }
+    scan_in* { place_on_edge $bterm [tile_pin_of $bterm] north }
     default  { lappend middle $name }
   }
 }

@@ -12,19 +12,53 @@ BLOCK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_CONFIG) WORK_HOME=$(BLOCK_WORK) NUM_CORES=$(BLOCK_THREADS) \
 	DONT_USE_CELLS='$(BLOCK_DONT_USE)'
 
-.PHONY: block-synth block-floorplan block-place block-groute block-check
+BLOCK_RTL   = designs/guntur_crc.json $(shell python3 -c 'import json; print(*json.load(open("designs/guntur_crc.json"))["files"])')
+BLOCK_SDC   = $(wildcard constraints/guntur_crc/*.sdc)
+BLOCK_TILE  = $(addprefix $(TILE_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
+BLOCK_FP    = $(addprefix flow/guntur_crc/,floorplan.tcl pdn.tcl bumps.tcl)
+BLOCK_PL    = $(addprefix flow/guntur_crc/,place.tcl scan_stitch.tcl) flow/lib/scan_stitch.tcl flow/lib/scan.tcl \
+	$(TILE_VIEWS)/scan_chains.csv
+BLOCK_CTS   = $(addprefix flow/guntur_crc/,clock.tcl cts.tcl tile_clock.tcl global_route.tcl)
 
-block-synth:
+.PHONY: block-synth block-floorplan block-place block-groute block-route block-final block-check
+
+block-synth: $(BLOCK_RESULTS)/1_synth.odb
+block-floorplan: $(BLOCK_RESULTS)/2_floorplan.odb
+block-place: $(BLOCK_RESULTS)/3_place.odb
+block-groute: $(BLOCK_RESULTS)/5_1_grt.odb
+block-route: $(BLOCK_RESULTS)/5_2_route.odb
+block-final: $(BLOCK_RESULTS)/6_final.gds
+
+BLOCK_STAMPS = $(BLOCK_WORK)/stamps
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk))
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(TILE_VIEWS)/crc_tile.gds))
+
+# The tile's views are built first where the tile flow makes them.
+$(BLOCK_STAMPS)/synth: $(BLOCK_TILE)
+$(BLOCK_STAMPS)/place: $(TILE_VIEWS)/scan_chains.csv
+$(BLOCK_STAMPS)/final: $(TILE_VIEWS)/crc_tile.gds
+
+$(BLOCK_RESULTS)/1_synth.odb: $(BLOCK_STAMPS)/synth
+	$(BLOCK_ORFS) clean_synth
 	$(BLOCK_ORFS) DONT_USE_CELLS='$(BLOCK_SYNTH_DONT_USE)' synth
 
-block-floorplan: block-synth
-	$(BLOCK_ORFS) floorplan
+$(BLOCK_RESULTS)/2_floorplan.odb: $(BLOCK_RESULTS)/1_synth.odb $(BLOCK_STAMPS)/floorplan
+	$(BLOCK_ORFS) do-floorplan
 
-block-place: block-floorplan
-	$(BLOCK_ORFS) place
+$(BLOCK_RESULTS)/3_place.odb: $(BLOCK_RESULTS)/2_floorplan.odb $(BLOCK_STAMPS)/place
+	$(BLOCK_ORFS) do-place
 
-block-groute: block-place
-	$(BLOCK_ORFS) cts grt
+$(BLOCK_RESULTS)/5_1_grt.odb: $(BLOCK_RESULTS)/3_place.odb $(BLOCK_STAMPS)/cts
+	$(BLOCK_ORFS) do-cts do-5_1_grt
+
+$(BLOCK_RESULTS)/5_2_route.odb: $(BLOCK_RESULTS)/5_1_grt.odb
+	$(BLOCK_ORFS) do-5_2_route
+
+$(BLOCK_RESULTS)/6_final.gds: $(BLOCK_RESULTS)/5_2_route.odb $(BLOCK_STAMPS)/final
+	$(BLOCK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 block-check:
 	openroad -python -exit scripts/check_block_floorplan.py $(BLOCK_RESULTS)/3_place.odb
