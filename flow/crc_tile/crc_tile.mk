@@ -31,20 +31,29 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 tile-groute: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_2_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
-tile-views: $(addprefix $(TILE_VIEWS)/crc_tile,.lef .v _slow.lib _fast.lib _typical.lib) $(TILE_VIEWS)/scan_chains.csv
+tile-views: $(addprefix $(TILE_VIEWS)/crc_tile,.lef .v .gds .spef _slow.lib _fast.lib _typical.lib) \
+	$(TILE_VIEWS)/scan_chains.csv
 
-# Each stage starts again when its own scripts or an earlier stage change.
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_SDC)
+# Each stage starts again when the content of its own files changes, or an earlier stage ran.
+TILE_STAMPS = $(TILE_WORK)/stamps
+$(eval $(call content_stamp,$(TILE_STAMPS)/synth,$(TILE_RTL) $(TILE_SDC) flow/crc_tile/config.mk))
+$(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_FP) $(TILE_LIBS)))
+$(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_PL)))
+$(eval $(call content_stamp,$(TILE_STAMPS)/cts,flow/crc_tile/clock.tcl flow/crc_tile/cts.tcl))
+$(eval $(call content_stamp,$(TILE_STAMPS)/final,flow/crc_tile/fill.tcl $(TILE_ECO)))
+$(eval $(call content_stamp,$(TILE_STAMPS)/views,flow/crc_tile/views.tcl))
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FP) $(TILE_LIBS)
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_STAMPS)/floorplan
 	$(TILE_ORFS) do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PL)
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place
 	$(TILE_ORFS) do-place
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/3_place.odb flow/crc_tile/clock.tcl flow/crc_tile/cts.tcl
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts
 	$(TILE_ORFS) do-cts do-5_1_grt
 
 # The router's own result is kept apart, so that the ECO always starts from it.
@@ -53,22 +62,22 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) do-5_2_route
 	cp $@ $(TILE_RESULTS)/5_2_route_router.odb
 
-$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_2_route.odb flow/crc_tile/fill.tcl $(TILE_ECO)
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_2_route.odb $(TILE_STAMPS)/final
 	$(if $(TILE_ECO),$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TILE_ECO) RUN_LOG_NAME_STEM=5_2_eco)
 	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # VIEWS
 # Each corner's Liberty is written in a session that holds only that corner, from the
 # functional SDC without its driving cells.
-$(TILE_VIEWS)/crc_tile_%.lib: $(TILE_RESULTS)/6_final.gds flow/crc_tile/views.tcl
+$(TILE_VIEWS)/crc_tile_%.lib: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/views
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/crc_tile/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW_CORNER=$*
 
 $(TILE_VIEWS)/crc_tile.lef: $(TILE_VIEWS)/crc_tile_typical.lib
-$(TILE_VIEWS)/crc_tile.v: $(TILE_RESULTS)/6_final.gds
+$(TILE_VIEWS)/crc_tile.v $(TILE_VIEWS)/crc_tile.gds $(TILE_VIEWS)/crc_tile.spef: $(TILE_VIEWS)/crc_tile.%: $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(TILE_VIEWS)
-	cp $(TILE_RESULTS)/6_final.v $@
+	cp $(TILE_RESULTS)/6_final.$* $@
 
 # The block joins the tile's chains by kind from this table.
 $(TILE_VIEWS)/scan_chains.csv: $(TILE_RESULTS)/6_final.gds
@@ -110,7 +119,9 @@ TILE_EARLY_VIEWS = $(TILE_WORK)/early_views
 
 tile-early-views: $(addprefix $(TILE_EARLY_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
 
-$(TILE_EARLY_VIEWS)/crc_tile_%.lib: $(TILE_RESULTS)/3_place.odb flow/crc_tile/early_views.tcl
+$(eval $(call content_stamp,$(TILE_STAMPS)/early_views,flow/crc_tile/early_views.tcl))
+
+$(TILE_EARLY_VIEWS)/crc_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/early_views
 	TILE_VIEW_CORNER=$* TILE_VIEWS=$(TILE_EARLY_VIEWS) TILE_PLACED_ODB=$< \
 	  openroad -exit -no_init flow/crc_tile/early_views.tcl > $(TILE_WORK)/early_views_$*.log 2>&1
 

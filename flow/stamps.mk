@@ -1,0 +1,14 @@
+# CONTENT STAMPS
+# A stamp holds the digests of a stage's input files and is written again only when one of
+# them changes, so a stage runs again when its inputs' content changes, not their dates.
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content_stamp,STAMP,FILES)
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
