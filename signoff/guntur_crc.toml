@@ -1,4 +1,4 @@
-include = "signoff/guntur_crc.limits.toml"
+include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml"]
 design = "designs/guntur_crc.json"
 patience = 4
 
@@ -26,7 +26,7 @@ sdc = ["constraints/guntur_crc/shift.sdc"]
 [[macro]]
 name = "crc_tile"
 lef = "build/crc_tile/views/crc_tile.lef"
-gds = "build/crc_tile/results/asap7/crc_tile/base/6_final.gds"
+gds = "build/crc_tile/views/crc_tile.gds"
 lib = { slow = "build/crc_tile/views/crc_tile_slow.lib", fast = "build/crc_tile/views/crc_tile_fast.lib", typical = "build/crc_tile/views/crc_tile_typical.lib" }
 
 # SCAN PORTS OUTSIDE SHIFT MODE

@@ -45,8 +45,11 @@ $(BLOCK_RESULTS)/1_synth.odb: $(BLOCK_STAMPS)/synth
 	$(BLOCK_ORFS) clean_synth
 	$(BLOCK_ORFS) DONT_USE_CELLS='$(BLOCK_SYNTH_DONT_USE)' synth
 
+# Sign-off reads the bump sources from the committed copy, which must equal the floorplan's.
 $(BLOCK_RESULTS)/2_floorplan.odb: $(BLOCK_RESULTS)/1_synth.odb $(BLOCK_STAMPS)/floorplan
 	$(BLOCK_ORFS) do-floorplan
+	cmp $(BLOCK_WORK)/signoff/guntur_crc.bumps.toml signoff/guntur_crc.bumps.toml || \
+	  { echo "signoff/guntur_crc.bumps.toml differs from the floorplan's bump sources"; exit 1; }
 
 $(BLOCK_RESULTS)/3_place.odb: $(BLOCK_RESULTS)/2_floorplan.odb $(BLOCK_STAMPS)/place
 	$(BLOCK_ORFS) do-place
