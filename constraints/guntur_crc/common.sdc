@@ -86,6 +86,10 @@ if {$mode ne "shift"} {
   set_input_delay {*}$apb_outside -min 0 [get_ports {presetn scan_in[7]}]
   set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
   set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
+
+  # Power-good still reaches its pclk synchronizer, where the crossing bound of one clk period
+  # below would count the tester's 4 ns as well. Here the bound starts after that delay.
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports pwr_rx_good]
 }
 
 # CROSSINGS
