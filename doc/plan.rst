@@ -515,12 +515,14 @@ Block:
   so that both bump rows feed the switched regions
 - VDD straps over the strip and the bands, and full-height VDD straps on M8 and M9
 
-The package's 50 um array puts 15 columns by 2 rows under the die, 30 sites at x = 20 + 50i
-and y = 25 or 75 um. The block fixes their assignment. The first pattern is a VDD_RX and VSS
-checkerboard in both rows, VSS at the west end of the south row, with VDD taking the
-north-row sites in columns 1, 4, 7, 10 and 13 (13 VDD_RX, 12 VSS, 5 VDD). It is tried in a block
-IR run on the floorplan, with a source at each site and the tile's power from an early tile
-run, and frozen after it.
+The package's 50 um array puts 15 columns by 2 rows under the die, 30 sites at x = 26.6 + 50i
+and y = 25.8 or 75.8 um, centred on the die. The block fixes their assignment. The three
+supplies rotate along each row (VDD_RX, VSS, VDD from the west end of the south row), and the
+north row is shifted by one site, so that no two neighbours share a net and both rows feed the
+switched regions: 10 sites each for VDD_RX, VSS and VDD. Each bump is given to sign-off as
+four points on each M9 strap of its net under its 16 um pad (``flow/guntur_crc/bumps.tcl``
+writes them to ``signoff/guntur_crc.bumps.toml``, and the block flow stops when the committed
+copy differs from the floorplan's).
 
 Sign-off charges a tile's whole power to each of its supplies at the block, which overstates
 VDD about six times. We confirm that from the block's ``ir/VDD.current.csv`` and give VDD the

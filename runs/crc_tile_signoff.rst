@@ -4,7 +4,8 @@ crc_tile: whole sign-off runs
 The tile was built from synthesis to GDS with scan stitching, the band's VSS joined to the
 switched region and the scan enable buffered, and the whole sign-off configuration was run
 on it twice, with a rebuild from the clock tree between the two runs (``signoff run
-signoff/crc_tile.toml --out build/signoff/crc_tile_full``).
+signoff/crc_tile.toml --out build/signoff/crc_tile_full``). A third run followed the grid and
+naming fixes below, and a fourth the hold ECO.
 
 First run
 ---------
@@ -70,3 +71,51 @@ What is still open
 - ``crossings``: 71 crossings have no ``[[crossing]]`` entry. The drafts are in the run's
   ``crossings/unlisted.toml``.
 - ``record``: ``runs/signoff.csv`` has no row for the tile yet. A run with ``--record`` makes it.
+
+Third run
+---------
+
+Three changes went in before the tile was rebuilt from synthesis (commits cb1abe7 to d488a64):
+
+- The channel state's per-channel words are packed arrays. As unpacked arrays Yosys mapped them
+  as memories whose flops carry one flat index (``length_q[0][100]``), and ``rtl`` could not
+  pair a 16 by 16 array one way only.
+- Every domain has M6 straps across the whole tile: the pass-through pins on M6 take only the
+  tracks clear of the straps, and the band has VDD and VSS straps every 5.4 um on M5 and M6.
+- ``[[allow]]`` entries for the APB's constant and unread bits and ``[[crossing]]`` entries for
+  the configuration handshake, its held data and both reset synchronizers.
+
+Smaller cells (3,268 um2 after the scan swap, against 3,348) gave a die of 81.49 x 81.54 um.
+
+::
+
+   SIGNOFF FAIL crc_tile (not signed off): 25 passed; failed: slack
+   fail hold/func/FF: -0.009617 ns (at least 0), pt_in_data[371] to u_passthru/pt_out_data[371]$_DFF_P_/D; 1 of 7435 endpoints miss
+   drop/VDD 0.386 % (at most 0.6), 2.7 mV at clkbuf_leaf_0_clk_regs (7.074, 69.39)
+   drop/VDD_RX 0.29986 % (at most 0.6), 2.1 mV at clkbuf_leaf_93_switched_clk (79.488, 54.27)
+   drop/VSS 0.42129 % (at most 0.6), 2.95 mV at clkbuf_leaf_15_clk_regs (31.59, 68.58)
+
+The one miss is a pass-through input whose routed wire came out shorter than global route had
+it: the flow left +10 ps there and the extracted path misses by 9.6 ps at FF.
+
+An ECO stage on the router's database (extraction, ``repair_timing -hold`` with delay cells,
+only the new cells legalized, their nets' wires destroyed, incremental global route, detailed
+route) found three endpoints (-7.9 ps by its own extraction) and put in three cells. The
+detailed router then rebuilt every net, the first time for want of guides
+(``checkConnectivity break`` on nets that the ECO never touched) and the second time with the
+global route's guides read back, and both times OpenROAD stopped with a segmentation fault at
+the end of the router's first iteration (``Error 139``), with 737,183 markers open. The ECO
+script was dropped. The hold margin of the clock tree and global route stages went from 10 to
+25 ps instead, and the tile was built again from the clock tree.
+
+============================== ================ ================
+figure                         second run       third run
+============================== ================ ================
+setup slack, func SS           +38.8 ps         +48.6 ps
+hold slack, func FF            +1.1 ps          -9.6 ps (one endpoint)
+port registers from the mean   7.6 ps           8.3 ps
+clock slew at typical          24.7 ps          26.5 ps
+IR drop VDD / VDD_RX / VSS     7.75 / 1.72 / 6.99 %   0.39 / 0.30 / 0.42 %
+cells (synthesis)              21,983           21,521
+power                          16.83 mW         16.81 mW
+============================== ================ ================

@@ -5,8 +5,8 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_RESULTS   = $(TILE_WORK)/results/asap7/crc_tile/base
 TILE_VIEWS    ?= $(TILE_WORK)/views
 
-# ECO on the routed database: hold repair on the extracted wires (empty: none)
-TILE_ECO ?= flow/crc_tile/eco.tcl
+# ECO on the routed database, once sign-off has found what is left (empty: none)
+TILE_ECO ?=
 
 # Synthesis maps to RVT and LVT only, which leaves SLVT to timing repair and keeps its share low.
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
