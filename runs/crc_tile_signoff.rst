@@ -105,8 +105,12 @@ detailed router then rebuilt every net, the first time for want of guides
 (``checkConnectivity break`` on nets that the ECO never touched) and the second time with the
 global route's guides read back, and both times OpenROAD stopped with a segmentation fault at
 the end of the router's first iteration (``Error 139``), with 737,183 markers open. The ECO
-script was dropped. The hold margin of the clock tree and global route stages went from 10 to
-25 ps instead, and the tile was built again from the clock tree.
+script was dropped, and the tile was built again from the clock tree with more hold margin.
+A margin of 25 ps on every endpoint took 4,257 hold buffers at the clock tree stage, mostly on
+the scan chains' short hops, and was stopped there. The flow now repairs only the pass-through
+inputs 15 ps further: ``cts.tcl`` sets ``tile_hold_margin``, and the SDC then gives those
+inputs a minimum input delay of -15 ps in the flow's own session. Sign-off reads the SDC
+without it.
 
 ============================== ================ ================
 figure                         second run       third run

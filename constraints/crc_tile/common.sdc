@@ -27,7 +27,10 @@ if {$mode ne "shift"} {
 
   # PASS-THROUGH BUS
   set_input_delay {*}$outside -max 550 [get_ports pt_in_*]
-  set_input_delay {*}$outside -min 0 [get_ports pt_in_*]
+  # The flow sets tile_hold_margin to repair these inputs' hold further than the budget, since
+  # their routed wires came out up to 20 ps faster than global route had them.
+  set pt_in_min [expr {[info exists ::tile_hold_margin] ? -$::tile_hold_margin : 0}]
+  set_input_delay {*}$outside -min $pt_in_min [get_ports pt_in_*]
   set_output_delay {*}$outside -max 550 [get_ports pt_out_*]
   set_output_delay {*}$outside -min 0 [get_ports pt_out_*]
 

@@ -63,9 +63,7 @@ export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
 export TILE_SDC               = $(SDC_FILE)
-# Hold is repaired 25 ps past zero. At 10 ps, one pass-through input missed by 9.6 ps at FF
-# once routed, its wire shorter than global route had it.
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 10
 
 # Repair aims 30 ps past zero, since extracted setup came within 10 ps of it on the clamp
 # enable path (pwr_iso_q to pb_) where global-route estimates left it alone.
