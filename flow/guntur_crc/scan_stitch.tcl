@@ -105,11 +105,13 @@ dict for {kind flops} $own {
     set share [lrange $by_x $start [expr {$start + $quota - 1}]]
     incr start $quota
 
-    # Own flops go after the last tile, between its scan-out pin and the rest of the chain.
+    # Own flops go after the last tile, between its scan-out pin and the block's scan-out port,
+    # in one sweep along the strip with detours beyond either end. Nearest-first from the tile
+    # pin had left the last flop 300 um from the port, 60 ps short in functional mode.
     set tail [dict get $chains $chain tail]
     set pin_box [$tail getBBox]
-    set order [scan_nearest $share [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set port_x [lindex [scan_pin_center [$block findBTerm scan_out\[$chain\]]] 0]
+    set order [scan_sweep $share [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $port_x]
     set onward [$tail getNet]
     set head [odb::dbNet_create $block scan_chain${chain}_own]
     $tail disconnect

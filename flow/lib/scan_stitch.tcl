@@ -170,6 +170,47 @@ proc scan_nearest {insts start_x start_y} {
   return $order
 }
 
+# Order for flops between two points on a long strip, from x = start_x to x = end_x (dbu).
+# Flops between the two are taken in one sweep. Those beyond either end are visited out and
+# back from that end, alternately, so that the chain leaves near start_x and ends near end_x.
+proc scan_sweep {insts start_x end_x} {
+  set low [expr {min($start_x, $end_x)}]
+  set high [expr {max($start_x, $end_x)}]
+  set west {}
+  set middle {}
+  set east {}
+  foreach inst $insts {
+    lassign [scan_center $inst] x y
+    if {$x < $low} {
+      lappend west [list [expr {$low - $x}] $inst]
+    } elseif {$x > $high} {
+      lappend east [list [expr {$x - $high}] $inst]
+    } else {
+      lappend middle [list [expr {abs($x - $start_x)}] $inst]
+    }
+  }
+  set detours [dict create]
+  foreach side {west east} {
+    set out {}
+    set back {}
+    set index 0
+    foreach entry [lsort -integer -index 0 [set $side]] {
+      if {$index % 2 == 0} {
+        lappend out [lindex $entry 1]
+      } else {
+        set back [linsert $back 0 [lindex $entry 1]]
+      }
+      incr index
+    }
+    dict set detours $side [concat $out $back]
+  }
+  set sweep [lmap entry [lsort -integer -index 0 $middle] {lindex $entry 1}]
+  if {$start_x <= $end_x} {
+    return [concat [dict get $detours west] $sweep [dict get $detours east]]
+  }
+  return [concat [dict get $detours east] $sweep [dict get $detours west]]
+}
+
 # Manhattan length of a chain from its scan-in pin through its flops to its scan-out pin, in um.
 proc scan_wire_length {insts in_bterm out_bterm} {
   set points [list [scan_pin_center $in_bterm]]
