@@ -85,10 +85,11 @@ bit at the same height on both sides, as the LEF gives them. ``rst_n`` drops wor
 Bumps and power
 ===============
 
-The block sits on the package's 50 um bump array so that its 30 sites fall at x = 20 + 50i
-(i = 0 to 14) and y = 25 or 75 um in block coordinates. The block fixes which of them carry
-VDD, VDD_RX and VSS, and delivers the assignment as its bump view. The pattern is described in
-guntur-crc specification, section Power grid and bumps.
+The block sits on the package's 50 um bump array so that its 30 sites fall at x = 26.6 + 50i
+(i = 0 to 14) and y = 25.8 or 75.8 um in block coordinates, centred on the die. The block fixes
+which of them carry VDD, VDD_RX and VSS (10 each), and delivers the assignment as its bump view
+(``signoff/guntur_crc.bumps.toml``, four source points on each M9 strap under a bump's pad).
+The pattern is described in guntur-crc specification, section Power grid and bumps.
 
 Static drop within the block, from the bumps to the cells, is held to 3% at 1.25 times the peak
 workload's power. Drop in the package and the board is outside that figure. VDD and VDD_RX are
@@ -103,6 +104,8 @@ one power domain and one clock (VDD_RX on ``clk``, VDD on ``clk`` or VDD on ``pc
 and length of each chain are delivered with the netlist. Shift runs at 10 ns on both clocks with
 ``scan_en`` and ``test_mode`` at 1. ``test_mode`` holds isolation open and the switched clock
 on, so VDD_RX must be up during scan test. The chip must not join chains of different kinds.
+Each ``scan_in`` pin lies on the north edge above the tile that its chain enters, the
+``scan_out`` pins in the middle of that edge.
 
 
 Power intent
@@ -125,20 +128,22 @@ The chip's UPF loads the block's and connects its supplies.
 Hand-off views
 ==============
 
-The Makefile builds these views from the signed-off databases of both levels.
+``make tile-views`` and ``make block-final`` build these views. The block's own LEF and
+Liberty are not built yet.
 
 ===============  ==========================================================================
 View             Contents
 ===============  ==========================================================================
-GDS              tile and block layout
-LEF              tile and block abstracts, with pins and obstructions
-Liberty          tile and block timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and
-                 FF 0.77 V 0 C, each written in a session with one corner, from an SDC
-                 without the clock port's driving cell
-netlist          final Verilog netlist of both levels, with scan
+GDS              tile (``build/crc_tile/views/crc_tile.gds``) and block, the tiles merged
+LEF              tile abstract with pins and obstructions
+Liberty          tile timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
+                 each written in a session with one corner, from an SDC without the clock
+                 port's driving cell
+netlist          final Verilog netlist of both levels, with scan, and each level's chain
+                 table (``scan_chains.csv``: chain, kind, length, inversion, ports)
 SPEF             parasitics of both levels (ASAP7 has one RC set)
-SDC              func, standby and shift constraints of both levels
-UPF              power intent of both levels
+SDC              func, standby and shift constraints of both levels (``constraints/``)
+UPF              power intent of both levels (``upf/``)
 bump view        the block's assignment of VDD, VDD_RX and VSS to bump sites
 database         tile and block OpenROAD databases
 ===============  ==========================================================================
