@@ -403,6 +403,23 @@ five (four chains of two long tile chains and one of eight short ones) and 1:2 f
 Shift runs at 10 ns on both clocks, with 4.0 ns on all ports. A scan shift simulation passes a
 pattern through each chain of both levels.
 
+The chains as stitched in the flow (tile placement of commit a621d83, block run of
+runs/guntur_crc_signoff.rst):
+
+=====  ===============  ===============================================  ======
+Chain  Kind             Contents                                         Flops
+=====  ===============  ===============================================  ======
+0 - 3  VDD_RX on clk    tile chain 1 of two tiles each (2 x 2,507)       5,014
+4      VDD_RX on clk    tile chain 0 of all eight tiles (8 x 627)        5,016
+5      VDD on clk       tile chain 2 of tiles 0 to 3, 2,097 own flops    3,917
+6      VDD on clk       tile chain 2 of tiles 4 to 7, 2,098 own flops    3,918
+7      VDD on pclk      tile chain 3 of all eight tiles, 1,442 own flops 2,498
+=====  ===============  ===============================================  ======
+
+The longest chain sets the shift time: 5,016 cycles, 50.2 us a load at 100 MHz. The 7,835 VDD
+flops on ``clk`` need two chains, which then stay below the VDD_RX chains, since chains of
+different kinds cannot be joined.
+
 
 Floorplans
 ==========

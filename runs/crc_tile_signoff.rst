@@ -5,7 +5,7 @@ The tile was built from synthesis to GDS with scan stitching, the band's VSS joi
 switched region and the scan enable buffered, and the whole sign-off configuration was run
 on it twice, with a rebuild from the clock tree between the two runs (``signoff run
 signoff/crc_tile.toml --out build/signoff/crc_tile_full``). A third run followed the grid and
-naming fixes below, and a fourth the hold ECO.
+naming fixes below, and a fourth the rebuild with more hold margin on the pass-through inputs.
 
 First run
 ---------
@@ -123,3 +123,42 @@ IR drop VDD / VDD_RX / VSS     7.75 / 1.72 / 6.99 %   0.39 / 0.30 / 0.42 %
 cells (synthesis)              21,983           21,521
 power                          16.83 mW         16.81 mW
 ============================== ================ ================
+
+Fourth run
+----------
+
+The tile was built again from the clock tree (commit a3cf3ef) and its views written anew::
+
+   SIGNOFF PASS crc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - func
+     - +54.0
+     - +241.7
+     - +30.4
+     - +7.5
+   * - standby
+     - +158.2
+     - +268.7
+     - +30.4
+     - +7.5
+   * - shift
+     - +766.8
+     - +890.6
+     - +30.4
+     - +7.5
+
+IR drop is 0.375% on VDD, 0.300% on VDD_RX and 0.381% on VSS against 0.6% (2.6, 2.1 and
+2.7 mV, static at TT on the peak workload's 17.04 mW). The clock tree has 237 ps of latency,
+20 ps of skew and 27.2 ps of slew at typical, and the port registers lie within 10.4 ps of the
+mean. Routing and DRC have no marker beyond the stock classes. The hold repair put 1,381
+buffers in at the clock tree stage and 138 at global route, against 847 and 158 in the third run. The die is 81.486 x
+81.540 um, at 52.6% utilization after placement and 56.6% with the tree and repair buffers
+(24,012 cells placed).

@@ -14,5 +14,6 @@ crc_tile_first-route,tile,6_final,0.009,0.000,-0.071,0,0,3595,unstitched; sign-o
 crc_tile_signoff,tile,6_final,0.040,0.000,-0.019,0,0,3582,first whole sign-off: presetn removal -18.5 ps; clamp enable slew 0.346 ns at FF; IR 7.8%; rtl structure crossings record
 crc_tile_signoff,tile,6_final,0.039,0.000,0.001,0,0,3583,second whole sign-off after fanout 24 and presetn chain: FAIL rtl structure crossings ir (VDD 7.75%) record
 crc_tile_signoff,tile,6_final,0.049,0.000,-0.010,0,0,3498,third whole sign-off after packed channel state and M6 straps over the band: FAIL slack only (hold on pt_in_data[371] at FF); IR 0.39/0.30/0.42%
-crc_tile_eco-hold,tile,5_2_route,,,,,,,routed-database hold ECO: 3 delay cells; detailed router rebuilt every net and crashed twice (Error 139); dropped for a 25 ps hold margin
+crc_tile_eco-hold,tile,5_2_route,,,,,,,routed-database hold ECO: 3 delay cells; detailed router rebuilt every net and crashed twice (Error 139); dropped for 15 ps more hold margin on pt_in_ in the flow
 guntur_crc_trunk-grt,block,5_1_grt,-0.056,-0.153,0.010,0,,,routed tile views; own clock trunk to the tile pins; hold repaired; setup misses only at u_tile0/scan_in from the middle of the north edge
+crc_tile_signoff,tile,6_final,0.054,0.000,0.007,0,0,3535,fourth whole sign-off after the rebuild from the clock tree with 15 ps more hold margin on pt_in_: SIGNOFF PASS; IR 0.37/0.30/0.38%
