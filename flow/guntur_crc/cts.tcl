@@ -1,3 +1,11 @@
+# SCAN ENABLE TREE
+# scan_en reaches 5,646 pins along the whole block and every mode holds it constant, so repair
+# leaves it alone and one port buffer drove them all. The case analysis is lifted while the
+# design is repaired, so that the net gets its tree, and the constraints below restore it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree
 # is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

@@ -13,32 +13,46 @@ The design is hierarchical: the tile `crc_tile` (one port) is hardened once and 
 times in one row inside the block `guntur_crc`, which adds the edge registers, the per-port
 counters, the APB fabric and the power sequencer.
 
-![crc_tile placed](doc/images/crc_tile.png)
+![crc_tile routed](doc/images/crc_tile.png)
 
-The placed tile (flow at commit 3fcd926, drawn by `scripts/layout_png.py` from `3_place.odb`):
-the VDD_RX region in blue, the always-on band along the north edge in orange.
+The routed tile (commit a3cf3ef, drawn by `scripts/layout_png.py` from `6_final.def`): the
+VDD_RX region in blue, the always-on band along the north edge in orange.
 
 ## Status
 
-The design is **not signed off**. SIGNOFF PASS has not been reached at either level; the open
-items stand in `signoff/pending` and `tb/pending` with their figures.
+The tile `crc_tile` is signed off: `signoff run signoff/crc_tile.toml` gives SIGNOFF PASS in
+every mode (runs/crc_tile_signoff.rst, fourth run). The block `guntur_crc` is **not signed
+off**; its open items stand in `signoff/pending` with their figures (runs/guntur_crc_signoff.rst).
+RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason from a report, a
+review finding or a failing test.
 
-| target (specification) | measured | run |
-|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | tile: WNS +67 ps at global route; block: +13 ps at placement with stand-in tile views | runs/crc_tile_groute.rst (c995b2c), runs/guntur_crc_adder-map.rst |
-| hold at FF, 8 ps uncertainty | tile: +9.7 ps at global route | runs/crc_tile_groute.rst (c995b2c) |
-| throughput, words per cycle per port (goal at least 1.0) | 1.0 | bench `+test=workload` (82b00d9) |
-| latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | bench `+test=workload` (82b00d9) |
-| tile about 26,000 cells | 21,983 at segment width 1 (19,674 at 2, 20,523 at 4) | runs/synth_counts.csv (c995b2c) |
-| block about 13,000 cells of its own | 24,280 (counters with hold and copy registers, and the edge registers, dominate); listed in signoff/pending | block flow synthesis, tile as a macro (9c3baf0) |
-| SLVT at most 28% of cells | tile 0.2% | runs/crc_tile_groute.rst (c995b2c) |
-| tile near-square, 52% utilization | 82.4 x 82.6 um die; 52.6% after placement, VDD_RX region 55.3%, band 37.3% | runs/crc_tile_groute.rst (c995b2c) |
-| tile signals on M1 to M6 | global route on M2 to M6, 0 overflow | runs/crc_tile_groute.rst (c995b2c) |
-| block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | floorplan and placement on stand-in tile views | runs/guntur_crc_*.rst |
-| static IR drop within 3% at 1.25 times peak power, both rails | not yet measured on a routed design; floorplan estimates in runs/guntur_crc_ir-estimate.rst | open |
-| four-state simulation with the switched logic unknown | passes on synthesized netlists; 4 edges of unknown when forced at the power-good fall | `make fourstate-rail` (539062b) |
-| mutants and coverage | block: both pass (coverage 90% bars, mutants bars met) | signoff --only mutants,coverage on 82b00d9 |
+| target (specification) | tile `crc_tile` | block `guntur_crc` | run |
+|---|---|---|---|
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | sign-off: func +54.0 ps, standby +158.2 ps, shift +766.8 ps | global route: -60 ps on one scan output in func mode, all else met | runs/crc_tile_signoff.rst (5cd84cc), runs/guntur_crc_signoff.rst |
+| hold at FF, 8 ps uncertainty | sign-off: +7.5 ps in every mode | global route: +10 ps after repair | as above |
+| throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
+| latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | bench `+test=workload` |
+| tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | about 24,300 of its own; listed in signoff/pending | runs/crc_tile_signoff.rst, signoff/pending |
+| SLVT at most 28% of cells | 0.3% (run a621d83) | 0.0% at global route | `make targets` |
+| tile near-square, 52% utilization | 81.486 x 81.540 um; 52.6% after placement, 56.6% final; VDD_RX region 55.4%, band 37.8% | | `make floorplan-check`, runs/crc_tile_signoff.rst |
+| block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | signals on M2 to M6 | 753 x 101.5 um die, channels 9.6 um, signals M2 to M7, M8 and M9 straps only | runs/guntur_crc_signoff.rst |
+| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.375% VDD, 0.300% VDD_RX, 0.381% VSS | see runs/guntur_crc_signoff.rst | runs/crc_tile_signoff.rst |
+| four-state simulation with the switched logic unknown | on the final netlists, see runs/guntur_crc_signoff.rst | | `make fourstate-final` |
+| scan shift through every chain | final netlist: 4 chains, 3,721 flops pass | see runs/guntur_crc_signoff.rst | `make scan-shift` |
+| coverage 90% of lines and branches, mutants | 100% / 100%; mutants 96.7% and 95% | coverage passes, mutants pass | sign-off (CI) |
 
+## Tools and own checks
+
+Sign-off is the machine's `signoff` command. The project's own scripts cover what it does not
+measure, and each was seen to fail on a bad input:
+
+| script | what it checks |
+|---|---|
+| `scripts/check_floorplan.py`, `scripts/check_block_floorplan.py` | placed tile and block against the floorplan targets (utilization, regions, pins, straps, layers, channels) |
+| `scripts/check_targets.py` (`make targets`) | SLVT share, tile utilization and shape, region utilization, channel widths, M8/M9 straps, IR at 1.25 times peak summed over both levels |
+| `scripts/flat_timing.py` (`make flat-timing`) | setup and hold across both levels in sta, both netlists and each tile's SPEF by instance, every mode at SS and FF |
+| `scripts/scan_shift_sim.py` (`make scan-shift`) | a pattern flushed through every chain of the final netlists |
+| `scripts/fourstate.py` (`make fourstate-final`) | four-state simulation of the final netlists with the switched logic forced unknown, and no control output unknown after reset |
 
 ## Using the repository
 
@@ -48,10 +62,11 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of lock, design, bench and mutants at both levels, the tile flow through global placement, early sign-off of both levels and the floorplan checks |
+| `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off of both levels and the floorplan checks |
 | `make model-test` | the reference model's tests |
 | `make tile-place`, `make block-place` | the flow of one level through placement |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
+| `make tile-views`, `make block-final` | the tile to GDS and its hand-off views, the block to GDS; a stage runs again when its inputs' content changes |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts |
 
 `.ci/run` installs pytest and calls `make ci`.
 
