@@ -76,6 +76,17 @@ from = ["u_counters*.hold_q"]
 reason = "loaded on clk only while the synchronized request is high and not yet acknowledged, and copied on pclk only once the acknowledge has returned and fallen"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tile*.prdata", "u_tile*.pready"]
+reason = "the tiles' APB read data are pclk signals, from the tile's pclk registers through its read multiplexer, and pready is tied high; the tile's view gives them no clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+to = ["u_tile*.rst_n", "u_tile*.presetn"]
+reason = "each tile takes the raw resets into its own two-flop crc_reset_sync, which the tile's sign-off judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous assertion, released through the two-flop crc_reset_sync on clk"
