@@ -46,3 +46,55 @@ markers after the first iterations). The antenna checks after it took over half 
 on one thread, because ``scan_en`` reached 5,646 pins through one port buffer: the block's
 clock-tree stage had no scan enable tree as the tile's has. That stage now builds one (commit
 fa18d3a), which this run did not have.
+
+Sign-off
+--------
+
+``signoff run signoff/guntur_crc.toml --record`` on this layout (``build/guntur_crc/signoff_run3.log``)
+passed lock, size, placement, structure, design, grid, equiv, parasitics, corners, macros,
+bench, coverage, rtl, gatesim, power, routing and lvs, and failed these::
+
+   fail slew/func/SS: 5675 pins over; worst u_edge_west/out_data[8]$_DFF_P_/SE 183.7 ns (at most 0.32)
+   fail output_setup/func/SS: -0.053229 ns (at least 0), u_edge_west/out_data[291]$_DFF_P_/QN to scan_out[5]
+   fail hold/func/FF: -0.002289 ns (at least 0), u_counters2/abort_count_q[20]$_SDFF_PN0_/QN to u_counters2/hold_q[136]$_DFFE_PP_/SI; 2 of 15427 endpoints miss
+   fail removal/shift/SS: -0.12396 ns (at least 0), presetn to u_pclk_reset_sync/meta_q$_DFF_PN0_/RESETN; 4 of 4 endpoints miss
+   fail hold/shift/SS: -0.05747 ns (at least 0), pwr_rx_good to u_power_seq/u_good_sync/meta_q$_DFF_P_/D
+   fail unlisted/func: 560 crossings with no [[crossing]] entry: u_tile0.prdata[31] (asynchronous) to u_fabric.prdata[31] (pclk) ...
+   fail reset/rst_n: rst_n reaches u_tile0.rst_n, which is no flip-flop ...
+   fail drop/VDD: 2.3921 % (at most 1.8), 16.7 mV at clkbuf_leaf_4_clk (7.182, 66.69)
+   fail drop/VDD_RX: 2.0871 % (at most 1.8), 14.6 mV at u_tile7 (692.199, 37.257)
+   fail drop/VSS: 5.0926 % (at most 1.8), 35.6 mV at output1537 (415.611, 85.86)
+
+- ``electrical`` and ``output_setup``: the scan enable without a tree and chain 5's order, as
+  above. Both are fixed in the flow and wait for the next build.
+- ``hold`` in func and standby: two counter snapshot SI pins, -2.3 ps at FF. In shift mode,
+  ``pwr_rx_good`` into its clk synchronizer misses hold by 57 ps at SS and ``presetn`` misses
+  removal at the pclk reset synchronizer by 124 ps at SS. The flow repairs hold in functional
+  mode only, where these two inputs have no hold check, and the block lacks the removal
+  buffers that the tile puts in front of its synchronizers.
+- ``crossings``: the tiles' APB read data reach the fabric without a clock in the tile's view,
+  and the raw resets reach the tiles' own synchronizers. Both are now listed with their reason;
+  ``--only crossings --out build/signoff/guntur_crc_crossings`` on the same layout passes
+  12 of 12 items.
+- ``ir``: sign-off charges each tile's whole 17.04 mW to each of VDD, VDD_RX and VSS
+  (``ir/VDD.tcl`` gives ``u_tile0`` 0.01704 W on each net), so the VDD figure overstates the
+  tile's VDD current, which only its band draws (DR-11). VDD_RX (2.09% at the east tile) and
+  VSS (5.09% in the middle of the north strip, where the strip's own cells hang on M5 straps
+  that meet the M8 groups only every 7.8 um) miss by their own grid. Summed with the tile's
+  drop at 1.25 times the power, VDD_RX comes to 1.25 x (0.30 + 2.09) = 2.99% and VSS to
+  6.8%, against 3%.
+
+The DRC, mutants, clock, SDC, levels and record checks were still running when these notes
+were written.
+
+Own checks on the final netlists
+--------------------------------
+
+- Flat timing, func mode only (``make flat-timing FLAT_MODES=func``, with the signed-off
+  tile's netlist and SPEF for each instance): setup -134.6 ps at SS on the same scan output,
+  hold -97.5 ps at SS and -34.6 ps at FF from ``u_tile0/u_rx_output/pb_len_err`` into
+  ``u_counters0/word_len_err_q``, a path between the levels that block sign-off times through
+  the tile's Liberty view and flat timing does not. Standby and shift were not run.
+- Scan shift of the block's final netlist (``scripts/scan_shift_sim.py``, 35,405 flops on
+  eight chains, every flop on a listed chain) had not finished its simulation at the time of
+  these notes. The four-state simulations of the final netlists were not run.
