@@ -107,7 +107,9 @@ in runs/.
        switched regions in a checkerboard, straps denser than stock, and the split moved to
        0.6% tile and 1.8% block.
      - Block IR run on the floorplan with a source at each bump site and the tile's power from
-       an early tile run (runs/). IR at both levels in sign-off.
+       an early tile run (runs/). IR at both levels in sign-off: the tile meets 0.6% (0.30%
+       VDD_RX); the block misses 1.8% (2.09% VDD_RX, 5.09% VSS), listed in signoff/pending
+       (runs/guntur_crc_signoff.rst).
    * - DR-10
      - medium
      - At two-track pin spacing the band gives about 273 pin slots per side after M6 straps,
@@ -124,7 +126,9 @@ in runs/.
      - Confirm from the block's ``ir/VDD.current.csv``. VDD straps across the tile on M6 and
        full-height VDD straps on M8 and M9, and a bump split chosen with both loads as counted.
        A tool row with a per-rail check only if that cannot pass.
-     - The block IR run of DR-9, on both rails.
+     - The block IR run of DR-9, on both rails. Block sign-off's ``ir/VDD.tcl`` gives each
+       tile 0.01704 W on VDD, VDD_RX and VSS alike, which confirms the fault: VDD reads 2.39%.
+       Listed as a tool row in signoff/pending, with no per-rail check of our own yet.
    * - DR-12
      - medium
      - Over the tiles the block has only M7, north to south, so the north strip is the only
