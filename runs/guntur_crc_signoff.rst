@@ -84,8 +84,42 @@ bench, coverage, rtl, gatesim, power, routing and lvs, and failed these::
   drop at 1.25 times the power, VDD_RX comes to 1.25 x (0.30 + 2.09) = 2.99% and VSS to
   6.8%, against 3%.
 
-The DRC, mutants, clock, SDC, levels and record checks were still running when these notes
-were written.
+The run ended in ``SIGNOFF FAIL guntur_crc (not signed off): 23 passed; failed: crossings,
+ir, drc, slack, clocks, electrical``. Mutants, SDC, exceptions, levels (the tile's PASS) and
+goals passed, and so did the rest named above. The last three failures:
+
+- ``clocks``: edge-column registers up to 68.9 ps from the mean at SS against 50 ps (73 of
+  772 port registers), and 179 ps of clock slew at typical on 51 counter clock pins against
+  60 ps. The stock tree under the trunk leaves the columns late against the strip.
+- ``drc``: 577 markers of M6.W.2 (M6 wider than 640 nm) and 115 of V7.M7.EN.1, from the block's
+  grid where it joins the tiles' M6 pins and the M8 groups. They were not traced further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - func
+     - -53.2
+     - +77.9
+     - +12.4
+     - -2.3
+   * - standby
+     - -53.2
+     - +77.9
+     - +12.4
+     - -2.3
+   * - shift
+     - +331.2
+     - +647.2
+     - -124.0 (removal)
+     - -91.4 (removal)
+
+The die is 746.3 x 100.4 um (core 73,898 um2), the block's own cells take 4,126 um2, and the
+peak workload draws 148.1 mW, 136.3 mW of it in the eight tiles.
 
 Own checks on the final netlists
 --------------------------------

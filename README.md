@@ -30,12 +30,13 @@ review finding or a failing test.
 |---|---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | sign-off: func +54.0 ps, standby +158.2 ps, shift +766.8 ps | sign-off: -53.2 ps on scan_out[5] in func and standby, all else met; flat timing -134.6 ps on the same path | runs/crc_tile_signoff.rst (5cd84cc), runs/guntur_crc_signoff.rst |
 | hold at FF, 8 ps uncertainty | sign-off: +7.5 ps in every mode | sign-off: -2.3 ps at FF (2 endpoints) in func and standby; shift: -57 ps hold on pwr_rx_good and -124 ps removal on presetn at SS; flat timing -34.6 ps at FF between tile 0 and its counters | as above |
+| clock tree at sign-off's bars (port registers within 5% of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | edge columns up to 68.9 ps from the mean, 179 ps slew on 51 counter clock pins | runs/crc_tile_signoff.rst, runs/guntur_crc_signoff.rst |
 | throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
 | latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | bench `+test=workload` |
 | tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | about 24,300 of its own; listed in signoff/pending | runs/crc_tile_signoff.rst, signoff/pending |
 | SLVT at most 28% of cells | 0.3% (run a621d83) | not measured on the final block | `make targets` |
 | tile near-square, 52% utilization | 81.486 x 81.540 um; 52.6% after placement, 56.6% final; VDD_RX region 55.4%, band 37.8% | | `make floorplan-check`, runs/crc_tile_signoff.rst |
-| block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | signals on M2 to M6 | 753 x 101.5 um die, channels 9.6 um, signals M2 to M7, M8 and M9 straps only | runs/guntur_crc_signoff.rst |
+| block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | signals on M2 to M6 | 746.3 x 100.4 um die, channels 9.6 um, signals M2 to M7, M8 and M9 straps only; DRC: 577 M6.W.2 and 115 V7.M7.EN.1 markers from the block grid | runs/guntur_crc_signoff.rst |
 | static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.375% VDD, 0.300% VDD_RX, 0.381% VSS | 2.39% VDD (each tile's whole power charged to VDD), 2.09% VDD_RX, 5.09% VSS; at 1.25 times over both levels VDD_RX 2.99%, VSS 6.8% | runs/crc_tile_signoff.rst, runs/guntur_crc_signoff.rst |
 | four-state simulation with the switched logic unknown | not run on the final netlists; passes on synthesized netlists, 4 edges of unknown at pb_ when forced at the power-good fall (DR-7) | | `make fourstate-rail` (539062b) |
 | scan shift through every chain | final netlist: 4 chains, 3,721 flops pass | final netlist: 35,405 flops on 8 chains; simulation not finished | `make scan-shift` |
