@@ -8,6 +8,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The tiles' clock-to-output arcs come out about 35 ps later than flat timing's paths through
+# the tile's netlist (pb_len_err[4] at SS: 399 ps in the view, 365 ps flat at 2.7 fF), so the
+# flow repairs hold into the block's registers against an earlier arc.
+if {[info exists ::block_flow]} {
+  set_timing_derate -early -cell_delay 0.87 [get_cells u_tile*]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -59,7 +66,9 @@ if {$mode ne "shift"} {
   set_input_delay {*}$outside 0 [get_ports rst_n]
   set_input_delay {*}$apb_outside 0 [get_ports presetn]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-  set_false_path -hold -from [get_ports {rst_n presetn}]
+  if {![info exists ::block_flow]} {
+    set_false_path -hold -from [get_ports {rst_n presetn}]
+  }
 
   # REGULATOR HANDSHAKE
   # The regulator's power-good is asynchronous and enters through two-flop synchronizers on
@@ -69,7 +78,9 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside 0 [get_ports pwr_rx_off_req]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports pwr_rx_good]
   set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_rx_off_req]
-  set_false_path -hold -from [get_ports pwr_rx_good]
+  if {![info exists ::block_flow]} {
+    set_false_path -hold -from [get_ports pwr_rx_good]
+  }
   set_false_path -hold -to [get_ports pwr_rx_off_req]
 } else {
   # SHIFT

@@ -41,7 +41,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_FP) $(TILE_LIBS)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_PL)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts,flow/crc_tile/clock.tcl flow/crc_tile/cts.tcl))
 $(eval $(call content_stamp,$(TILE_STAMPS)/final,flow/crc_tile/fill.tcl $(TILE_ECO)))
-$(eval $(call content_stamp,$(TILE_STAMPS)/views,flow/crc_tile/views.tcl flow/lib/merge_timing_views.py))
+$(eval $(call content_stamp,$(TILE_STAMPS)/views,flow/crc_tile/views.tcl))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
 	$(TILE_ORFS) clean_synth

@@ -2,12 +2,13 @@
 # Two rows of the package's 50 um array lie under the block, centred on the die, south row
 # first and west to east. The three supplies rotate along each row and the north row is
 # shifted by one site, so both rows feed the switched regions and no two neighbours share a
-# net.
+# net. The rotation starts and ends on VDD, so that each edge column has a VDD site within
+# 30 um: the west column's registers had dropped 2.39% 70 um from the nearest one.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_rows {
-  {VDD_RX VSS VDD VDD_RX VSS VDD VDD_RX VSS VDD VDD_RX VSS VDD VDD_RX VSS VDD}
-  {VSS VDD VDD_RX VSS VDD VDD_RX VSS VDD VDD_RX VSS VDD VDD_RX VSS VDD VDD_RX}
+  {VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX}
+  {VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD}
 }
 
 set block [ord::get_db_block]

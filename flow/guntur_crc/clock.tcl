@@ -1,11 +1,23 @@
 source [file join [file dirname [info script]] place.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # TILE CLOCK PINS
-# The tiles' clock pins are no sinks of the block's tree. They are taken off their nets here
-# and hung on a trunk of their own after the tree is built (tile_clock.tcl).
+# The tiles' clock pins are no sinks of the block's tree: they hang on the trunk.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {clk pclk} {
     [$inst findITerm $pin] disconnect
   }
 }
+
+# TRUNKS AND TAPS
+set taps [concat [build_clock_taps clk clk] [build_clock_taps pclk pclk]]
+
+# TREE BUILDER
+# The tree builder builds below the taps only, so that the trunks stay as built. Clock wires
+# are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um, and LVT buffers keep the
+# trees short.
+set_wire_rc -clock -layer M5
+set ::env(CTS_ARGS) [list -clk_nets $taps -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L]

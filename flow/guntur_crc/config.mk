@@ -72,7 +72,9 @@ export TILE_PITCH  = $(word 9,$(GEOMETRY))
 # FLOORPLAN
 export FOOTPRINT_TCL     = $(BLOCK_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+# The first strip row stays 1.3 um clear of the tiles, where the M5 straps begin: a row at
+# 1.0 um shared a VSS rail without vias, which dropped 35.6 mV at the pb_ output buffers.
+export MACRO_ROWS_HALO_Y = 1.3
 export MACRO_PLACE_HALO  = 1.0 1.0
 export PDN_TCL           = $(BLOCK_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(BLOCK_FLOW_DIR)/bumps.tcl

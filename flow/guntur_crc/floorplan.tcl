@@ -77,9 +77,9 @@ foreach {name hierarchy x0 x1} $columns {
 
 # PINS
 # Line inputs sit straight below their tile pin and packet buffer outputs straight above it,
-# on the tile pin's layer, and so do the scan inputs above the tile that each chain enters:
-# from the middle of the edge, functional mode's line budget left 150 ps too little for the
-# wire. The bus pins take the height and layer of the tile's own.
+# on the tile pin's layer, and so do the scan inputs above the tile that each chain enters and
+# the scan outputs above the tile that it leaves: from the middle of the edge, functional
+# mode's budget left 150 ps too little for the wire, and scan_out[6] missed by 260 ps. The bus pins take the height and layer of the tile's own.
 proc pin_layer {iterm} {
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -91,6 +91,24 @@ proc pin_layer {iterm} {
 proc pin_size {layer vertical} {
   set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
   return [expr {$vertical ? [list $width 0.3] : [list 0.3 $width]}]
+}
+
+# The tile pin that ends a scan output's chain, back through its clamp and buffers.
+proc tile_pin_before {bterm} {
+  set net [$bterm getNet]
+  for {set step 0} {$step < 8} {incr step} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} { return $driver }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  utl::error FLW 706 "[$bterm getName] comes from no tile."
 }
 
 proc tile_pin_of {bterm} {
@@ -128,6 +146,7 @@ foreach bterm [$block getBTerms] {
     pt_in_*  { place_on_edge $bterm [$west_tile findITerm $name] west }
     pt_out_* { place_on_edge $bterm [$east_tile findITerm $name] east }
     scan_in* { place_on_edge $bterm [tile_pin_of $bterm] north }
+    scan_out* { place_on_edge $bterm [tile_pin_before $bterm] north }
     default  { lappend middle $name }
   }
 }

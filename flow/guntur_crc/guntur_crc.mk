@@ -18,7 +18,7 @@ BLOCK_TILE  = $(addprefix $(TILE_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
 BLOCK_FP    = $(addprefix flow/guntur_crc/,floorplan.tcl pdn.tcl bumps.tcl)
 BLOCK_PL    = $(addprefix flow/guntur_crc/,place.tcl scan_stitch.tcl) flow/lib/scan_stitch.tcl flow/lib/scan.tcl \
 	$(TILE_VIEWS)/scan_chains.csv
-BLOCK_CTS   = $(addprefix flow/guntur_crc/,clock.tcl cts.tcl tile_clock.tcl global_route.tcl)
+BLOCK_CTS   = $(addprefix flow/guntur_crc/,clock.tcl cts.tcl clock_tree.tcl global_route.tcl)
 
 .PHONY: block-synth block-floorplan block-place block-groute block-route block-final block-check
 

@@ -8,18 +8,43 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_RX
 
 # BLOCK GRID
 # Rails and M5 straps feed the block's own cells in the strip, the edge columns and the
-# channels. M8 and M9 carry all three supplies over the whole block in groups of three
-# straps, so that every bump finds straps of its own net under its pad.
+# channels. M6 straps cross them in the strip and below the tiles' pass-through pin span, M7
+# straps run north to south over the whole block, tiles included, and M8 and M9 carry all
+# three supplies in groups of three straps, so that every bump finds straps of its own net
+# under its pad. Each layer meets the next at right angles: a via stack from M5 straight to
+# M8 left M6 pads wider than 640 nm and V7 cuts without enclosure on the 120 nm M5 straps.
 define_pdn_grid -name block -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5 \
   -nets {VDD VSS}
+
+# M6 in two bands: from the south rows to below the pass-through pins, whose M6 wires cross
+# the channels over the tiles' northern 30 um, and over the strip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set tile_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set pin_span_bottom [expr {$tile_top - 34.0}]
+set south_pairs [expr {int(($pin_span_bottom - $core_y - 1.0) / 5.4)}]
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5 \
+  -nets {VDD VSS} -number_of_straps $south_pairs
+set strip_offset [expr {round(($tile_top + 1.6 - $core_y) / 0.032) * 0.032}]
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 \
+  -offset $strip_offset -nets {VDD VSS} -number_of_straps 6
+
+add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 0.5 -pitch 2.56 -offset 0.5 \
+  -nets {VDD_RX VSS VDD} -snap_to_grid
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 7.8 -offset 2.6 \
   -nets {VDD_RX VSS VDD} -extend_to_boundary
 # The rows under the tiles, which hold the line input buffers, are too low for a wide
-# group, so a narrow VDD and VSS pair on M8 feeds their M5 straps.
+# group, so a narrow VDD and VSS pair on M8 feeds them.
 add_pdn_stripe -grid block -layer M8 -width 0.5 -spacing 0.5 -pitch 50 -offset 0.1 \
   -nets {VDD VSS} -number_of_straps 1 -extend_to_boundary
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 7.8 -offset 0.8 \
@@ -27,17 +52,15 @@ add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 7.8 -offset 
 
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid block -layers {M5 M6}
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid block -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
-# M7 straps cross each tile and join its M6 supply pins to the M8 straps above. V6 and V7
-# arrays need the wider cut pitch, since the default arrays break the deck's cut spacing.
+# The block's M7 straps cross each tile and join its M6 supply pins. V6 arrays need the wider
+# cut pitch, since the default arrays break the deck's cut spacing.
 define_pdn_grid -macro -name tiles -cells crc_tile -voltage_domains CORE -halo {1 1 1 1} \
   -grid_over_boundary
 
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.096 -pitch 2.56 -offset 0.5 \
-  -nets {VDD_RX VSS VDD} -snap_to_grid
-
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078

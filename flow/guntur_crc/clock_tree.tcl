@@ -1,0 +1,259 @@
+# BLOCK CLOCK TREE
+# Each clock runs from its port in the middle of the north edge along the strip as a chain of
+# repeaters, one above each tile, westward and eastward. Each repeater drives its tile's clock
+# pin and a tap for the block's registers above that tile (counters, fabric, sequencer); the
+# end repeaters also drive a tap for their edge column. The tree builder builds a tree below
+# each tap. Delay buffers in front of each tap and each tile pin then bring every register,
+# the tiles' included, to the latest one's mean arrival at the slow corner.
+
+# Sink groups by location: the west column, the span of each tile with half of each channel,
+# and the east column.
+proc clock_sink_group {x tiles} {
+  lassign [lindex $tiles 0] first_x0
+  lassign [lindex $tiles end] - last_x1
+  if {$x < $first_x0} { return west }
+  if {$x > $last_x1} { return east }
+  set best {}
+  set distance {}
+  foreach tile $tiles {
+    lassign $tile x0 x1 inst
+    set centre [expr {($x0 + $x1) / 2.0}]
+    if {$distance eq {} || abs($x - $centre) < $distance} {
+      set distance [expr {abs($x - $centre)}]
+      set best [$inst getName]
+    }
+  }
+  return $best
+}
+
+proc build_clock_taps {clock pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set root [[$block findBTerm $clock] getNet]
+  set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+  # TILES WEST TO EAST
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend tiles [list [$box xMin] [$box xMax] $inst]
+  }
+  set tiles [lsort -integer -index 0 $tiles]
+
+  # SINKS
+  set groups {}
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend groups [clock_sink_group $x $tiles] $iterm
+  }
+
+  # TRUNK
+  set trunks {}
+  set west [lreverse [lmap tile $tiles {expr {[lindex $tile 1] <= $port_x ? $tile : [continue]}}]]
+  set east [lmap tile $tiles {expr {[lindex $tile 1] > $port_x ? $tile : [continue]}}]
+  foreach side {west east} {
+    set feed $root
+    foreach tile [set $side] {
+      lassign $tile x0 x1 inst
+      set name [$inst getName]
+      set pin_box [[$inst findITerm $pin_name] getBBox]
+      set repeater [odb::dbInst_create $block $repeater_master ${name}_${pin_name}_repeater]
+      $repeater setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+        [expr {[$pin_box yMax] + round(4.0 * $dbu)}]
+      $repeater setPlacementStatus PLACED
+      set trunk [odb::dbNet_create $block ${name}_${pin_name}_trunk]
+      $trunk setSigType CLOCK
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm Y] connect $trunk
+      [$inst findITerm $pin_name] connect $trunk
+      dict set trunks $name $trunk
+      set feed $trunk
+    }
+  }
+  dict set trunks west [dict get $trunks [[lindex $tiles 0 2] getName]]
+  dict set trunks east [dict get $trunks [[lindex $tiles end 2] getName]]
+
+  # TAPS
+  set taps {}
+  dict for {group sinks} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $sinks]
+    set tap [odb::dbInst_create $block $tap_master ${clock}_tap_${group}]
+    $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${clock}_tap_${group}]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect [dict get $trunks $group]
+    [$tap findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend taps ${clock}_tap_${group}
+    utl::info FLW 736 "$clock tap $group: $count sinks."
+  }
+  return $taps
+}
+
+# The rising clock's arrival at a pin at the slow corner, midway between early and late, in ps.
+proc clock_pin_arrival {pin_name clock {corner slow}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
+          && $path_corner eq $corner && $path_clock eq $clock} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    utl::error FLW 732 "No propagated $clock arrival at $pin_name."
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
+}
+
+# The mean insertion delay of a clock pin in the tile's slow view, in ps.
+proc tile_insertion_delay {lib_file pin_name} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set pin_text [string range $text $start $end]
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $pin_text -> delay]} {
+      utl::error FLW 731 "No $kind on pin $pin_name in $lib_file."
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Delay buffers go in front of each pin until it lies within about half a buffer of its
+# target, in ps. Each round inserts, for every pin, the buffers that its last step suggests, and then
+# times the design once.
+proc delays_to_targets {targets clock} {
+  set total 0
+  set steps {}
+  set added {}
+  dict for {pin target} $targets {
+    dict set steps $pin 24.0
+    dict set added $pin 0
+    dict set before $pin [clock_pin_arrival $pin $clock]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set inserted 0
+    dict for {pin target} $targets {
+      set arrival [clock_pin_arrival $pin $clock]
+      dict set last $pin $arrival
+      set count [expr {int(floor(($target - $arrival) / [dict get $steps $pin] + 0.4))}]
+      set count [expr {min($count, 40 - [dict get $added $pin])}]
+      for {set i 0} {$i < $count} {incr i} {
+        set index [dict get $added $pin]
+        set prefix [string map {/ _} $pin]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+          -buffer_name ${prefix}_delay$index -net_name ${prefix}_delay_net$index
+        dict incr added $pin
+        incr inserted
+      }
+      dict set counts $pin $count
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+    dict for {pin count} $counts {
+      if {$count > 0} {
+        set arrival [clock_pin_arrival $pin $clock]
+        dict set steps $pin [expr {max(5.0, ($arrival - [dict get $last $pin]) / $count)}]
+      }
+    }
+  }
+  dict for {pin target} $targets {
+    set arrival [clock_pin_arrival $pin $clock]
+    utl::info FLW 735 [format "%s: %.1f ps, %.1f ps after %d delay buffers, target %.1f ps." \
+      $pin [dict get $before $pin] $arrival [dict get $added $pin] $target]
+    incr total [dict get $added $pin]
+  }
+  return $total
+}
+
+# Brings each tap's registers and each tile's registers to one mean arrival.
+proc balance_clock {clock pin_name lib_file} {
+  set block [ord::get_db_block]
+  set insertion [tile_insertion_delay $lib_file $pin_name]
+  estimate_parasitics -placement
+
+  # Each tap's offset from its input to the mean of its registers.
+  set offsets {}
+  set natural {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      set pin $name/$pin_name
+      set arrival [clock_pin_arrival $pin $clock]
+      dict set offsets $pin $insertion
+      dict set natural $pin [expr {$arrival + $insertion}]
+    } elseif {[string match ${clock}_tap_* $name]} {
+      set input [clock_pin_arrival $name/A $clock]
+      set sum 0.0
+      set count 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sinks [list $iterm]
+        # Below the tap the tree builder's buffers lead to the registers.
+        while {[llength $sinks]} {
+          set sink [lindex $sinks 0]
+          set sinks [lrange $sinks 1 end]
+          set master [[$sink getInst] getMaster]
+          set output [[$sink getInst] getFirstOutput]
+          if {[$master isSequential]} {
+            set sum [expr {$sum + [clock_pin_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] $clock]}]
+            incr count
+          } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            foreach next [[$output getNet] getITerms] {
+              if {![$next isOutputSignal]} { lappend sinks $next }
+            }
+          }
+        }
+      }
+      set mean [expr {$sum / $count}]
+      dict set offsets $name/A [expr {$mean - $input}]
+      dict set natural $name/A $mean
+      utl::info FLW 737 [format "%s: input %.1f ps, %d registers at %.1f ps." $name $input $count $mean]
+    }
+  }
+
+  # One buffer in front of every pin first, so that the trunk's loads no longer change as the
+  # delay chains grow at the pins' end: a chain at one tile's pin sped up the trunk beyond it.
+  dict for {pin offset} $offsets {
+    set prefix [string map {/ _} $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name ${prefix}_isolation -net_name ${prefix}_isolation_net
+  }
+  estimate_parasitics -placement
+  set target 0.0
+  dict for {pin offset} $offsets {
+    set target [expr {max($target, [clock_pin_arrival $pin $clock] + $offset)}]
+  }
+  utl::info FLW 738 [format "%s: registers' target %.1f ps, tile insertion %.1f ps." $clock $target $insertion]
+  set targets [dict map {pin offset} $offsets {expr {$target - $offset}}]
+  set buffers [expr {[dict size $offsets] + [delays_to_targets $targets $clock]}]
+  utl::info FLW 739 "$clock: $buffers delay buffers."
+}
