@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-import hashlib
-import json
+import argparse
 import os
-import re
 import sys
 
 # Plain python3 hands over to OpenROAD's interpreter, which has odb.
@@ -13,10 +11,10 @@ except ImportError:
 
 from check_block_floorplan import CHANNEL_MAX_UM, SUPPLIES, SUPPLY_LAYERS, TILES
 from check_floorplan import ASPECT, BAND_MAX, SWITCHED_MAX, UTILIZATION
+from ir_reports import (IR_LOAD, IR_MAX, block_figures, combine, item, level_drops, load_report, print_table,
+                        workload_power, write_table)
 
 SLVT_MAX = 28.0        # percent of logic cells, at each level
-IR_MAX = 3.0           # percent of the supply
-IR_LOAD = 1.25         # times the peak workload's power
 LOGIC = "class CORE: no fill, decap, tap, tie cell or macro"
 
 failures = []
@@ -139,56 +137,43 @@ def straps(label, block):
     check(all(counts.values()), f"{label}, wires per net and layer: {text}")
 
 
-# IR DROP OF BOTH LEVELS
+# IR DROP OF BOTH LEVELS PER TILE
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for chunk in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(chunk)
-    return digest.hexdigest()
-
-
-def drops(level, path, database):
+def ir_drop(tile_report, tile_database, block_report, block_database, volts, table_path):
     try:
-        with open(path) as handle:
-            report = json.load(handle)
-        made_from = [digest for name, digest in report["inputs"].items() if name.endswith(".odb")]
-        if sha256(database) not in made_from:
-            raise ValueError(f"its database is not {database}")
-        items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
-        figures = {}
-        for net in SUPPLIES:
-            text = items.get(f"drop/{net}")
-            match = re.match(r"\s*(\d+(?:\.\d+)?) %", text or "")
-            if match is None:
-                raise ValueError(f"item ir drop/{net} is {'missing' if text is None else 'unreadable: ' + text}")
-            figures[net] = float(match.group(1))
-            print(f"info  {level} {path} ir drop/{net}: {text}")
-        power = [item["text"] for item in report["checks"].get("power", {}).get("items", []) if item["name"] == "total"]
-        print(f"info  {level} {path} power/total: {power[0] if power else 'missing'}")
-        return figures
+        reports = {"tile": load_report(tile_report, tile_database), "block": load_report(block_report, block_database)}
+        for level, report in reports.items():
+            workload_power(report)
+            print(f"info  {level} power/total: {item(report, 'power', 'total')}")
+            for net, (percent, name, text) in level_drops(report).items():
+                print(f"info  {level} ir drop/{net}: {text}")
+        tile = {net: figure[0] for net, figure in level_drops(reports["tile"]).items()}
+        block = block_figures(reports["block"], os.path.join(os.path.dirname(block_report), "ir"), volts)
     except Exception as error:
-        check(False, f"{level} drop from {path}: {type(error).__name__} {error}")
-        return None
+        check(False, f"IR drop per tile: {type(error).__name__} {error}")
+        return
 
+    rows = combine(tile, block)
+    print(f"info  IR drop in % of {volts} V: tile and block sign-off at the measured power, total at {IR_LOAD} x peak "
+          f"power, at most {IR_MAX:.0f}% (* a miss)")
+    print_table(rows)
+    os.makedirs(os.path.dirname(table_path) or ".", exist_ok=True)
+    write_table(rows, table_path)
+    print(f"info  table written to {table_path}")
 
-def ir_drop(tile_report, tile_database, block_report, block_database):
-    tile = drops("tile", tile_report, tile_database)
-    block = drops("block", block_report, block_database)
     for net in SUPPLIES:
-        if tile is None or block is None:
-            check(False, f"{net} drop at {IR_LOAD} x peak power: a level's figure is missing")
-            continue
-        total = IR_LOAD * (tile[net] + block[net])
-        check(total <= IR_MAX, f"{net} drop at {IR_LOAD} x peak power: {IR_LOAD} x ({tile[net]:.3f} tile + "
-                               f"{block[net]:.3f} block) = {total:.3f}%, at most {IR_MAX:.0f}%")
+        net_rows = [row for row in rows if row[1] == net]
+        worst = max(net_rows, key=lambda row: row[4])
+        over = [row[0] for row in net_rows if row[4] > IR_MAX]
+        check(not over, f"{net} drop at {IR_LOAD} x peak power, tile and block sign-off: worst {worst[0]} "
+                        f"{IR_LOAD} x ({worst[2]:.3f} + {worst[3]:.3f}) = {worst[4]:.3f}%, at most {IR_MAX:.0f}%"
+                        + (f", over at {' '.join(over)}" if over else ""))
 
 
-def main(tile_final, tile_placed, block_final, tile_report, block_report):
-    tile = load(tile_final)
-    placed = load(tile_placed)
-    block = load(block_final)
+def main(arguments):
+    tile = load(arguments.tile_final)
+    placed = load(arguments.tile_placed)
+    block = load(arguments.block_final)
 
     run("tile SLVT share", slvt_share, tile)
     run("block SLVT share, own cells", slvt_share, block)
@@ -198,12 +183,19 @@ def main(tile_final, tile_placed, block_final, tile_report, block_report):
     run("block channels", channels, block)
     run("block supply straps on M8 and M9", straps, block)
     print("note  signal layers (tile to M6, block to M7) are sign-off's routing top_layer items, not measured here")
-    ir_drop(tile_report, tile_final, block_report, block_final)
+    ir_drop(arguments.tile_report, arguments.tile_final, arguments.block_report, arguments.block_final,
+            arguments.supply_volts, arguments.ir_table)
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
-        sys.exit("usage: check_targets.py TILE_FINAL.odb TILE_PLACED.odb BLOCK_FINAL.odb TILE_REPORT.json BLOCK_REPORT.json")
-    main(*sys.argv[1:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("tile_final")
+    parser.add_argument("tile_placed")
+    parser.add_argument("block_final")
+    parser.add_argument("tile_report", help="tile sign-off report.json")
+    parser.add_argument("block_report", help="block sign-off report.json, with its ir folder beside it")
+    parser.add_argument("--supply-volts", type=float, required=True, help="supply of sign-off's drop analysis")
+    parser.add_argument("--ir-table", required=True, help="CSV of the drop per tile and supply")
+    main(parser.parse_args())
     print(f"{len(failures)} failed")
     sys.exit(1 if failures else 0)
