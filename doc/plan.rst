@@ -31,8 +31,23 @@ regulator drops in standby. Configuration, counters, clamps and the pass-through
    * - block
      - ``guntur_crc``
      - once
-     - planned 13,000 of its own, set from the first synthesis (runs/synth_counts.csv)
+     - 24,300 of its own after synthesis, against the first estimate of 13,000
      - M1 to M7, power on M8 and M9
+
+The block is about twice its first estimate because its registers were underestimated. Each
+port keeps five 32-bit counters three times (3,840 flops in all): the counter, a ``clk``-side
+hold register that the snapshot handshake loads at one clk edge, and a ``pclk``-side copy that
+APB reads. The two 385-bit edge registers and the fabric add the rest. We keep the measured size
+rather than the estimate.
+
+The ``pclk`` copy is what the snapshot rules need (guntur-crc interface, sections Counter
+registers and Where requests meet). A snapshot that ends with
+``pslverr`` because ``rst_n`` cut it must leave the readable values unchanged, although the hold
+register may already have been loaded at the acknowledge. ``presetn`` must clear the readable
+values, and the hold register has no reset so that a ``presetn`` cannot disturb a copy the
+``clk`` side may still be taking. Reading the hold register directly would also put 160 ``clk``
+flops per port behind the read mux with no handshake, while the copy keeps every read path in
+``pclk``.
 
 Ports and registers are specified in guntur-crc interface. Chip-level requirements (regulator,
 bumps, views) are in guntur-crc integration notes.
@@ -525,21 +540,29 @@ Tile:
 - VDD straps may cross the switched region on M5 and M6 without joining its rails, which gives
   the block more VDD entry points
 
-Block:
+The package's 50 um array puts 15 columns by 2 rows under the die, 30 sites at
+x = 23.2 + 50i and y = 25.2 or 75.2 um on the 746.3 x 100.4 um die, centred on it. The block
+fixes their assignment. The three supplies rotate along each row (VDD, VSS, VDD_RX from the
+west end of the south row), and the north row is shifted by one site (VSS, VDD_RX, VDD), so
+that no two neighbours share a net, both rows feed the switched regions, and each edge column
+has a VDD site 20 um from it: 10 sites each for VDD_RX, VSS and VDD. Each bump is given to
+sign-off as four points on each M9 strap of its net under its 16 um pad
+(``flow/guntur_crc/bumps.tcl`` writes them to ``signoff/guntur_crc.bumps.toml``, and the
+block flow stops when the committed copy differs from the floorplan's).
 
-- M8 and M9 straps joined down to the tiles' M6 pins through M7 vias
-- VDD_RX and VSS straps over the full block height above the tiles, denser than the stock grid,
-  so that both bump rows feed the switched regions
-- VDD straps over the strip and the bands, and full-height VDD straps on M8 and M9
+The block's grid joins the layers at right angles only, so that no via stack spans more than
+one layer pair:
 
-The package's 50 um array puts 15 columns by 2 rows under the die, 30 sites at x = 26.6 + 50i
-and y = 25.8 or 75.8 um, centred on the die. The block fixes their assignment. The three
-supplies rotate along each row (VDD_RX, VSS, VDD from the west end of the south row), and the
-north row is shifted by one site, so that no two neighbours share a net and both rows feed the
-switched regions: 10 sites each for VDD_RX, VSS and VDD. Each bump is given to sign-off as
-four points on each M9 strap of its net under its 16 um pad (``flow/guntur_crc/bumps.tcl``
-writes them to ``signoff/guntur_crc.bumps.toml``, and the block flow stops when the committed
-copy differs from the floorplan's).
+- M1 and M2 rails, and M5 straps (VDD and VSS, 0.12 um, pitch 4.32 um) over the strip, the
+  edge columns, the channels and the rows under the tiles
+- M6 straps (VDD and VSS, 0.288 um) over the strip and across the block below the
+  pass-through pin span, whose M6 wires cross the channels over the tiles' northern 30 um
+- M7 straps (VDD_RX, VSS and VDD, 0.288 um, pitch 2.56 um) north to south over the whole
+  block, tiles included, joined to each tile's M6 supply pins
+- M8 and M9 groups of the three supplies (1.6 um straps, pitch 7.8 um), and a narrow VDD and
+  VSS pair on M8 over the rows under the tiles
+
+The strip's first row is 1.3 um clear of the tiles, where the M5 straps begin.
 
 Sign-off charges a tile's whole power to each of its supplies at the block, which overstates
 VDD about six times. We confirm that from the block's ``ir/VDD.current.csv`` and give VDD the
@@ -562,13 +585,38 @@ APB         pclk    10 ns               APB fabric, register blocks, counter sna
 The two clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5%
 OCV at the slow and the fast corner.
 
-Both clocks enter at the middle of the block's north edge and run along the strip to each
-tile's clock pins and to the block's own registers. The tiles are built first, and the block
-tree delivers clk to each tile pin with the same delay and places its own registers (edge
-registers, counters, sequencer) at that delay plus the tiles' internal insertion delay. Port
-registers are held within 30 ps of the mean arrival. Because block sign-off times the tiles
-through their Liberty views, a flat timing run over both levels checks the paths between tiles,
-edge registers and counters.
+Both clocks enter at the middle of the block's north edge. The tiles are built first, and the
+block clocks its own registers (edge registers, counters, fabric, sequencer) and the tiles'
+registers at one mean arrival, so that the paths between them see only the tree's spread.
+Because block sign-off times the tiles through their Liberty views, a flat timing run over
+both levels checks the paths between tiles, edge registers and counters.
+
+Block clock tree
+----------------
+
+Each clock has the same tree, built by ``flow/guntur_crc/clock_tree.tcl``, which finds its
+sinks by query:
+
+- Trunk. A chain of BUFx12f (LVT) repeaters along the strip, one 4 um above each tile's clock
+  pin, four westward and four eastward from the port. Each repeater drives its tile's clock
+  pin and one tap. The two end repeaters also drive a tap for their edge column.
+- Taps. A BUFx12f (RVT) at the centroid of the block's registers over one tile (counters,
+  fabric and sequencer within half a channel of the tile), or of one edge column. A clk tap
+  serves 300 to 510 registers, a column tap 386, a pclk tap 110 to 235.
+- Trees. The tree builder builds a tree below each tap only (``-clk_nets``), with LVT
+  BUFx12f, BUFx8 and BUFx4f. Clock wires are estimated on M5 (19 ohm/um) rather than at the
+  platform's 51 ohm/um. The trunk and taps are not rebuilt.
+- Balance. At the slow corner, a tile's registers arrive at its pin's arrival plus the tile's
+  insertion delay (the mean of ``min_clock_tree_path`` and ``max_clock_tree_path`` in its slow
+  view, 200.8 ps for clk and 70.4 ps for pclk), and a tap's registers at the tap's input plus
+  the measured delay of its tree. The target is the latest of these. One BUFx2 (RVT) goes in
+  front of every tile pin and tap, so that the trunk's loads stay fixed, and further BUFx2
+  (about 23 ps each) bring each pin within half a buffer of its target.
+
+The trunk's end repeaters are the latest points (about 308 ps at SS for clk), so the target
+is the end tiles' registers, about 509 ps for clk and 423 ps for pclk. The middle taps and
+tiles take up to 11 delay buffers. Because each tile and its tap hang on the same repeater,
+the paths between a tile and the counters above it share the trunk up to that repeater.
 
 Each crossing between ``clk`` and ``pclk`` is a handshake or a level through a two-flop
 synchronizer. The SDC bounds each crossing and each asynchronous input by

@@ -1,6 +1,9 @@
 TILE_WORK     ?= $(CURDIR)/build/crc_tile
 TILE_CONFIG   := $(CURDIR)/flow/crc_tile/config.mk
 TILE_THREADS  ?= 4
+# The signed-off layout was built on 6 threads from the clock tree on; the router's result
+# depends on the count.
+TILE_ROUTE_THREADS ?= 6
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_RESULTS   = $(TILE_WORK)/results/asap7/crc_tile/base
 TILE_VIEWS    ?= $(TILE_WORK)/views
@@ -54,17 +57,17 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/plac
 	$(TILE_ORFS) do-place
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts
-	$(TILE_ORFS) do-cts do-5_1_grt
+	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_THREADS) do-cts do-5_1_grt
 
 # The router's own result is kept apart, so that the ECO always starts from it.
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	rm -f $(TILE_RESULTS)/5_2_route_router.odb
-	$(TILE_ORFS) do-5_2_route
+	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_2_route
 	cp $@ $(TILE_RESULTS)/5_2_route_router.odb
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_2_route.odb $(TILE_STAMPS)/final
 	$(if $(TILE_ECO),$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TILE_ECO) RUN_LOG_NAME_STEM=5_2_eco)
-	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # VIEWS
 # Each corner's Liberty is written in a session that holds only that corner, from the

@@ -2,8 +2,9 @@
 # Two rows of the package's 50 um array lie under the block, centred on the die, south row
 # first and west to east. The three supplies rotate along each row and the north row is
 # shifted by one site, so both rows feed the switched regions and no two neighbours share a
-# net. The rotation starts and ends on VDD, so that each edge column has a VDD site within
-# 30 um: the west column's registers had dropped 2.39% 70 um from the nearest one.
+# net. The south row starts on VDD and the north row ends on VDD, so that each edge column
+# has a VDD site within 20 um: the west column's registers had dropped 2.39% 70 um from the
+# nearest one.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_rows {

@@ -1,6 +1,6 @@
 BLOCK_WORK     ?= $(CURDIR)/build/guntur_crc
 BLOCK_CONFIG   := $(CURDIR)/flow/guntur_crc/config.mk
-BLOCK_THREADS  ?= 4
+BLOCK_THREADS  ?= 8
 BLOCK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BLOCK_RESULTS   = $(BLOCK_WORK)/results/asap7/guntur_crc/base
 
