@@ -81,6 +81,7 @@ proc build_clock_taps {clock pin_name} {
   dict set trunks east [dict get $trunks [[lindex $tiles end 2] getName]]
 
   # TAPS
+  # A tap buffer and its net must not share a name, which the Verilog netlist cannot hold.
   set taps {}
   dict for {group sinks} $groups {
     set sum_x 0
@@ -91,7 +92,7 @@ proc build_clock_taps {clock pin_name} {
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set count [llength $sinks]
-    set tap [odb::dbInst_create $block $tap_master ${clock}_tap_${group}]
+    set tap [odb::dbInst_create $block $tap_master ${clock}_tap_${group}_buffer]
     $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $tap setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${clock}_tap_${group}]
@@ -210,7 +211,7 @@ proc balance_clock {clock pin_name lib_file} {
       set arrival [clock_pin_arrival $pin $clock]
       dict set offsets $pin $insertion
       dict set natural $pin [expr {$arrival + $insertion}]
-    } elseif {[string match ${clock}_tap_* $name]} {
+    } elseif {[regexp "^${clock}_tap_\\S+_buffer\$" $name]} {
       set input [clock_pin_arrival $name/A $clock]
       set sum 0.0
       set count 0

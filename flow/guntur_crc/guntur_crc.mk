@@ -58,9 +58,17 @@ $(BLOCK_RESULTS)/5_1_grt.odb: $(BLOCK_RESULTS)/3_place.odb $(BLOCK_STAMPS)/cts
 	$(BLOCK_ORFS) do-cts do-5_1_grt
 
 $(BLOCK_RESULTS)/5_2_route.odb: $(BLOCK_RESULTS)/5_1_grt.odb
+	rm -f $(BLOCK_RESULTS)/5_2_route_router.odb
 	$(BLOCK_ORFS) do-5_2_route
+	cp $@ $(BLOCK_RESULTS)/5_2_route_router.odb
 
+# The ECO stage mends the last misses on the routed database, from the router's own copy.
+BLOCK_ECO ?=
+BLOCK_ECO_HOLD_MARGIN ?= 10
 $(BLOCK_RESULTS)/6_final.gds: $(BLOCK_RESULTS)/5_2_route.odb $(BLOCK_STAMPS)/final
+	$(if $(BLOCK_ECO),cp $(BLOCK_RESULTS)/5_2_route_router.odb $(BLOCK_RESULTS)/5_2_route.odb)
+	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco \
+	  BLOCK_ECO_HOLD_MARGIN=$(BLOCK_ECO_HOLD_MARGIN))
 	$(BLOCK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 block-check:
