@@ -8,6 +8,23 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 
+# RESET REMOVAL AND POWER-GOOD HOLD IN SHIFT MODE
+# The functional constraints bound these inputs with set_max_delay, under which repair sees no
+# hold check, so the first routed block missed in shift mode: rst_n removal at u_clk_reset_sync
+# by 57 ps at SS, presetn removal at u_pclk_reset_sync by 13 ps at FF and pwr_rx_good hold at
+# u_good_sync by 46 ps at SS. Chains of BUFx2 (about 25 ps each at SS, 12 ps at FF) go in
+# front of those pins.
+foreach {pattern stages name} {
+  u_clk_reset_sync/*/RESETN 4 rst_n_removal
+  u_pclk_reset_sync/*/RESETN 3 presetn_removal
+  u_power_seq/u_good_sync/meta_q*/D 3 pwr_rx_good_hold
+} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pattern] \
+      -buffer_name ${name}$stage -net_name ${name}_net$stage
+  }
+}
+
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree
 # is built, so the constraints are read again before timing repair. ORFS has unset SDC_FILE by
