@@ -6,21 +6,38 @@ FOURSTATE_BLOCK_SYNTH = $(CURDIR)/build/guntur_crc/results/asap7/guntur_crc/base
 # black box. Either can be replaced on the command line, for instance by the final netlists.
 FOURSTATE_BLOCK_V ?= $(if $(wildcard $(FOURSTATE_BLOCK_SYNTH)),$(FOURSTATE_BLOCK_SYNTH),$(FOURSTATE_WORK)/guntur_crc.v)
 
+# With both layout databases given, a cell is switched when its power pin is on VDD_RX, which
+# also catches the buffers that the flow adds. Without them the datapath units are found by name.
+FOURSTATE_TILE_ODB  ?=
+FOURSTATE_BLOCK_ODB ?=
+FOURSTATE_RUNS      ?= reset standby rail rail_at_fall
+FOURSTATE_SELFTESTS ?=
+FOURSTATE_JOBS      ?= 4
+
 FOURSTATE_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FOURSTATE_WRAPPERS = rtl/crc_sync.sv rtl/crc_reset_sync.sv rtl/crc_iso_clamp.sv
 FOURSTATE_RTL   = $(shell python3 -c 'import json; tile = set(json.load(open("designs/crc_tile.json"))["files"]); \
 	print(*[f for f in json.load(open("designs/guntur_crc.json"))["files"] if f not in tile])')
 FOURSTATE_BENCH = $(wildcard tests/fourstate/*.sv) scripts/fourstate.py
+FOURSTATE_ARGS  = --block $(FOURSTATE_BLOCK_V) --tile $(FOURSTATE_TILE_V) --jobs $(FOURSTATE_JOBS) \
+	$(if $(FOURSTATE_TILE_ODB),--tile-odb $(FOURSTATE_TILE_ODB)) \
+	$(if $(FOURSTATE_BLOCK_ODB),--block-odb $(FOURSTATE_BLOCK_ODB))
 
-.PHONY: fourstate-reset fourstate-rail fourstate-block
+.PHONY: fourstate fourstate-reset fourstate-rail fourstate-selftest fourstate-block
 
-fourstate-reset: $(FOURSTATE_BLOCK_V) $(FOURSTATE_TILE_V) $(FOURSTATE_BENCH)
-	python3 scripts/fourstate.py reset --block $(FOURSTATE_BLOCK_V) --tile $(FOURSTATE_TILE_V) \
-	  --work $(FOURSTATE_WORK)
+fourstate: $(FOURSTATE_BLOCK_V) $(FOURSTATE_TILE_V) $(FOURSTATE_BENCH)
+	python3 scripts/fourstate.py run $(FOURSTATE_ARGS) --runs "$(FOURSTATE_RUNS)" --work $(FOURSTATE_WORK)
 
-fourstate-rail: $(FOURSTATE_BLOCK_V) $(FOURSTATE_TILE_V) $(FOURSTATE_BENCH)
-	python3 scripts/fourstate.py rail --block $(FOURSTATE_BLOCK_V) --tile $(FOURSTATE_TILE_V) \
-	  --work $(FOURSTATE_WORK)
+fourstate-reset:
+	$(MAKE) fourstate FOURSTATE_RUNS=reset
+
+fourstate-rail:
+	$(MAKE) fourstate FOURSTATE_RUNS="rail rail_at_fall"
+
+# Each bad netlist must make its run fail. FOURSTATE_SELFTESTS picks some by name.
+fourstate-selftest: $(FOURSTATE_BLOCK_V) $(FOURSTATE_TILE_V) $(FOURSTATE_BENCH)
+	python3 scripts/fourstate.py selftest $(FOURSTATE_ARGS) --work $(FOURSTATE_WORK)/selftest \
+	  $(if $(FOURSTATE_SELFTESTS),--tests "$(FOURSTATE_SELFTESTS)")
 
 fourstate-block: $(FOURSTATE_WORK)/guntur_crc.v
 

@@ -1,15 +1,17 @@
 `timescale 1ns/1ps
 
 module fourstate_port #(
-  parameter integer PORT = 0
+  parameter integer PORT = 0,
+  parameter integer ENTRIES = 1024
 ) (
   input             clk,
   input      [31:0] cycle,
 
-  input             send,             // a rising edge sends FRAMES frames
-  input             noise,            // random words while the rail is down
-  input             armed,            // every packet-buffer word must match a sent word
-  input      [15:0] fcs32_map,
+  input             start,            // a rising edge plays frame set number set_index
+  input      [1:0]  set_index,
+  input             noise,            // random words while the rail is down, all to be dropped
+  input             armed,            // outputs outside a played set must be idle or abort-only
+  input             clear_aborts,
   output reg        busy,
 
   output reg        rx_valid,
@@ -30,19 +32,22 @@ module fourstate_port #(
   input      [7:0]  pb_frame_err,
   input             pb_abort,
 
-  output reg [31:0] good_frames,
-  output reg [31:0] fcs_frames,
-  output reg [31:0] words_pending,
+  output integer    compared,
+  output integer    abort_only,
   output integer    errors
 );
 
-  localparam integer FRAMES = 6;
-  localparam integer LATENCY = 7;        // rx_ sampled at edge n, pb_ sampled at edge n+7
-  localparam integer DEPTH = 256;
+  // FRAME SETS FROM THE MODEL
+  // Each entry holds the line word driven before an edge and the pb_ outputs that the model
+  // shows at that edge.
+  reg [255:0] frames [0:ENTRIES-1];
+  reg [31:0]  sets [0:3];
 
   integer seed;
 
   initial begin
+    $readmemh($sformatf("frames_port%0d.hex", PORT), frames);
+    $readmemh("frame_sets.hex", sets);
     seed = 1000 + PORT;
     busy = 1'b0;
     rx_valid = 1'b0;
@@ -51,181 +56,89 @@ module fourstate_port #(
     rx_sof = 8'd0;
     rx_eof = 8'd0;
     rx_chan = 4'd0;
-    good_frames = 0;
-    fcs_frames = 0;
+    compared = 0;
+    abort_only = 0;
     errors = 0;
   end
 
-  // CRC
-  function [31:0] crc_byte(input [31:0] crc, input [7:0] data, input fcs32);
-    integer bit_index;
-    reg feedback;
-    begin
-      crc_byte = crc;
-      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
-        feedback = crc_byte[0] ^ data[bit_index];
-        crc_byte = crc_byte >> 1;
-        if (feedback) begin
-          crc_byte = crc_byte ^ (fcs32 ? 32'hEDB88320 : 32'h00008408);
-        end
-      end
-    end
-  endfunction
+  integer position = 0;
+  integer last = 0;
 
-  // SENT WORDS
-  reg [63:0] sent_data [0:DEPTH-1];
-  reg [7:0]  sent_lane_valid [0:DEPTH-1];
-  reg [7:0]  sent_sof [0:DEPTH-1];
-  reg [7:0]  sent_eof [0:DEPTH-1];
-  reg [7:0]  sent_fcs_err [0:DEPTH-1];
-  reg [3:0]  sent_chan [0:DEPTH-1];
-  reg [31:0] sent_cycle [0:DEPTH-1];
-  integer    write_index = 0;
-  integer    read_index = 0;
-
-  always @(*) begin
-    words_pending = write_index - read_index;
-  end
-
-  // FRAME SENDER
-  // Channels 0 to 3 in turn, every third frame corrupted.
-  reg [7:0] frame [0:63];
-
-  task send_frame(input integer number);
-    integer length;
-    integer payload;
-    integer index;
-    integer lane;
-    integer words;
-    integer word;
-    reg [31:0] crc;
-    reg [3:0] chan;
-    reg fcs32;
-    reg corrupt;
-    begin
-      chan = number % 4;
-      fcs32 = fcs32_map[chan];
-      corrupt = (number % 3) == 2;
-      payload = 4 + ({$random(seed)} % 24);
-      crc = fcs32 ? 32'hFFFFFFFF : 32'h0000FFFF;
-      for (index = 0; index < payload; index = index + 1) begin
-        frame[index] = $random(seed);
-        crc = crc_byte(crc, frame[index], fcs32);
-      end
-      crc = ~crc;
-      length = payload + (fcs32 ? 4 : 2);
-      for (index = payload; index < length; index = index + 1) begin
-        frame[index] = crc[8 * (index - payload) +: 8];
-      end
-
-      crc = fcs32 ? 32'hFFFFFFFF : 32'h0000FFFF;
-      for (index = 0; index < length; index = index + 1) begin
-        crc = crc_byte(crc, frame[index], fcs32);
-      end
-      if (crc !== (fcs32 ? 32'hDEBB20E3 : 32'h0000F0B8)) begin
-        $display("FAIL port %0d: bench FCS generator gives residue %h", PORT, crc);
-        errors = errors + 1;
-      end
-
-      if (corrupt) begin
-        index = {$random(seed)} % payload;
-        frame[index] = frame[index] ^ (8'd1 << ({$random(seed)} % 8));
-        fcs_frames = fcs_frames + 1;
-      end else begin
-        good_frames = good_frames + 1;
-      end
-
-      words = (length + 7) / 8;
-      for (word = 0; word < words; word = word + 1) begin
-        @(negedge clk);
-        rx_valid = 1'b1;
-        rx_chan = chan;
-        rx_sof = (word == 0) ? 8'h01 : 8'h00;
-        rx_eof = 8'h00;
-        rx_lane_valid = 8'h00;
-        rx_data = 64'd0;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-          index = 8 * word + lane;
-          if (index < length) begin
-            rx_data[8 * lane +: 8] = frame[index];
-            rx_lane_valid[lane] = 1'b1;
-          end
-          if (index == length - 1) begin
-            rx_eof[lane] = 1'b1;
-          end
-        end
-        sent_data[write_index % DEPTH] = rx_data;
-        sent_lane_valid[write_index % DEPTH] = rx_lane_valid;
-        sent_sof[write_index % DEPTH] = rx_sof;
-        sent_eof[write_index % DEPTH] = rx_eof;
-        sent_fcs_err[write_index % DEPTH] = corrupt ? rx_eof : 8'h00;
-        sent_chan[write_index % DEPTH] = rx_chan;
-        sent_cycle[write_index % DEPTH] = cycle;
-        write_index = write_index + 1;
-      end
-
-      @(negedge clk);
-      rx_valid = 1'b0;
-      rx_sof = 8'd0;
-      rx_eof = 8'd0;
-    end
-  endtask
-
-  integer frame_number;
-
-  always @(posedge send) begin
+  always @(posedge start) begin
+    position = sets[2 * set_index];
+    last = sets[2 * set_index] + sets[2 * set_index + 1];
     busy = 1'b1;
-    for (frame_number = 0; frame_number < FRAMES; frame_number = frame_number + 1) begin
-      send_frame(frame_number);
-    end
-    busy = 1'b0;
   end
 
-  // Random words with random flags on every channel, all of which must be dropped.
+  always @(posedge clear_aborts) begin
+    abort_only = 0;
+  end
+
+  // LINE
+  reg [255:0] current;
+
   always @(negedge clk) begin
-    if (noise) begin
+    current = frames[position];
+    if (busy) begin
+      rx_valid = current[92];
+      rx_lane_valid = current[91:84];
+      rx_sof = current[83:76];
+      rx_eof = current[75:68];
+      rx_chan = current[67:64];
+      rx_data = current[63:0];
+    end else if (noise) begin
       rx_valid = 1'b1;
       rx_data = {$random(seed), $random(seed)};
       rx_lane_valid = $random(seed);
       rx_sof = $random(seed);
       rx_eof = $random(seed);
       rx_chan = $random(seed);
-    end else if (!busy) begin
+    end else begin
       rx_valid = 1'b0;
+      rx_lane_valid = 8'd0;
+      rx_sof = 8'd0;
+      rx_eof = 8'd0;
     end
   end
 
-  // SCOREBOARD
-  integer slot;
+  // PACKET BUFFER
+  wire [127:0] expected = frames[position][255:128];
+  wire [43:0]  flags = {pb_abort, pb_frame_err, pb_len_err, pb_fcs_err, pb_lane_valid, pb_sof, pb_eof};
+  wire [43:0]  expected_flags = {expected[116], expected[115:68]};
+  wire         expected_valid = expected[117];
+  wire         data_compared = expected[118];
 
   always @(posedge clk) begin
-    if (armed && pb_valid === 1'b1) begin
-      slot = read_index % DEPTH;
-      if (pb_abort !== 1'b0) begin
-        $display("FAIL port %0d cycle %0d: abort in traffic (pb_abort %b, chan %h)", PORT, cycle, pb_abort, pb_chan);
+    if (busy) begin
+      if (pb_valid !== expected_valid || flags !== expected_flags
+          || (expected_valid && pb_chan !== expected[67:64])
+          || (data_compared && pb_data !== expected[63:0])) begin
+        if (errors < 8) begin
+          $display("FAIL port %0d edge %0d: pb_ differs from the model at cycle %0d", PORT,
+                   position - sets[2 * set_index], cycle);
+          $display("NOTE   seen     valid %b abort %b chan %h lanes %b sof %b eof %b fcs %b len %b frame %b data %h",
+                   pb_valid, pb_abort, pb_chan, pb_lane_valid, pb_sof, pb_eof, pb_fcs_err, pb_len_err,
+                   pb_frame_err, pb_data);
+          $display("NOTE   expected valid %b abort %b chan %h lanes %b sof %b eof %b fcs %b len %b frame %b data %h",
+                   expected_valid, expected[116], expected[67:64], expected[91:84], expected[83:76],
+                   expected[75:68], expected[99:92], expected[107:100], expected[115:108], expected[63:0]);
+        end
         errors = errors + 1;
-      end else if (read_index == write_index) begin
-        $display("FAIL port %0d cycle %0d: packet-buffer word that was never sent", PORT, cycle);
+      end
+      compared = compared + expected_valid;
+      position = position + 1;
+      if (position == last) begin
+        busy = 1'b0;
+      end
+    end else if (armed) begin
+      if (pb_valid === 1'b1 && pb_abort === 1'b1 && flags[42:0] === 43'd0) begin
+        abort_only = abort_only + 1;
+      end else if (pb_valid !== 1'b0 || flags !== 44'd0) begin
+        if (errors < 8) begin
+          $display("FAIL port %0d cycle %0d: pb_ outside the frame sets is neither idle nor an abort-only word (valid %b abort %b lanes %b sof %b eof %b)",
+                   PORT, cycle, pb_valid, pb_abort, pb_lane_valid, pb_sof, pb_eof);
+        end
         errors = errors + 1;
-      end else begin
-        if (pb_data !== sent_data[slot] || pb_lane_valid !== sent_lane_valid[slot]
-            || pb_sof !== sent_sof[slot] || pb_eof !== sent_eof[slot] || pb_chan !== sent_chan[slot]) begin
-          $display("FAIL port %0d cycle %0d: word %0d is chan %h data %h valid %b sof %b eof %b, sent chan %h data %h valid %b sof %b eof %b",
-                   PORT, cycle, read_index, pb_chan, pb_data, pb_lane_valid, pb_sof, pb_eof,
-                   sent_chan[slot], sent_data[slot], sent_lane_valid[slot], sent_sof[slot], sent_eof[slot]);
-          errors = errors + 1;
-        end
-        if (pb_fcs_err !== sent_fcs_err[slot] || pb_len_err !== 8'd0 || pb_frame_err !== 8'd0) begin
-          $display("FAIL port %0d cycle %0d: word %0d status fcs %b len %b frame %b, expected fcs %b len 0 frame 0",
-                   PORT, cycle, read_index, pb_fcs_err, pb_len_err, pb_frame_err, sent_fcs_err[slot]);
-          errors = errors + 1;
-        end
-        if (cycle - sent_cycle[slot] != LATENCY) begin
-          $display("FAIL port %0d cycle %0d: word %0d took %0d cycles, expected %0d",
-                   PORT, cycle, read_index, cycle - sent_cycle[slot], LATENCY);
-          errors = errors + 1;
-        end
-        read_index = read_index + 1;
       end
     end
   end

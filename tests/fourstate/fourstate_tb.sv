@@ -18,6 +18,13 @@ module fourstate_tb;
     cycle <= cycle + 1;
   end
 
+  // Logs are read while long runs go on.
+  always @(posedge clk) begin
+    if (cycle % 256 == 0) begin
+      $fflush;
+    end
+  end
+
   // BLOCK
   reg            rst_n;
   reg            presetn;
@@ -101,15 +108,15 @@ module fourstate_tb;
   `include "fourstate_hooks.vh"
 
   // PORTS
-  reg          send = 1'b0;
+  reg          start = 1'b0;
+  reg  [1:0]   set_index = 2'd0;
   reg          noise = 1'b0;
   reg          armed = 1'b0;
-  reg  [15:0]  fcs32_map = 16'hFFFF;
+  reg          clear_aborts = 1'b0;
   wire [7:0]   busy;
-  wire [31:0]  good_frames [0:7];
-  wire [31:0]  fcs_frames [0:7];
-  wire [31:0]  words_pending [0:7];
-  wire [31:0]  port_errors [0:7];
+  integer      compared [0:7];
+  integer      abort_only [0:7];
+  integer      port_errors [0:7];
 
   genvar p;
   generate
@@ -119,10 +126,11 @@ module fourstate_tb;
       ) u_port (
         .clk           (clk),
         .cycle         (cycle),
-        .send          (send),
+        .start         (start),
+        .set_index     (set_index),
         .noise         (noise),
         .armed         (armed),
-        .fcs32_map     (fcs32_map),
+        .clear_aborts  (clear_aborts),
         .busy          (busy[p]),
         .rx_valid      (rx_valid[p]),
         .rx_data       (rx_data[64 * p +: 64]),
@@ -140,20 +148,36 @@ module fourstate_tb;
         .pb_len_err    (pb_len_err[8 * p +: 8]),
         .pb_frame_err  (pb_frame_err[8 * p +: 8]),
         .pb_abort      (pb_abort[p]),
-        .good_frames   (good_frames[p]),
-        .fcs_frames    (fcs_frames[p]),
-        .words_pending (words_pending[p]),
+        .compared      (compared[p]),
+        .abort_only    (abort_only[p]),
         .errors        (port_errors[p])
       );
     end
   endgenerate
 
+  // Tile configuration and counter values from the model
+  reg [31:0] port_config [0:31];
+  reg [31:0] port_counts [0:135];
+
+  // Counter value sets in port_counts, 17 words per port
+  localparam integer AFTER_SET0 = 0;
+  localparam integer AFTER_DRAIN = 5;
+  localparam integer AFTER_SET1 = 10;
+  localparam integer DRAIN_ABORTS = 15;
+  localparam integer OPEN_FRAMES = 16;
+
+  initial begin
+    $readmemh("port_config.hex", port_config);
+    $readmemh("port_counts.hex", port_counts);
+  end
+
   // CHECKS
   integer errors = 0;
-  integer reported [0:6];
+  integer reported [0:7];
   reg     check_clk_outputs = 1'b0;
   reg     check_pclk_outputs = 1'b0;
   reg     check_clamped = 1'b0;
+  reg     check_pb_known = 1'b0;
   reg     check_counters = 1'b0;
   reg     check_passthru = 1'b0;
 
@@ -165,11 +189,12 @@ module fourstate_tb;
   localparam integer PASSTHRU = 4;
   localparam integer APB = 5;
   localparam integer LINE = 6;
+  localparam integer PB_UNKNOWN = 7;
 
   integer kind;
 
   initial begin
-    for (kind = 0; kind < 7; kind = kind + 1) begin
+    for (kind = 0; kind < 8; kind = kind + 1) begin
       reported[kind] = 0;
     end
   end
@@ -190,6 +215,9 @@ module fourstate_tb;
   wire [1117:0] pb_all = {pb_valid, pb_data, pb_lane_valid, pb_sof, pb_eof, pb_chan, pb_fcs_err,
                           pb_len_err, pb_frame_err, pb_abort};
 
+  // The switched tile chains reach scan_out[4:0] through the block's own clamps.
+  wire [1122:0] clamped_all = {pb_all, scan_out[4:0]};
+
   // Outputs are sampled at the edge where the next block samples them.
   always @(posedge clk) begin
     if (check_clk_outputs && ^clk_controls === 1'bx) begin
@@ -199,8 +227,15 @@ module fourstate_tb;
       end
       fail(CLK_UNKNOWN, "unknown on a clk-domain control output");
     end
-    if (check_clamped && pb_all !== {1118{1'b0}}) begin
-      fail(CLAMP, "a clamped pb_ output is not 0 while the rail is down");
+    if (check_pb_known && ^pb_all === 1'bx) begin
+      fail(PB_UNKNOWN, "unknown at pb_ after the power-good fall");
+    end
+    if (check_clamped && clamped_all !== {1123{1'b0}}) begin
+      if (reported[CLAMP] < 8) begin
+        $display("NOTE cycle %0d: pb_valid %b pb_abort %b pb_fcs_err %h scan_out %b", cycle, pb_valid,
+                 pb_abort, pb_fcs_err, scan_out);
+      end
+      fail(CLAMP, "a clamped output is not 0 while the rail is down");
     end
     if (check_counters && |counter_unknown) begin
       if (reported[COUNTER] < 8) begin
@@ -211,8 +246,8 @@ module fourstate_tb;
   end
 
   always @(posedge pclk) begin
-    if (check_pclk_outputs && ^{pready, pslverr} === 1'bx) begin
-      fail(PCLK_UNKNOWN, "unknown on pready or pslverr");
+    if (check_pclk_outputs && ^{pready, pslverr, prdata} === 1'bx) begin
+      fail(PCLK_UNKNOWN, "unknown on pready, pslverr or prdata");
     end
   end
 
@@ -252,6 +287,7 @@ module fourstate_tb;
   reg [31:0] read_data;
   reg        read_error;
   reg        apb_busy = 1'b0;
+  integer    accesses = 0;
 
   always @(negedge pclk) begin
     if (!apb_busy) begin
@@ -264,6 +300,7 @@ module fourstate_tb;
     integer waited;
     begin
       apb_busy = 1'b1;
+      accesses = accesses + 1;
       @(negedge pclk);
       psel = 1'b1;
       penable = 1'b0;
@@ -288,38 +325,42 @@ module fourstate_tb;
     end
   endtask
 
+  // An access that must end with the given pslverr and, under mask, the given read data
+  task apb_expect(input write, input [15:0] address, input [31:0] data, input [31:0] expected,
+                  input [31:0] mask, input error);
+    begin
+      apb(write, address, data);
+      if (read_error !== error || ^(read_data & mask) === 1'bx || (read_data & mask) !== (expected & mask)) begin
+        $display("NOTE APB %0s %h: data %h pslverr %b, expected %h under mask %h and pslverr %b",
+                 write ? "write" : "read", address, read_data, read_error, expected, mask, error);
+        fail(APB, write ? "APB write wrong" : "APB read wrong");
+      end
+    end
+  endtask
+
   task apb_write(input [15:0] address, input [31:0] data);
     begin
-      apb(1'b1, address, data);
-      if (read_error !== 1'b0) begin
-        $display("NOTE APB write %h: pslverr %b", address, read_error);
-        fail(APB, "APB write refused");
-      end
+      apb_expect(1'b1, address, data, 32'd0, 32'd0, 1'b0);
     end
   endtask
 
   task apb_read(input [15:0] address, input [31:0] expected, input [31:0] mask);
     begin
-      apb(1'b0, address, 32'd0);
-      if (read_error !== 1'b0 || ^read_data === 1'bx || (read_data & mask) !== (expected & mask)) begin
-        $display("NOTE APB read %h: %h pslverr %b, expected %h under mask %h", address, read_data,
-                 read_error, expected, mask);
-        fail(APB, "APB read wrong");
-      end
+      apb_expect(1'b0, address, 32'd0, expected, mask, 1'b0);
     end
   endtask
 
-  task poll(input [15:0] address, input [31:0] bit_mask, input integer limit);
+  task poll(input [15:0] address, input [31:0] bit_mask, input [31:0] value, input integer limit);
     integer tries;
     begin
       tries = 0;
-      read_data = 32'd0;
-      while ((read_data & bit_mask) == 32'd0 && tries < limit) begin
+      apb(1'b0, address, 32'd0);
+      while ((read_data & bit_mask) !== value && tries < limit) begin
         apb(1'b0, address, 32'd0);
         tries = tries + 1;
       end
-      if ((read_data & bit_mask) == 32'd0) begin
-        $display("NOTE APB poll %h for %h: last read %h", address, bit_mask, read_data);
+      if ((read_data & bit_mask) !== value) begin
+        $display("NOTE APB poll %h for %h under %h: last read %h", address, value, bit_mask, read_data);
         fail(APB, "APB poll timed out");
       end
     end
@@ -328,26 +369,39 @@ module fourstate_tb;
   // Register map
   localparam [15:0] CHAN_ENABLE = 16'h0000;
   localparam [15:0] CHAN_FCS32 = 16'h0004;
+  localparam [15:0] LEN_MIN = 16'h0008;
   localparam [15:0] LEN_MAX = 16'h000C;
   localparam [15:0] CFG_STATUS = 16'h0010;
   localparam [15:0] SNAPSHOT = 16'h8000;
+  localparam [15:0] PWR_CTRL = 16'h8800;
   localparam [15:0] PWR_STATUS = 16'h8804;
   localparam [15:0] PWR_EVENT = 16'h8808;
 
-  task counters(input integer port);
+  localparam [31:0] RX_ACTIVE = 32'h1;
+  localparam [31:0] RX_OFF = 32'h2;
+  localparam [31:0] APPLIED = 32'h2;
+
+  task counters(input integer port, input integer offset);
     reg [15:0] base;
+    integer index;
     begin
       base = SNAPSHOT + 16'h0100 * port;
       apb_write(base, 32'd0);
-      apb_read(base + 16'h04, good_frames[port], 32'hFFFFFFFF);
-      apb_read(base + 16'h08, fcs_frames[port], 32'hFFFFFFFF);
-      apb_read(base + 16'h0C, 32'd0, 32'hFFFFFFFF);
-      apb_read(base + 16'h10, 32'd0, 32'hFFFFFFFF);
-      apb_read(base + 16'h14, 32'd0, 32'hFFFFFFFF);
+      for (index = 0; index < 5; index = index + 1) begin
+        apb_read(base + 16'h04 * (index + 1), port_counts[17 * port + offset + index], 32'hFFFFFFFF);
+      end
     end
   endtask
 
   // SEQUENCES
+  reg regulator = 1'b0;    // the bench's regulator follows pwr_rx_off_req
+  reg rail_down = 1'b0;
+  integer force_delay;
+  integer fall_cycle;
+  integer good_cycle;
+  reg     watch_wake = 1'b0;
+  reg [8*16-1:0] wake_reference;
+
   task reset_both;
     begin
       rst_n = 1'b0;
@@ -356,6 +410,9 @@ module fourstate_tb;
         begin
           repeat (64) @(posedge clk);
           #0.3 rst_n = 1'b1;
+          good_cycle = cycle;
+          wake_reference = "rst_n rose";
+          watch_wake = 1'b1;
           check_clk_outputs = 1'b1;
           check_counters = 1'b1;
           repeat (5 + PASSTHRU_CYCLES) @(posedge clk);
@@ -368,48 +425,208 @@ module fourstate_tb;
           repeat (4) @(posedge pclk);
         end
       join
+      armed = 1'b1;
     end
   endtask
 
-  task configure(input [15:0] fcs32);
+  // Registers that differ from their reset values
+  task configure;
     integer tile;
     begin
-      fcs32_map = fcs32;
       for (tile = 0; tile < 8; tile = tile + 1) begin
-        apb_write(16'h1000 * tile + CHAN_ENABLE, 32'h0000000F);
-        if (fcs32 != 16'hFFFF) begin
-          apb_write(16'h1000 * tile + CHAN_FCS32, fcs32);
+        apb_write(16'h1000 * tile + CHAN_ENABLE, port_config[4 * tile]);
+        if (port_config[4 * tile + 1] != 32'hFFFF) begin
+          apb_write(16'h1000 * tile + CHAN_FCS32, port_config[4 * tile + 1]);
+        end
+        if (port_config[4 * tile + 2] != 32'h4) begin
+          apb_write(16'h1000 * tile + LEN_MIN, port_config[4 * tile + 2]);
+        end
+        if (port_config[4 * tile + 3] != 32'h2580) begin
+          apb_write(16'h1000 * tile + LEN_MAX, port_config[4 * tile + 3]);
         end
       end
     end
   endtask
 
-  task traffic;
-    integer port;
+  task play(input integer number);
     begin
-      armed = 1'b1;
-      send = 1'b1;
-      @(negedge clk);
-      send = 1'b0;
-      @(negedge clk);
+      @(posedge clk);
+      #0.1;
+      set_index = number;
+      start = 1'b1;
+      @(posedge clk);
+      #0.1 start = 1'b0;
       wait (busy == 8'd0);
-      repeat (20) @(negedge clk);
-      for (port = 0; port < 8; port = port + 1) begin
-        if (words_pending[port] != 0) begin
-          $display("NOTE port %0d: %0d words sent and never seen at pb_", port, words_pending[port]);
-          fail(LINE, "line words lost");
-        end
-      end
-      armed = 1'b0;
+      $display("NOTE cycle %0d: frame set %0d played", cycle, number);
     end
   endtask
 
-  integer force_delay;
-  integer fall_cycle;
+  // Abort-only words seen on each port since the last call
+  task expect_aborts(input integer count, input integer offset, input [8*40-1:0] text);
+    integer port;
+    integer wanted;
+    begin
+      for (port = 0; port < 8; port = port + 1) begin
+        wanted = offset < 0 ? count : port_counts[17 * port + offset];
+        if (abort_only[port] != wanted) begin
+          $display("NOTE port %0d: %0d abort-only words in the %0s, expected %0d", port, abort_only[port],
+                   text, wanted);
+          fail(LINE, "wrong number of abort-only words");
+        end
+      end
+      @(negedge clk) clear_aborts = 1'b1;
+      @(negedge clk) clear_aborts = 1'b0;
+    end
+  endtask
+
+  // Accesses while the rail is down, all of which must behave as in normal operation
+  task registers_while_down(input [31:0] status, input [31:0] control, input [31:0] event_bits);
+    begin
+      apb_read(CHAN_ENABLE, port_config[0], 32'hFFFFFFFF);
+      apb_read(16'h7000 + CHAN_FCS32, port_config[29], 32'hFFFFFFFF);
+      apb_read(16'h3000 + LEN_MIN, port_config[14], 32'hFFFFFFFF);
+      apb_read(16'h4000 + LEN_MAX, port_config[19], 32'hFFFFFFFF);
+      apb_write(LEN_MAX, 32'h00001F00);
+      apb_read(LEN_MAX, 32'h00001F00, 32'hFFFFFFFF);
+      apb_write(16'h7000 + LEN_MIN, 32'h00000009);
+      apb_read(16'h7000 + LEN_MIN, 32'h00000009, 32'hFFFFFFFF);
+      apb_expect(1'b1, 16'h7000 + CFG_STATUS, 32'h3, 32'd0, 32'd0, 1'b1);
+      apb_expect(1'b0, 16'h7014, 32'd0, 32'd0, 32'd0, 1'b1);
+
+      // Configuration back to what the model uses, applied while the rail is still down
+      apb_write(LEN_MAX, port_config[3]);
+      apb_write(16'h7000 + LEN_MIN, port_config[30]);
+      poll(CFG_STATUS, 32'h3, APPLIED, 20);
+      poll(16'h7000 + CFG_STATUS, 32'h3, APPLIED, 20);
+
+      apb_read(PWR_CTRL, control, 32'hFFFFFFFF);
+      apb_read(PWR_STATUS, status, 32'hFFFFFFFF);
+      apb_read(PWR_EVENT, event_bits, 32'hFFFFFFFF);
+      apb_expect(1'b1, PWR_STATUS, 32'h0, 32'd0, 32'd0, 1'b1);
+      apb_expect(1'b0, 16'h880C, 32'd0, 32'd0, 32'd0, 1'b1);
+      apb_expect(1'b1, SNAPSHOT + 16'h0304, 32'h0, 32'd0, 32'd0, 1'b1);
+      apb_expect(1'b0, 16'h9000, 32'd0, 32'd0, 32'd0, 1'b1);
+    end
+  endtask
+
+  // RAIL
+
+  task rail_off;
+    begin
+      switched_force;
+      switched_lose_state;
+      noise = 1'b1;
+      rail_down = 1'b1;
+      $display("NOTE cycle %0d: power-good fell at cycle %0d, switched logic forced unknown", cycle, fall_cycle);
+    end
+  endtask
+
+  task rail_on;
+    begin
+      noise = 1'b0;
+      @(negedge clk);
+      switched_lose_state;
+      switched_release;
+      rail_down = 1'b0;
+
+      // pb_data carries no meaning while pb_valid is 0, and it may stay unknown until words flow.
+      check_pb_known = 1'b0;
+      repeat (4) @(negedge clk);
+      #0.3 pwr_rx_good = 1'b1;
+      good_cycle = cycle;
+      wake_reference = "power-good rose";
+      watch_wake = 1'b1;
+
+      // Isolation stays closed for the settling count after power-good returns.
+      repeat (200) @(posedge clk);
+      check_clamped = 1'b0;
+    end
+  endtask
+
+  always @(posedge pwr_rx_off_req) begin
+    if (regulator) begin
+      repeat (16) @(posedge clk);
+      #0.2 pwr_rx_good = 1'b0;
+      fall_cycle = cycle;
+      check_pb_known = 1'b1;
+      #(force_delay * 1.0);
+      check_clamped = 1'b1;
+      rail_off;
+    end
+  end
+
+  always @(negedge pwr_rx_off_req) begin
+    if (regulator && rail_down) begin
+      repeat (8) @(posedge clk);
+      rail_on;
+    end
+  end
+
+  // WAKE ORDER
+  // Tile 0's registered controls must start the clock, release isolation under the reset,
+  // release the reset and then lower pwr_stop, each once after the rail returns.
+  localparam integer RESET_HOLD = 16;
+
+  reg [3:0] power_before;
+  reg [3:0] wake_steps [0:3];
+  integer   wake_step;
+  integer   wake_cycle [0:3];
+
+  initial begin
+    wake_steps[0] = 4'b1111;
+    wake_steps[1] = 4'b1011;
+    wake_steps[2] = 4'b1010;
+    wake_steps[3] = 4'b0010;
+  end
+
+  always @(posedge watch_wake) begin
+    wake_step = 0;
+    power_before = tile_power;
+    if (power_before !== 4'b1101) begin
+      $display("NOTE cycle %0d: tile 0 power controls %b (stop iso clk_en srst)", cycle, power_before);
+      fail(LINE, "tile controls not in WAIT_GOOD when the rail returns");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (watch_wake && tile_power !== power_before) begin
+      if (wake_step < 4 && tile_power === wake_steps[wake_step]) begin
+        wake_cycle[wake_step] = cycle;
+        wake_step = wake_step + 1;
+      end else begin
+        $display("NOTE cycle %0d: tile 0 power controls %b after %b", cycle, tile_power, power_before);
+        fail(LINE, "tile controls changed out of the wake order");
+      end
+      power_before = tile_power;
+    end
+  end
+
+  task check_wake;
+    begin
+      watch_wake = 1'b0;
+      if (wake_step != 4) begin
+        $display("NOTE cycle %0d: %0d of 4 wake steps seen", cycle, wake_step);
+        fail(LINE, "wake steps missing");
+      end else begin
+        $display("FIGURE wake_cycles clock on %0d, isolation off %0d, reset off %0d, pwr_stop off %0d cycles after %0s",
+                 wake_cycle[0] - good_cycle, wake_cycle[1] - good_cycle, wake_cycle[2] - good_cycle,
+                 wake_cycle[3] - good_cycle, wake_reference);
+        if (wake_cycle[1] - wake_cycle[0] < RESET_HOLD) begin
+          fail(LINE, "isolation released before the reset hold ended");
+        end
+      end
+    end
+  endtask
+
+  // MAIN SEQUENCE
   integer pb_unknown_edges;
+  integer first_pb_unknown;
+  integer last_pb_unknown;
   integer first_counter_unknown;
   integer measuring;
   integer port;
+  integer cycle_limit;
+  integer stop_after_down;
   reg [8*16-1:0] test;
 
   initial begin
@@ -419,78 +636,109 @@ module fourstate_tb;
     if (!$value$plusargs("force_delay=%d", force_delay)) begin
       force_delay = 8;
     end
+    if (!$value$plusargs("stop_after_down=%d", stop_after_down)) begin
+      stop_after_down = 0;
+    end
     $display("NOTE %0s run, %0d switched cells (%0d flops) forced, %0d counter flops watched",
              test, SWITCHED_CELLS, SWITCHED_FLOPS, COUNTER_FLOPS);
 
+    // BRING-UP
     reset_both;
+    configure;
+    poll(PWR_STATUS, RX_ACTIVE, RX_ACTIVE, 20);
+    check_wake;
+
+    // Tiles apply in the order written, and the model comparison finds any tile that did not.
+    poll(16'h7000 + CFG_STATUS, 32'h3, APPLIED, 20);
+    $display("NOTE cycle %0d: active and configured", cycle);
+    expect_aborts(16, -1, "flush after reset");
+    play(0);
 
     if (test == "reset") begin
-      configure(16'hFFFF);
-      poll(PWR_STATUS, 32'h1, 20);
-      poll(CFG_STATUS + 16'h7000, 32'h2, 20);
-      $display("NOTE cycle %0d: active and configured", cycle);
-      traffic;
-    end else begin
-      // BRING-UP AND TRAFFIC
-      configure(16'h000A);
-      poll(PWR_STATUS, 32'h1, 20);
-      poll(CFG_STATUS + 16'h7000, 32'h2, 20);
-      $display("NOTE cycle %0d: active and configured", cycle);
-      traffic;
-      repeat (10) @(negedge clk);
+      counters(0, AFTER_SET0);
+    end else if (test == "standby") begin
+      // STANDBY
+      regulator = 1'b1;
+      apb_write(PWR_CTRL, 32'h1);
+      poll(PWR_STATUS, 32'h7, RX_OFF, 200);
+      $display("NOTE cycle %0d: sequencer in OFF, rail down since cycle %0d", cycle, fall_cycle + force_delay);
+      if (!rail_down) begin
+        fail(LINE, "the rail did not drop in standby");
+      end
+      expect_aborts(0, DRAIN_ABORTS, "standby drain");
+      registers_while_down(RX_OFF, 32'h1, 32'h0);
+      for (port = 0; port < 8 && stop_after_down == 0; port = port + 1) begin
+        counters(port, AFTER_DRAIN);
+      end
+      $display("NOTE cycle %0d: registers checked in standby, %0d pass-through words so far", cycle,
+               passthru_words);
 
-      // POWER-GOOD FALLS
+      // WAKE
+      if (stop_after_down == 0) begin
+        apb_write(PWR_CTRL, 32'h0);
+        poll(PWR_STATUS, 32'h7, RX_ACTIVE | 32'h4, 80);
+        $display("NOTE cycle %0d: active again, power-good returned at cycle %0d", cycle, good_cycle);
+        check_wake;
+        expect_aborts(16, -1, "flush after the wake");
+        play(1);
+        counters(0, AFTER_SET1);
+        counters(7, AFTER_SET1);
+      end
+    end else begin
+      // POWER-GOOD LOST IN ACTIVE
+      repeat (10) @(negedge clk);
       #0.2 pwr_rx_good = 1'b0;
       fall_cycle = cycle;
       if (force_delay == 0) begin
         check_clk_outputs = 1'b0;
         check_counters = 1'b0;
+        armed = 1'b0;
         measuring = 1;
+      end else begin
+        check_pb_known = 1'b1;
       end
       #(force_delay * 1.0);
-      switched_force;
-      switched_lose_state;
       check_clamped = force_delay > 0;
-      noise = 1'b1;
-      $display("NOTE cycle %0d: power-good fell at cycle %0d, switched logic forced unknown",
-               cycle, fall_cycle);
+      rail_off;
 
       if (force_delay == 0) begin
         repeat (40) @(posedge clk);
         measuring = 0;
-        $display("FIGURE fall_window_pb_unknown_edges %0d", pb_unknown_edges);
+        // Edges are numbered from 1, the first clk edge after the fall.
+        $display("FIGURE fall_window_pb_unknown_edges %0d, from edge %0d to edge %0d after the fall",
+                 pb_unknown_edges, first_pb_unknown - fall_cycle + 1, last_pb_unknown - fall_cycle + 1);
         if (first_counter_unknown >= 0) begin
           $display("FIGURE fall_window_counters_unknown_from_edge %0d, ports %b still unknown 40 cycles after the fall",
-                   first_counter_unknown - fall_cycle, counter_unknown);
+                   first_counter_unknown - fall_cycle + 1, counter_unknown);
         end else begin
           $display("FIGURE fall_window_counters_unknown_from_edge none");
         end
       end else begin
         // RAIL DOWN
-        apb_read(CFG_STATUS, 32'h2, 32'h3);
-        apb_write(LEN_MAX, 32'h00001F00);
-        apb_read(LEN_MAX, 32'h00001F00, 32'hFFFFFFFF);
-        apb_read(16'h7000 + CHAN_ENABLE, 32'h0000000F, 32'hFFFFFFFF);
-        apb_write(16'h7000 + LEN_MAX, 32'h00001F07);
-        apb_read(16'h7000 + LEN_MAX, 32'h00001F07, 32'hFFFFFFFF);
-        apb_read(PWR_STATUS, 32'h0, 32'h7);
-        apb_read(PWR_EVENT, 32'h1, 32'h1);
-        counters(0);
-        poll(CFG_STATUS + 16'h7000, 32'h2, 20);
-        $display("NOTE cycle %0d: rail down, %0d pass-through words checked", cycle, passthru_words);
+        expect_aborts(0, -1, "rail loss");
+        registers_while_down(32'h0, 32'h0, 32'h1);
+        apb_write(PWR_EVENT, 32'h1);
+        apb_read(PWR_EVENT, 32'h0, 32'hFFFFFFFF);
+        if (stop_after_down == 0) begin
+          counters(0, AFTER_SET0);
+          counters(3, AFTER_SET0);
+          counters(7, AFTER_SET0);
+        end
+        $display("NOTE cycle %0d: rail down, %0d pass-through words so far", cycle, passthru_words);
 
         // RAIL RETURNS
-        noise = 1'b0;
-        @(negedge clk);
-        switched_lose_state;
-        switched_release;
-        repeat (4) @(negedge clk);
-        check_clamped = 1'b0;
-        #0.3 pwr_rx_good = 1'b1;
-        poll(PWR_STATUS, 32'h1, 20);
-        $display("NOTE cycle %0d: active again", cycle);
-        traffic;
-        counters(0);
+        if (stop_after_down == 0) begin
+          fork
+            rail_on;
+            poll(PWR_STATUS, 32'h7, RX_ACTIVE | 32'h4, 80);
+          join
+          $display("NOTE cycle %0d: active again, power-good returned at cycle %0d", cycle, good_cycle);
+          check_wake;
+          expect_aborts(16, -1, "flush after the rail returned");
+          play(1);
+          counters(0, AFTER_SET1);
+          counters(7, AFTER_SET1);
+        end
       end
     end
 
@@ -498,7 +746,9 @@ module fourstate_tb;
     for (port = 0; port < 8; port = port + 1) begin
       errors = errors + port_errors[port];
     end
-    $display("NOTE %0d pass-through words checked", passthru_words);
+    $display("NOTE %0d pass-through words, %0d APB accesses, %0d words compared with the model",
+             passthru_words, accesses, compared[0] + compared[1] + compared[2] + compared[3]
+             + compared[4] + compared[5] + compared[6] + compared[7]);
     $display("DONE %0s run at cycle %0d with %0d failed checks", test, cycle, errors);
     $finish;
   end
@@ -508,12 +758,18 @@ module fourstate_tb;
     measuring = 0;
     pb_unknown_edges = 0;
     first_counter_unknown = -1;
+    first_pb_unknown = -1;
+    last_pb_unknown = -1;
   end
 
   always @(posedge clk) begin
     if (measuring) begin
       if (^pb_all === 1'bx) begin
         pb_unknown_edges = pb_unknown_edges + 1;
+        if (first_pb_unknown < 0) begin
+          first_pb_unknown = cycle;
+        end
+        last_pb_unknown = cycle;
       end
       if (|counter_unknown && first_counter_unknown < 0) begin
         first_counter_unknown = cycle;
@@ -521,9 +777,14 @@ module fourstate_tb;
     end
   end
 
+  // The run ends with a failure at a fixed number of cycles, whatever it waits for.
   initial begin
-    #8000;
-    $display("FAIL simulation time limit reached");
+    if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
+      cycle_limit = 20000;
+    end
+    wait (cycle == cycle_limit);
+    $display("FAIL simulation cycle limit of %0d reached", cycle_limit);
+    $display("DONE %0s run at cycle %0d with %0d failed checks", test, cycle, errors + 1);
     $finish;
   end
 
