@@ -1,3 +1,13 @@
+# SLEW
+# Long strip nets on repair buffers (the APB write data to the eastern tiles, 280 um on a
+# BUFx3) met the slew limit on the global route's estimate and missed it by up to 80 ps at SS
+# once extracted, so the design is repaired again with a margin.
+source [file join [file dirname [info script]] place.tcl]
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 10 -verbose
+detailed_placement
+global_route -end_incremental
+
 # STRIP CUTS
 # The north strip is the only east-west corridor. Count the nets whose guides on the
 # horizontal layers cross a cut at the middle of each tile and of each channel, against the
