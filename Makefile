@@ -13,6 +13,7 @@ include flow/stamps.mk
 include flow/crc_tile/crc_tile.mk
 include flow/guntur_crc/guntur_crc.mk
 include flow/fourstate.mk
+include flow/views.mk
 
 TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 BLOCK_SYNTH_V   = $(BLOCK_RESULTS)/1_2_yosys.v
@@ -26,17 +27,26 @@ model-test:
 
 FUNC_CHECKS ?= lock,design,bench,mutants,coverage
 
-func-signoff:
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only $(FUNC_CHECKS) || exit 1; \
-	done
+.PHONY: $(addprefix func-signoff-,$(LEVELS))
+
+func-signoff: $(addprefix func-signoff-,$(LEVELS))
+
+# FUNC_CORES_crc_tile and FUNC_CORES_guntur_crc set a level's cores (empty: the command's default).
+$(addprefix func-signoff-,$(LEVELS)): func-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*))
 
 # EARLY CONSTRAINT CHECKS
 
-# The block is synthesized against the placed tile's views, since CI does not route the tile.
-early: tile-place tile-early-views
+.PHONY: early-tile early-block
+
+early: early-tile early-block
+
+early-tile: tile-place
 	$(SIGNOFF) run signoff/crc_tile.toml --early $(TILE_PLACED_ODB)
-	$(MAKE) block-synth TILE_VIEWS=$(TILE_EARLY_VIEWS) BLOCK_TILE=
+
+# The block is synthesized against the placed tile's views, since CI does not route the tile.
+early-block: tile-early-views
+	$(MAKE) -j 1 block-synth TILE_VIEWS=$(TILE_EARLY_VIEWS) BLOCK_TILE=
 	$(SIGNOFF) run signoff/guntur_crc.toml --early $(BLOCK_SYNTH_V)
 
 floorplan-check: tile-place
@@ -49,9 +59,30 @@ TILE_FINAL_ODB  = $(TILE_RESULTS)/6_final.odb
 BLOCK_FINAL_ODB = $(BLOCK_RESULTS)/6_final.odb
 SIGNOFF_REPORTS ?= build/signoff
 
+TILE_REPORT     ?= $(SIGNOFF_REPORTS)/crc_tile/report.json
+BLOCK_REPORT    ?= $(SIGNOFF_REPORTS)/guntur_crc/report.json
+BLOCK_BUMPS     ?= signoff/guntur_crc.bumps.toml
+BLOCK_LIMITS    ?= signoff/guntur_crc.limits.toml
+TARGETS_OUT     ?= build/targets
+TARGETS_THREADS ?= 2
+
+# Sign-off analyses the drop at the typical corner's supply. The own block analysis charges each
+# tile's supply only with that supply's current, and must first agree with sign-off where both
+# count the same currents. Sign-off feeds a bump point as one node and the own analysis over the
+# strap's width, which moves a figure by up to about 0.1 points (percent of the supply).
+IR_SUPPLY_VOLTS ?= 0.70
+IR_AGREE        ?= 0.1
+
 targets:
+	mkdir -p $(TARGETS_OUT)
 	$(PYTHON) scripts/check_targets.py $(TILE_FINAL_ODB) $(TILE_PLACED_ODB) $(BLOCK_FINAL_ODB) \
-	    $(SIGNOFF_REPORTS)/crc_tile/report.json $(SIGNOFF_REPORTS)/guntur_crc/report.json
+	    $(TILE_REPORT) $(BLOCK_REPORT) --supply-volts $(IR_SUPPLY_VOLTS) \
+	    --ir-table $(TARGETS_OUT)/ir_tiles.csv; checks=$$?; \
+	$(PYTHON) scripts/ir_block_rails.py --block-database $(BLOCK_FINAL_ODB) --tile-database $(TILE_FINAL_ODB) \
+	    --block-report $(BLOCK_REPORT) --tile-report $(TILE_REPORT) --bumps $(BLOCK_BUMPS) \
+	    --limits $(BLOCK_LIMITS) --supply-volts $(IR_SUPPLY_VOLTS) --tolerance $(IR_AGREE) \
+	    --threads $(TARGETS_THREADS) --out $(TARGETS_OUT)/ir_block_rails; rails=$$?; \
+	test $$checks -eq 0 -a $$rails -eq 0
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads each level's sign-off netlist and parasitics (% stands for the corner). With
@@ -68,8 +99,11 @@ FLAT_BLOCK_NETLIST   ?= $(FLAT_BLOCK_DIR)/layout/final.v
 FLAT_BLOCK_SPEF      ?= $(FLAT_BLOCK_DIR)/parasitics/%.spef
 FLAT_NO_BLOCK_SPEF   ?= 0
 FLAT_MODES           ?= func standby shift
+FLAT_TILE_SDC        ?= constraints/crc_tile
 FLAT_MAX_UNANNOTATED ?= 10
 FLAT_THREADS         ?= 4
+FLAT_JOBS            ?= 0
+FLAT_TIMEOUT         ?= 3600
 FLAT_OUT             ?= build/flat_timing
 
 # The tile's flow places every Vt that either level uses, so its Liberty lists serve both.
@@ -77,46 +111,92 @@ FLAT_OUT             ?= build/flat_timing
 flat_kit_libs = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(TILE_WORK) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 FLAT_ARGS = --modes $(FLAT_MODES) --max-unannotated $(FLAT_MAX_UNANNOTATED) --threads $(FLAT_THREADS) \
+	--jobs $(FLAT_JOBS) --timeout $(FLAT_TIMEOUT) \
 	--slow-libs "$(call flat_kit_libs,WC)" --fast-libs "$(call flat_kit_libs,BC)"
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --top guntur_crc --out $(FLAT_OUT)/guntur_crc \
 	    --netlists $(FLAT_TILE_NETLIST) $(FLAT_BLOCK_NETLIST) \
 	    $(if $(filter 1,$(FLAT_NO_BLOCK_SPEF)),,--spef $(FLAT_BLOCK_SPEF)) \
-	    --instances $(addprefix u_tile,0 1 2 3 4 5 6 7) --instance-spef $(FLAT_TILE_SPEF)
+	    --instances $(addprefix u_tile,0 1 2 3 4 5 6 7) --instance-spef $(FLAT_TILE_SPEF) \
+	    --instance-constraints $(FLAT_TILE_SDC)
 
 # The tile alone, to compare with its own sign-off
 flat-timing-tile:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --top crc_tile --out $(FLAT_OUT)/crc_tile \
 	    --netlists $(FLAT_TILE_NETLIST) --spef $(FLAT_TILE_SPEF)
 
+# Paths across the tile pins, flat and in the block through the tile's Liberty view (% stands
+# for slow or fast), matched by tile pin. Not part of sign-off. BOUNDARY_TABLE_ONLY=1 prints the
+# table of the last run again.
+.PHONY: boundary-paths
+
+BOUNDARY_TILE_LIB   ?= $(TILE_VIEWS)/crc_tile_%.lib
+BOUNDARY_WORST      ?= 5
+BOUNDARY_TABLE_ONLY ?= 0
+BOUNDARY_OUT        ?= $(FLAT_OUT)/boundary
+
+boundary-paths:
+	$(PYTHON) scripts/boundary_paths.py --modes $(FLAT_MODES) --threads $(FLAT_THREADS) --timeout $(FLAT_TIMEOUT) \
+	    --slow-libs "$(call flat_kit_libs,WC)" --fast-libs "$(call flat_kit_libs,BC)" \
+	    --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-liberty $(BOUNDARY_TILE_LIB) \
+	    --block-netlist $(FLAT_BLOCK_NETLIST) --block-spef $(FLAT_BLOCK_SPEF) \
+	    --instances $(addprefix u_tile,0 1 2 3 4 5 6 7) --instance-constraints $(FLAT_TILE_SDC) \
+	    --worst $(BOUNDARY_WORST) --out $(BOUNDARY_OUT) $(if $(filter 1,$(BOUNDARY_TABLE_ONLY)),--table-only)
+
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS OF THE FINAL NETLISTS
 
-.PHONY: scan-shift fourstate-final
+.PHONY: scan-shift scan-shift-selftest fourstate-final
+
+SCAN_THREADS ?= 4
+SCAN_TIMEOUT ?= 1200
+SCAN_ARGS     = --threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT)
 
 scan-shift: $(TILE_VIEWS)/crc_tile.v $(TILE_VIEWS)/scan_chains.csv $(BLOCK_RESULTS)/6_final.gds
-	$(PYTHON) scripts/scan_shift_sim.py $(TILE_VIEWS)/crc_tile.v --top crc_tile \
+	$(PYTHON) scripts/scan_shift_sim.py $(TILE_VIEWS)/crc_tile.v --top crc_tile $(SCAN_ARGS) \
 	    --chains $(TILE_VIEWS)/scan_chains.csv --work build/scan/crc_tile_final
-	$(PYTHON) scripts/scan_shift_sim.py $(BLOCK_RESULTS)/6_final.v $(TILE_VIEWS)/crc_tile.v --top guntur_crc \
+	$(PYTHON) scripts/scan_shift_sim.py $(BLOCK_RESULTS)/6_final.v $(TILE_VIEWS)/crc_tile.v --top guntur_crc $(SCAN_ARGS) \
 	    --chains $(BLOCK_RESULTS)/scan_chains.csv --work build/scan/guntur_crc_final
 
+# Bad copies of the tile's netlist and chain table, each of which must fail
+scan-shift-selftest: $(TILE_VIEWS)/crc_tile.v $(TILE_VIEWS)/scan_chains.csv
+	$(PYTHON) tests/scan/scan_shift_selftest.py $(TILE_VIEWS)/crc_tile.v --top crc_tile \
+	    --chains $(TILE_VIEWS)/scan_chains.csv --threads $(SCAN_THREADS) --work build/scan/selftest
+
 fourstate-final: $(TILE_VIEWS)/crc_tile.v $(BLOCK_RESULTS)/6_final.gds
-	$(MAKE) fourstate-reset fourstate-rail FOURSTATE_BLOCK_V=$(BLOCK_RESULTS)/6_final.v \
-	    FOURSTATE_TILE_V=$(TILE_VIEWS)/crc_tile.v FOURSTATE_WORK=build/fourstate/final
+	$(MAKE) fourstate FOURSTATE_BLOCK_V=$(BLOCK_RESULTS)/6_final.v FOURSTATE_TILE_V=$(TILE_VIEWS)/crc_tile.v \
+	    FOURSTATE_BLOCK_ODB=$(BLOCK_FINAL_ODB) FOURSTATE_TILE_ODB=$(TILE_FINAL_ODB) \
+	    FOURSTATE_RUNS="reset standby rail rail_at_fall" FOURSTATE_WORK=build/fourstate/final
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the command at each level, then the project's
 # own scripts. Sign-off records each run in runs/signoff.csv.
 
-signoff: tile-views block-final
+signoff: tile-views block-final views
 	$(SIGNOFF) run signoff/crc_tile.toml --record; tile=$$?; \
 	$(SIGNOFF) run signoff/guntur_crc.toml --record; block=$$?; \
 	$(MAKE) -k scan-shift fourstate-final flat-timing targets; own=$$?; \
 	test $$tile -eq 0 -a $$block -eq 0 -a $$own -eq 0
 
 # CI
+# Function sign-off and the tile's flow do not depend on each other, so they run side by side.
+# The block's sign-off gets one core more than the tile's, since its mutants take longest.
+# ORFS must run in a serial make, because a parallel one synthesizes twice (one recipe for two
+# outputs) and can start a stage's steps together. The flow's metric reports are not read in CI
+# and are left out.
+CI_JOBS        ?= 4
+CI_TILE_CORES  ?= 2
+CI_BLOCK_CORES ?= 3
 
-ci: model-test func-signoff early floorplan-check
+.PHONY: ci-flow
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test func-signoff ci-flow \
+	    FUNC_CORES_crc_tile=$(CI_TILE_CORES) FUNC_CORES_guntur_crc=$(CI_BLOCK_CORES) SKIP_REPORT_METRICS=1
+
+ci-flow:
+	$(MAKE) -j 1 tile-place
+	$(MAKE) early floorplan-check
 
 clean:
 	rm -rf build/*

@@ -15,7 +15,7 @@ Synthesis and placement
 
 - 24,287 cells of the block's own (24,295 with the eight tiles), against the estimate of
   13,000, as in signoff/pending.
-- Die 753.3 x 101.5 um, eight tiles in one row at a pitch of 91.1 um, channels 9.6 um.
+- Die 746.3 x 100.4 um, eight tiles in one row at a pitch of 91.152 um, channels 9.666 um.
 - Eight scan chains (doc/plan.rst, section Scan): 5,014 to 5,016 flops on the VDD_RX chains,
   3,917 and 3,918 on the two VDD chains on ``clk`` and 2,498 on the ``pclk`` chain.
 

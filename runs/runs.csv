@@ -18,3 +18,5 @@ crc_tile_eco-hold,tile,5_2_route,,,,,,,routed-database hold ECO: 3 delay cells; 
 guntur_crc_trunk-grt,block,5_1_grt,-0.056,-0.153,0.010,0,,,routed tile views; own clock trunk to the tile pins; hold repaired; setup misses only at u_tile0/scan_in from the middle of the north edge
 crc_tile_signoff,tile,6_final,0.054,0.000,0.007,0,0,3535,fourth whole sign-off after the rebuild from the clock tree with 15 ps more hold margin on pt_in_: SIGNOFF PASS; IR 0.37/0.30/0.38%
 guntur_crc_signoff,block,6_final,-0.053,-0.053,-0.124,0,692,4126,first whole sign-off of the routed block: FAIL crossings ir drc slack clocks electrical; IR VDD 2.39 VDD_RX 2.09 VSS 5.09%
+guntur_crc_block-tree,block,4_cts,-0.002,,0.008,,,57273,designed tree: trunk along the strip and a tap per tile span and edge column; registers at 504.0 ps (clk) and 416.2 ps (pclk) at SS; 1558 hold buffers
+guntur_crc_block-tree,block,5_1_grt,0.003,0.000,0.010,0,,57555,global route of the designed tree with M6/M7 block grid and scan outputs above their tiles; 7 more hold buffers

@@ -50,10 +50,13 @@ measure, and each was seen to fail on a bad input:
 | script | what it checks |
 |---|---|
 | `scripts/check_floorplan.py`, `scripts/check_block_floorplan.py` | placed tile and block against the floorplan targets (utilization, regions, pins, straps, layers, channels) |
-| `scripts/check_targets.py` (`make targets`) | SLVT share, tile utilization and shape, region utilization, channel widths, M8/M9 straps, IR at 1.25 times peak summed over both levels |
+| `scripts/check_targets.py` (`make targets`) | SLVT share, tile utilization and shape, region utilization, channel widths, M8/M9 straps, and the per-tile IR table: each tile's drop plus the block's at 1.25 times peak against 3% |
+| `scripts/ir_block_rails.py` (`make targets`) | the block's static drop with each tile's VDD and VDD_RX charged with its own current, where sign-off charges the tile's whole power to every rail; it must agree with sign-off within 0.1 points where both count the same currents |
 | `scripts/flat_timing.py` (`make flat-timing`) | setup and hold across both levels in sta, both netlists and each tile's SPEF by instance, every mode at SS and FF |
-| `scripts/scan_shift_sim.py` (`make scan-shift`) | a pattern flushed through every chain of the final netlists |
-| `scripts/fourstate.py` (`make fourstate-final`) | four-state simulation of the final netlists with the switched logic forced unknown, and no control output unknown after reset |
+| `scripts/boundary_paths.py` (`make boundary-paths`) | the worst paths across the tile pins, flat against the block through the tile's view (not part of sign-off) |
+| `scripts/scan_shift_sim.py` (`make scan-shift`) | a pattern flushed through every chain of the final netlists (Verilator, cell models from the kit's Liberty) |
+| `scripts/fourstate.py` (`make fourstate-final`) | four-state simulations of the final netlists in Icarus: standby, wake, the DR-7 variants and reset |
+| `flow/lib/check_lef.tcl`, `flow/lib/check_liberty.tcl` (`make views`) | each hand-off LEF and Liberty read back, and the block's LEF held to the pin view |
 
 ## Using the repository
 
@@ -66,7 +69,9 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off of both levels and the floorplan checks |
 | `make model-test` | the reference model's tests |
 | `make tile-place`, `make block-place` | the flow of one level through placement |
-| `make tile-views`, `make block-final` | the tile to GDS and its hand-off views, the block to GDS; a stage runs again when its inputs' content changes |
+| `make tile-views`, `make block-final` | the tile to GDS and its Liberty and abstract, the block to GDS; a stage runs again when its inputs' content changes |
+| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC per mode, UPF, pin and bump views) |
+| `make views-check` | the pin and bump views built again and compared with their committed copies in `views/` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts |
 
 `.ci/run` installs pytest and calls `make ci`.
@@ -81,6 +86,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `flow/` | Tcl library and per-level flow settings and stage scripts |
 | `upf/` | power intent of both levels |
 | `signoff/` | sign-off configurations and the locked limits |
+| `views/` | the pin and bump views of the block, generated from the routed database |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
