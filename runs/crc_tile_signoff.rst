@@ -162,3 +162,15 @@ mean. Routing and DRC have no marker beyond the stock classes. The hold repair p
 buffers in at the clock tree stage and 138 at global route, against 847 and 158 in the third run. The die is 81.486 x
 81.540 um, at 52.6% utilization after placement and 56.6% with the tree and repair buffers
 (24,012 cells placed).
+
+Fifth run
+---------
+
+The same layout was signed off again at commit 5ae8b8a, after the locked limits gained the
+frozen outline as a goal on the die area (at most 6,650 um2) and the tile's views were
+rewritten (runs/crc_tile_timing-views.rst), which the tile's own sign-off does not read::
+
+   SIGNOFF PASS crc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every figure equals the fourth run's: the die is 6,644.4 um2, the goals check passes and the
+record check finds the figures of runs/signoff.csv.

@@ -29,12 +29,18 @@ block-groute: $(BLOCK_RESULTS)/5_1_grt.odb
 block-route: $(BLOCK_RESULTS)/5_2_route.odb
 block-final: $(BLOCK_RESULTS)/6_final.gds
 
+# ECO SCRIPT
+# The scripted stage on the routed database (flow/guntur_crc/eco.tcl repairs hold and routes
+# again; eco_slew.tcl swaps drivers near the slew limit to LVT without new wiring).
+BLOCK_ECO ?= flow/guntur_crc/eco_slew.tcl
+BLOCK_ECO_HOLD_MARGIN ?= 10
+
 BLOCK_STAMPS = $(BLOCK_WORK)/stamps
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))
-$(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(TILE_VIEWS)/crc_tile.gds))
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(BLOCK_ECO) $(TILE_VIEWS)/crc_tile.gds))
 
 # The tile's views are built first where the tile flow makes them.
 $(BLOCK_STAMPS)/synth: $(BLOCK_TILE)
@@ -63,8 +69,6 @@ $(BLOCK_RESULTS)/5_2_route.odb: $(BLOCK_RESULTS)/5_1_grt.odb
 	cp $@ $(BLOCK_RESULTS)/5_2_route_router.odb
 
 # The ECO stage mends the last misses on the routed database, from the router's own copy.
-BLOCK_ECO ?=
-BLOCK_ECO_HOLD_MARGIN ?= 10
 $(BLOCK_RESULTS)/6_final.gds: $(BLOCK_RESULTS)/5_2_route.odb $(BLOCK_STAMPS)/final
 	$(if $(BLOCK_ECO),cp $(BLOCK_RESULTS)/5_2_route_router.odb $(BLOCK_RESULTS)/5_2_route.odb)
 	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco \
