@@ -1,6 +1,25 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+set drivers_file $::env(RESULTS_DIR)/5_2_eco_drivers.txt
+
+# APPLY
+# The second session swaps the cells that the first one chose, on the routed database as the
+# router wrote it: extract_parasitics drops the wires' patches, so a database written after it
+# broke 16,447 minimum-area rules.
+if {$::env(ECO_STEP) eq "apply"} {
+  set swapped 0
+  foreach {name master} [read [set channel [open $drivers_file]]] {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} { utl::error FLW 784 "ECO: no instance $name." }
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr swapped
+  }
+  close $channel
+  utl::info FLW 783 "ECO: $swapped drivers swapped to LVT."
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  return
+}
 
 # PARASITICS
 # The timer reads the extracted wires only from a SPEF.
@@ -18,7 +37,6 @@ set_max_transition 288 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
-set swapped 0
 set drivers {}
 foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> pin limit slew slack]} continue
@@ -29,6 +47,7 @@ foreach line [split $report \n] {
     }
   }
 }
+set channel [open $drivers_file w]
 dict for {name slew} $drivers {
   set driver [$block findInst $name]
   if {$driver eq "NULL"} continue
@@ -36,10 +55,7 @@ dict for {name slew} $drivers {
   if {![string match *_ASAP7_75t_R $master]} continue
   set faster [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
   if {$faster eq "NULL"} continue
-  $driver swapMaster $faster
-  incr swapped
+  puts $channel "$name [$faster getName]"
   utl::info FLW 782 "$name: $master to [$faster getName], $slew ps at a load."
 }
-utl::info FLW 783 "ECO: $swapped drivers swapped to LVT."
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+close $channel

@@ -30,10 +30,9 @@ block-route: $(BLOCK_RESULTS)/5_2_route.odb
 block-final: $(BLOCK_RESULTS)/6_final.gds
 
 # ECO SCRIPT
-# The scripted stage on the routed database (flow/guntur_crc/eco.tcl repairs hold and routes
-# again; eco_slew.tcl swaps drivers near the slew limit to LVT without new wiring).
+# The scripted stage on the routed database, in two sessions: one chooses the changes on
+# extracted wires, the other applies them to the router's database.
 BLOCK_ECO ?= flow/guntur_crc/eco_slew.tcl
-BLOCK_ECO_HOLD_MARGIN ?= 10
 
 BLOCK_STAMPS = $(BLOCK_WORK)/stamps
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk))
@@ -71,8 +70,8 @@ $(BLOCK_RESULTS)/5_2_route.odb: $(BLOCK_RESULTS)/5_1_grt.odb
 # The ECO stage mends the last misses on the routed database, from the router's own copy.
 $(BLOCK_RESULTS)/6_final.gds: $(BLOCK_RESULTS)/5_2_route.odb $(BLOCK_STAMPS)/final
 	$(if $(BLOCK_ECO),cp $(BLOCK_RESULTS)/5_2_route_router.odb $(BLOCK_RESULTS)/5_2_route.odb)
-	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco \
-	  BLOCK_ECO_HOLD_MARGIN=$(BLOCK_ECO_HOLD_MARGIN))
+	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco ECO_STEP=analyse)
+	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco_apply ECO_STEP=apply)
 	$(BLOCK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 block-check:
