@@ -53,3 +53,32 @@ which gives this path 392 ps at 5 fF, where sign-off's extraction gives about 37
 block's flow therefore derates the tiles' clock-to-output arcs early by 0.87 rather than 0.95
 while it repairs hold (flow constraints only), and flat timing, which runs in
 ``make signoff``, judges the paths across the boundary.
+
+Paths across the tile boundary after the fix
+============================================
+
+``make boundary-paths`` on the rebuilt block (layout of commit bbe6dd3 with its first slew ECO,
+whose cell swaps do not touch these paths) and the tile of commit a3cf3ef, worst path of each
+class in ps, flat against the block through the views:
+
+=====  =====  ===========  ==========================  ======  ======  ==========
+mode   corner check        worst tile pin              flat    block   difference
+=====  =====  ===========  ==========================  ======  ======  ==========
+func   SS     hold         ``u_tile7/pt_out_data``     +88.1   +108.1  -20.0
+func   SS     hold         ``u_tile4/rx_data[43]``     +55.8   +71.5   -15.7
+func   SS     hold         ``u_tile4/pt_in_data``      +131.3  +163.9  -32.6
+func   FF     hold         ``u_tile7/pt_out_data``     +48.3   +60.6   -12.3
+func   FF     hold         ``u_tile0/rx_data[9]``      +16.9   +17.3   -0.3
+func   FF     hold         ``u_tile5/pt_in_data``      +53.7   +68.5   -14.8
+func   SS     setup        ``u_tile6/pb_fcs_err[5]``   +68.5   +198.9  -130.4
+func   SS     setup        ``u_tile7/rst_n``           -89.7   +181.9  -271.6
+=====  =====  ===========  ==========================  ======  ======  ==========
+
+The clock at each tile pin agrees within 4 ps. Flat is the lower every time, by 12 to 33 ps
+on hold through a tile's arc, which is the view's extra delay from the flow's SPEF; the line
+inputs (``rx_data``, into a tile from the block's ports) agree within 0.3 ps at FF. Two
+setup rows differ by design: the ``pb_`` outputs' latest path is the isolation enable, which
+the views leave out and flat times (+68.5 ps, met), and ``rst_n`` into the tiles, where flat
+counts its 1 ns bound from the reference register's clock arrival while the view's recovery
+arc already subtracts the tile's tree (signoff/pending, flat-timing). Hold now passes flat in
+every mode at both corners (+20.6 ps at SS, +5.5 ps at FF), against -97.5 and -34.6 ps before.

@@ -18,7 +18,7 @@ if {$::env(ECO_STEP) eq "apply"} {
   close $channel
   utl::info FLW 783 "ECO: $swapped drivers swapped to LVT."
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  return
+  exit 0
 }
 
 # PARASITICS
