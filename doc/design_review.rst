@@ -88,7 +88,9 @@ in runs/.
        the path from the fall to a closed clamp.
      - Four-state netlist simulation with the switched logic forced unknown 8 cycles after the
        fall, requiring ``pb_`` and the counters defined. A second run forced at the fall
-       records the window.
+       records the window. ``make fourstate-final`` (runs ``rail`` and ``rail_at_fall``) on
+       the final netlists of commit bbe6dd3 before its slew ECO: defined at 8 cycles; forced at
+       the fall, ``pb_`` carries unknowns at clk edges 1 to 4 and the counters turn unknown.
    * - DR-8
      - medium
      - ``presetn`` rises between two pclk edges and a write has its access phase while the
@@ -108,8 +110,8 @@ in runs/.
        0.6% tile and 1.8% block.
      - Block IR run on the floorplan with a source at each bump site and the tile's power from
        an early tile run (runs/). IR at both levels in sign-off: the tile meets 0.6% (0.30%
-       VDD_RX); the block misses 1.8% (2.09% VDD_RX, 5.09% VSS), listed in signoff/pending
-       (runs/guntur_crc_signoff.rst).
+       VDD_RX); the block misses 1.8% (2.65% VDD_RX, 6.44% VSS in the layout of commit
+       bbe6dd3), listed in signoff/pending (runs/guntur_crc_grid.rst).
    * - DR-10
      - medium
      - At two-track pin spacing the band gives about 273 pin slots per side after M6 straps,
@@ -127,8 +129,11 @@ in runs/.
        full-height VDD straps on M8 and M9, and a bump split chosen with both loads as counted.
        A tool row with a per-rail check only if that cannot pass.
      - The block IR run of DR-9, on both rails. Block sign-off's ``ir/VDD.tcl`` gives each
-       tile 0.01704 W on VDD, VDD_RX and VSS alike, which confirms the fault: VDD reads 2.39%.
-       Listed as a tool row in signoff/pending, with no per-rail check of our own yet.
+       tile 0.01704 W on VDD, VDD_RX and VSS alike, which confirms the fault. The tile's own
+       power report splits it into 3.10 mW on VDD and 13.95 mW on VDD_RX, and
+       ``scripts/ir_block_rails.py`` (``make targets``) charges each rail with its own share.
+       In the layout of commit bbe6dd3 VDD misses for a cause of its own (the edge columns,
+       runs/guntur_crc_grid.rst), so the row in signoff/pending is no tool row.
    * - DR-12
      - medium
      - Over the tiles the block has only M7, north to south, so the north strip is the only

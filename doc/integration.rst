@@ -2,148 +2,402 @@
 guntur-crc integration notes
 ============================
 
-``guntur_crc`` is one ASAP7 block of about 740 um by 100 um, placed once on the chip. Its line
-inputs are on the south edge below each port's tile, its packet-buffer outputs, APB, power
-handshake, clocks, resets and scan pins on the north edge, and the pass-through bus on the west
-and east edges. Ports and registers are specified in guntur-crc interface.
+``guntur_crc`` is one ASAP7 block of 746.3 um by 100.4 um, placed once on the chip. Its eight
+tiles ``crc_tile``, one per port, sit in a row along the south edge, with an edge register of
+the pass-through bus in a column at each side and the counters, APB fabric and power sequencer
+in a strip along the north edge. The tiles' datapaths run on VDD_RX, which the board's
+regulator drops in standby, and everything else runs on VDD. Ports and registers are specified
+in guntur-crc interface, and the behaviour behind them in guntur-crc specification.
 
 
-Regulator handshake
-===================
+Pins and clocks
+===============
 
-The block asks the board's regulator to drop VDD_RX with ``pwr_rx_off_req`` and watches
-``pwr_rx_good``, which it synchronizes to ``clk``. Software requests standby through PWR_CTRL
-and reads the state in PWR_STATUS and PWR_EVENT.
+Each pin is placed next to the logic it serves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``rx_*``
+     - south
+     - M5
+     - below the tile of their port
+   * - ``pb_*``
+     - north
+     - M5
+     - above the tile of their port
+   * - ``pt_in_*``, ``pt_out_*``
+     - west, east
+     - M4, M6
+     - y = 53.7 to 83.7 um, each bit at the same height and on the same layer on both sides
+   * - ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - above the tile where the chain enters or leaves
+   * - clocks, resets, APB, ``pwr_*``, ``scan_en``, ``test_mode``
+     - north
+     - M7
+     - in the middle of the edge, around ``clk``
+
+========  ==============================  ========================================
+Clock     Period                          Pin
+========  ==============================  ========================================
+``clk``   1.0 ns, 10 ns in scan shift     M7, at the centre of the north edge
+``pclk``  10 ns, asynchronous to ``clk``  M7, near the centre of the north edge
+========  ==============================  ========================================
+
+Both clock trees are inside the block. The Liberty views give each clock pin's insertion delay
+to the registers, the tiles' registers included, as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The registers take the rising edge, and the chip's tree is balanced
+against these figures:
+
+.. table:: Insertion delay from the clock pin to the registers at the rising edge (ps), from
+   the views of the layout of commit bbe6dd3
+
+   ==================  =======  =======  ========  ========
+   Corner              clk min  clk max  pclk min  pclk max
+   ==================  =======  =======  ========  ========
+   SS 0.63 V 100 C     394.7    466.5    306.3     369.5
+   TT 0.70 V 25 C      281.4    362.7    224.0     285.9
+   FF 0.77 V 0 C       215.3    305.8    172.6     237.5
+   ==================  =======  =======  ========  ========
+
+===========  ================================  ===========================
+Reset        Minimum low time                  Clock that must run
+===========  ================================  ===========================
+``rst_n``    64 clk cycles                     ``clk``
+``presetn``  4 pclk cycles                     ``pclk``
+===========  ================================  ===========================
+
+Both resets assert asynchronously, are synchronized inside the block and may be released in
+any order. The flops behind the synchronizers reset synchronously, so a reset acts only while
+its clock runs. Both clocks must keep running in standby. ``scan_en`` and ``test_mode`` are held
+at 0 in functional operation.
+
+
+Packet buffer and pass-through bus
+==================================
+
+A line word sampled from ``rx_`` at clk edge n is sampled by the packet buffer from ``pb_`` at
+edge n+7, with no backpressure. The packet buffer must close a channel's open frame on
+``pb_abort`` and ignore an abort for a channel with no open frame. A word on ``pt_in_`` leaves
+on ``pt_out_`` exactly 10 clk cycles later, in standby too, and ``rst_n`` drops the words in
+flight.
+
+
+Port budgets
+============
+
+A budget is the time the chip may take outside the block, counted from the mean clock arrival
+at the block's registers. Minimum delays are 0, inputs are driven by BUFx2_ASAP7_75t_R and
+outputs are loaded with 5 fF. Standby is timed as func with isolation on and the switched clock
+stopped in every tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 26 26
+
+   * - Ports
+     - Clock
+     - func and standby (ns)
+     - shift (ns)
+   * - ``rx_*`` inputs
+     - clk
+     - 0.45
+     - 4.0
+   * - ``pb_*`` outputs
+     - clk
+     - 0.50
+     - 4.0
+   * - ``pt_in_*``, ``pt_out_*``
+     - clk
+     - 0.40
+     - 4.0
+   * - APB (``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``,
+       ``pslverr``)
+     - pclk
+     - 4.5
+     - 4.5
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk
+     - 0.50
+     - 4.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - pclk
+     - 4.5
+     - 4.0
+   * - ``scan_en``, ``test_mode``
+     - clk
+     - held at 0
+     - 4.0, held at 1
+   * - ``rst_n``, ``pwr_rx_good``, ``pwr_rx_off_req``
+     - clk
+     - 1.0 maximum delay
+     - 4.0
+   * - ``presetn``
+     - pclk
+     - 1.0 maximum delay
+     - 4.0
+
+The resets and ``pwr_rx_good`` are asynchronous. Outside shift, each is bounded by its maximum
+delay to its synchronizer, and ``pwr_rx_off_req`` from its register, without a hold check.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV at SS and FF.
+
+
+Power sequence and regulator handshake
+======================================
+
+Software writes PWR_CTRL.STANDBY to 1 for standby and to 0 for the wake. The sequencer runs on
+``clk`` and reads STANDBY and ``pwr_rx_good`` through two-flop synchronizers (guntur-crc
+specification, section Power sequencer). At the pins a standby and its wake look like this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Step
+     - clk cycles
+     - At the pins
+   * - drain
+     - 48
+     - line words are dropped, and each open channel is closed by an abort-only word on ``pb_``
+   * - isolate, stop the switched clock, reset
+     - 3
+     - ``pb_`` is clamped to 0 from the second of these cycles
+   * - request
+     - 1,024
+     - ``pwr_rx_off_req`` at 1
+   * - off
+     - until STANDBY is 0
+     - ``pwr_rx_off_req`` at 1, and the regulator may drop VDD_RX
+   * - wait for the rail
+     - 256 at least
+     - ``pwr_rx_off_req`` at 0 until the synchronized ``pwr_rx_good`` has been high for 256
+       cycles in a row
+   * - switched logic in reset with its clock on
+     - 16
+     - ``pb_`` still clamped
+   * - release isolation
+     - 1
+     - ``pb_valid`` at 0, since the switched logic is still in reset
+   * - flush
+     - 48
+     - sixteen abort-only words for each port on ``pb_``
+   * - active
+     -
+     - line words are accepted from the next cycle
+
+So ``pwr_rx_off_req`` rises 51 clk cycles after the sequencer leaves its active state, two
+cycles after the clamps close. Line words are accepted again about 325 clk cycles after
+``pwr_rx_good`` rises. After ``rst_n`` the sequencer starts in the wait with the request at 0,
+so at power-up the block asks for the rail and waits for power-good as in a wake.
 
 The regulator must meet these rules:
 
 - ``pwr_rx_good`` is high only while VDD_RX is within its operating range.
 - ``pwr_rx_good`` falls at least 8 clk cycles (8 ns) before VDD_RX leaves its range, for a
   requested drop and for any other. The block closes its clamps within 6 cycles of the fall,
-  as derived in guntur-crc specification, section Power sequencer. In the four-state netlist
-  simulation (``make fourstate-rail``, commit 539062b) a rail forced unknown at the fall itself
-  put unknowns on ``pb_`` at 4 clk edges and left the counters unknown, while a rail forced
-  unknown 8 cycles after the fall left every clamped output at 0.
-- After ``pwr_rx_off_req`` rises, the regulator either leaves the rail up or drops
-  ``pwr_rx_good`` within 1,024 clk cycles (1.024 us). The block holds the request at least that
-  long. A later drop is still safe, but it cuts short the following wake and sets PG_LOST.
-- After ``pwr_rx_off_req`` falls, the regulator brings the rail back. The block waits until
-  ``pwr_rx_good`` has been high for 256 consecutive clk cycles, and any low sample in that time
-  restarts the count.
+  and the other 2 cover skew between the regulator's power-good and its rail.
+- After ``pwr_rx_off_req`` rises, the regulator either keeps the rail up or drops
+  ``pwr_rx_good`` within 1,024 clk cycles, which is how long the block holds the request. A
+  later drop is still safe, but it cuts short the following wake and sets PWR_EVENT.PG_LOST.
+- After ``pwr_rx_off_req`` falls, the regulator brings the rail back. Any low sample of
+  ``pwr_rx_good`` during the wait restarts its count.
 
-``clk`` must keep running in standby, because the sequencer, counters and pass-through use it.
-
-
-Clocks and resets
-=================
-
-===========  =================================  =============================================
-Port         Requirement                        Notes
-===========  =================================  =============================================
-``clk``      1.0 ns, 10 ns in scan shift        enters at the middle of the north edge
-``pclk``     10 ns, asynchronous to ``clk``     enters at the middle of the north edge
-``rst_n``    low for at least 64 clk cycles     asynchronous, with ``clk`` running
-``presetn``  low for at least 4 pclk cycles     asynchronous, with ``pclk`` running
-===========  =================================  =============================================
-
-Both resets are synchronized inside the block and may be asserted and released in any order.
-The flops behind the synchronizers reset synchronously, so each reset acts only while its clock
-runs. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
-
-Port budgets are counted from the mean clock arrival at the block's registers, with inputs
-driven by BUFx2_ASAP7_75t_R and outputs loaded with 5 fF:
-
-==============================  ======================  =================
-Ports                           Budget                  Clock
-==============================  ======================  =================
-``rx_*`` inputs                 0.45 ns                 clk
-``pb_*`` outputs                0.50 ns                 clk
-``pt_in_*``, ``pt_out_*``       0.40 ns                 clk
-APB                             4.5 ns                  pclk
-every port in scan shift        4.0 ns                  clk, pclk at 10 ns
-``rst_n``, ``presetn``,         asynchronous
-``pwr_rx_good``
-==============================  ======================  =================
+``pwr_rx_off_req`` leaves a register and does not glitch. When
+power-good falls at any other time, the sequencer isolates at once, stops the switched clock,
+asserts the reset, sets PG_LOST and goes back to the wait. Isolation is never released while
+the synchronized power-good is low.
 
 
-Packet buffer
-=============
+Isolation and standby outputs
+=============================
 
-The packet buffer must close a channel's open frame on ``pb_abort`` and ignore an abort for a
-channel with no open frame. One word can carry an abort and several frame ends. While VDD_RX is
-off every ``pb_`` output is 0.
+The clamps are kit AND gates in the always-on logic, written in the RTL, on every ``pb_``
+output of each tile and on the five scan chains that end on VDD_RX. They hold 0 from the
+isolate step until isolation is released in the wake, and after any loss of power-good.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Outputs
+     - In standby
+   * - ``pb_*``, data and channel included
+     - 0
+   * - ``scan_out[4:0]`` (VDD_RX chains)
+     - 0
+   * - ``scan_out[7:5]`` (VDD chains)
+     - driven by their last flop
+   * - ``pt_out_*``
+     - the pass-through bus, as in operation
+   * - ``prdata``, ``pready``, ``pslverr``
+     - APB as in operation, with the counters unchanged and PWR_STATUS.RX_OFF at 1 once the
+       sequencer is off
+   * - ``pwr_rx_off_req``
+     - 1 while the sequencer requests or holds the rail off
+
+The line inputs are ignored in standby. The UPF describes the clamps (``iso_rx_out`` in the
+tile, ``iso_rx_scan`` in the block), and no tool may add isolation cells. Its two power states
+are both rails on, and VDD_RX off with VDD on. There is no power switch (the regulator drops
+the rail), no retention and no level shifter, since both rails are at the same voltage at every
+corner. The chip's UPF loads ``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each
+tile, and connects VDD, VDD_RX and VSS.
 
 
-Pass-through bus
-================
+Bumps
+=====
 
-A word on ``pt_in_`` leaves on ``pt_out_`` exactly 10 clk cycles later, in standby too. The
-385 pins of each side edge lie on M4 and M6 over 30 um near the north end of the die, bit for
-bit at the same height on both sides, as the LEF gives them. ``rst_n`` drops words in flight.
+Two rows of the package's 50 um array lie under the die, 15 sites each. In block coordinates,
+from the die's lower-left corner, site i (0 to 14, west to east) is at x = 23.2 + 50i um, and
+the south row is at y = 25.2 um and the north row at y = 75.2 um, which centres the array on
+the 746.3 by 100.4 um die. The chip must place the block so that the package's bumps land on
+these sites. Each row rotates the three supplies, and the north row is shifted by one site, so that
+no two neighbours share a net and each supply has 10 sites:
 
+=====  ======  ============================  ====================================
+Row    y (um)  Nets of sites 0, 1, 2         Then
+=====  ======  ============================  ====================================
+north  75.2    VSS, VDD_RX, VDD              repeated to site 14, which is VDD
+south  25.2    VDD, VSS, VDD_RX              repeated to site 14, which is VDD_RX
+=====  ======  ============================  ====================================
 
-Bumps and power
-===============
+Both rows feed the switched regions, and each edge column has a VDD site near it. The pads are
+16 um. ``flow/guntur_crc/bumps.tcl`` fixes the pattern and gives each bump to sign-off as four
+points along each M9 strap of its net under its pad (``signoff/guntur_crc.bumps.toml``), eight
+a site or twelve at south sites 4 and 8.
 
-The block sits on the package's 50 um bump array so that its 30 sites fall at x = 26.6 + 50i
-(i = 0 to 14) and y = 25.8 or 75.8 um in block coordinates, centred on the die. The block fixes
-which of them carry VDD, VDD_RX and VSS (10 each), and delivers the assignment as its bump view
-(``signoff/guntur_crc.bumps.toml``, four source points on each M9 strap under a bump's pad).
-The pattern is described in guntur-crc specification, section Power grid and bumps.
-
-Static drop within the block, from the bumps to the cells, is held to 3% at 1.25 times the peak
-workload's power. Drop in the package and the board is outside that figure. VDD and VDD_RX are
-at the same voltage at every corner (0.63, 0.70 and 0.77 V), so no level shifters are needed.
+Static drop from the bumps to the cells is held to 3% at 1.25 times the peak workload's power
+(guntur-crc specification, section Power grid and bumps), and drop in the package and board is
+outside it. The peak workload draws 148.1 mW, 136.3 mW of it in the tiles.
 
 
 Scan
 ====
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain lies in
-one power domain and one clock (VDD_RX on ``clk``, VDD on ``clk`` or VDD on ``pclk``). The kind
-and length of each chain are delivered with the netlist. Shift runs at 10 ns on both clocks with
-``scan_en`` and ``test_mode`` at 1. ``test_mode`` holds isolation open and the switched clock
-on, so VDD_RX must be up during scan test. The chip must not join chains of different kinds.
-Each ``scan_in`` pin lies on the north edge above the tile that its chain enters, the
-``scan_out`` pins in the middle of that edge.
+The block has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain lies in one
+power domain and on one clock, and the chip must not join chains of different kinds.
 
+=====  ===============  ======  ========
+Chain  Kind             Flops   Inverts
+=====  ===============  ======  ========
+0 - 3  VDD_RX on clk    5,014   no
+4      VDD_RX on clk    5,016   no
+5      VDD on clk       3,917   yes
+6      VDD on clk       3,918   no
+7      VDD on pclk      2,498   no
+=====  ===============  ======  ========
 
-Power intent
-============
-
-The UPF (upf/guntur_crc.upf, which loads upf/crc_tile.upf for each tile) describes:
-
-- supplies VDD, VDD_RX and VSS
-- the always-on domain on VDD (the block's own logic and each tile's north band) and one
-  switched domain on VDD_RX per tile
-- the isolation of every switched output by AND clamps to 0, placed in the always-on domain and
-  enabled by the tile's registered ``pwr_iso`` (active high). The clamps are instantiated in the
-  RTL.
-- no level shifters, no power switch (the regulator drops the rail) and no retention
-- two power states: both rails on, and VDD_RX off with VDD on
-
-The chip's UPF loads the block's and connects its supplies.
+Chain 5 returns the complement of what is shifted in. Shift runs with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 100 MHz. ``test_mode`` holds the clamps open and the
+switched clock on, so VDD_RX must be up for scan test. The longest chain has 5,016 flops, so
+one load takes 5,016 shift cycles, 50.2 us.
 
 
 Hand-off views
 ==============
 
-``make tile-views`` and ``make block-final`` build these views. The block's own LEF and
-Liberty are not built yet.
+``make views`` builds every view into ``build/views/guntur_crc/`` and
+``build/views/crc_tile/``, running ``make tile-views`` and ``make block-final`` first when their
+inputs have changed. Each LEF and Liberty view is read back and checked against the pin list and
+its corner's voltage before it is kept. ``make views-check`` compares the committed pin and bump
+views under ``views/`` with fresh ones.
 
-===============  ==========================================================================
-View             Contents
-===============  ==========================================================================
-GDS              tile (``build/crc_tile/views/crc_tile.gds``) and block, the tiles merged
-LEF              tile abstract with pins and obstructions
-Liberty          tile timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
-                 each written in a session with one corner, from an SDC without the clock
-                 port's driving cell
-netlist          final Verilog netlist of both levels, with scan, and each level's chain
-                 table (``scan_chains.csv``: chain, kind, length, inversion, ports)
-SPEF             parasitics of both levels (ASAP7 has one RC set)
-SDC              func, standby and shift constraints of both levels (``constraints/``)
-UPF              power intent of both levels (``upf/``)
-bump view        the block's assignment of VDD, VDD_RX and VSS to bump sites
-database         tile and block OpenROAD databases
-===============  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - View
+     - Block file
+     - Contents
+   * - GDS
+     - ``guntur_crc.gds``
+     - the routed block with the tiles merged
+   * - LEF
+     - ``guntur_crc.lef``
+     - abstract with pins and obstructions, written in the typical session
+   * - Liberty
+     - ``guntur_crc_slow.lib``, ``guntur_crc_typical.lib``, ``guntur_crc_fast.lib``
+     - timing models at the three corners above, one corner a session, from the func SDC
+       without driving cells, derate or clock uncertainty, which the chip applies
+   * - netlist
+     - ``guntur_crc.v``, ``scan_chains.csv``
+     - final Verilog netlist with scan, and its chain table
+   * - SPEF
+     - ``guntur_crc.spef``
+     - one extraction, which stands for all three corners because the kit's rules file holds
+       one model
+   * - SDC
+     - ``constraints/guntur_crc/``
+     - ``func.sdc``, ``standby.sdc`` and ``shift.sdc``, each reading ``common.sdc``
+   * - UPF
+     - ``upf/guntur_crc.upf``, ``upf/crc_tile.upf``
+     - power intent of both levels
+   * - pin view
+     - ``guntur_crc_pins.csv``, committed as ``views/guntur_crc_pins.csv``
+     - each pin's direction, edge, layer and position, and its clock and budget in func and
+       shift
+   * - bump view
+     - ``guntur_crc_bumps.csv``, committed as ``views/guntur_crc_bumps.csv``
+     - each site's net, position, pad and number of source points
+
+The block's netlist and SPEF stop at the tile instances. ``build/views/crc_tile/`` holds the
+same views of the tile, without pin and bump views, for flat timing.
+
+
+Known limits
+============
+
+The tile is signed off and the block is not. These figures come from the block's first
+sign-off run (run record guntur_crc: first pass to GDS and sign-off) and stand until a later
+run replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Item
+     - Figure
+     - State
+   * - ``scan_en`` slew
+     - 5,646 scan-flop SE pins on one port buffer, 183.7 ns at SS
+     - scan enable tree in the flow, not yet built
+   * - ``scan_out[5]`` setup in func and standby
+     - -53.2 ps at SS
+     - chain 5 now stitched towards its port, not yet built
+   * - hold in func and standby
+     - -2.3 ps at FF on 2 counter snapshot endpoints (``u_counters2``)
+     - open
+   * - shift mode inputs
+     - ``presetn`` removal -124 ps at SS and -91 ps at FF, ``pwr_rx_good`` hold -57 ps at SS
+       and -33 ps at FF
+     - open, since the flow repairs hold in func mode only
+   * - clock tree
+     - edge-column registers up to 68.9 ps from the mean at SS (73 of 772 port registers over
+       50 ps), and 179.1 ps of clock slew at TT on 51 counter clock pins against 60 ps
+     - open
+   * - IR drop in the block
+     - VDD_RX 2.09% at ``u_tile7``, VSS 5.09% in the middle of the north strip, VDD 2.39%,
+       against 1.8%
+     - VDD overstated, because sign-off charges each tile's whole 17.04 mW to VDD
+   * - IR drop over both levels at 1.25 times peak power
+     - VDD_RX 2.99%, VSS 6.8%, VDD 3.46% as sign-off counts it, against 3%
+     - open
+   * - DRC
+     - 577 M6.W.2 and 115 V7.M7.EN.1 markers from the block's grid
+     - not yet traced
+   * - flat timing across both levels, func mode
+     - setup -134.6 ps at SS (``scan_out[5]``), hold -97.5 ps at SS and -34.6 ps at FF from
+       ``u_tile0`` ``pb_len_err`` into ``u_counters0``
+     - standby and shift not run
+   * - scan shift simulation of the final netlist
+     - not finished for the block, the tile's passes (4 chains, 3,721 flops)
+     - open
+   * - four-state simulation of the final netlists
+     - not run, the last runs were on synthesized netlists
+     - open
