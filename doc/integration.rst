@@ -353,9 +353,9 @@ same views of the tile, without pin and bump views, for flat timing.
 Known limits
 ============
 
-The tile is signed off and the block is not. These figures come from the block's first
-sign-off run (run record guntur_crc: first pass to GDS and sign-off) and stand until a later
-run replaces them.
+The tile is signed off and the block is not. These figures come from the block's sign-off of
+the layout of commit 394a3e5 (runs/guntur_crc_grid.rst, runs/guntur_crc_signoff.rst) and stand
+until a later run replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -364,40 +364,15 @@ run replaces them.
    * - Item
      - Figure
      - State
-   * - ``scan_en`` slew
-     - 5,646 scan-flop SE pins on one port buffer, 183.7 ns at SS
-     - scan enable tree in the flow, not yet built
-   * - ``scan_out[5]`` setup in func and standby
-     - -53.2 ps at SS
-     - chain 5 now stitched towards its port, not yet built
-   * - hold in func and standby
-     - -2.3 ps at FF on 2 counter snapshot endpoints (``u_counters2``)
-     - open
-   * - shift mode inputs
-     - ``presetn`` removal -124 ps at SS and -91 ps at FF, ``pwr_rx_good`` hold -57 ps at SS
-       and -33 ps at FF
-     - open, since the flow repairs hold in func mode only
-   * - clock tree
-     - edge-column registers up to 68.9 ps from the mean at SS (73 of 772 port registers over
-       50 ps), and 179.1 ps of clock slew at TT on 51 counter clock pins against 60 ps
-     - open
-   * - IR drop in the block
-     - VDD_RX 2.09% at ``u_tile7``, VSS 5.09% in the middle of the north strip, VDD 2.39%,
-       against 1.8%
-     - VDD overstated, because sign-off charges each tile's whole 17.04 mW to VDD
-   * - IR drop over both levels at 1.25 times peak power
-     - VDD_RX 2.99%, VSS 6.8%, VDD 3.46% as sign-off counts it, against 3%
-     - open
-   * - DRC
-     - 577 M6.W.2 and 115 V7.M7.EN.1 markers from the block's grid
-     - not yet traced
-   * - flat timing across both levels, func mode
-     - setup -134.6 ps at SS (``scan_out[5]``), hold -97.5 ps at SS and -34.6 ps at FF from
-       ``u_tile0`` ``pb_len_err`` into ``u_counters0``
-     - standby and shift not run
-   * - scan shift simulation of the final netlist
-     - not finished for the block, the tile's passes (4 chains, 3,721 flops)
-     - open
-   * - four-state simulation of the final netlists
-     - not run, the last runs were on synthesized netlists
-     - open
+   * - IR drop in the block at the measured power
+     - VDD 5.17% and VSS 6.44% at the east edge column (735.1, 67.2 um), VDD_RX 2.65% at
+       ``u_tile0``, against 1.8%
+     - open: the edge columns beside the pass-through pins reach M6 only through M5
+   * - ``rst_n`` into the tiles, flat timing
+     - the 1 ns bound misses by 89.7 ps into ``u_tile7``'s reset synchronizer at SS, counted
+       from the reference register's clock arrival; port to synchronizer takes 549 ps
+     - open: the bound should count from the port
+   * - four-state runs
+     - run on the final netlists before the slew ECO, which swaps 90 buffers to LVT cells of
+       the same function
+     - passes

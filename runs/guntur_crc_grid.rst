@@ -44,3 +44,33 @@ Results
 The same grid in the layout of commit b61aef8 (whose sign-off read no netlist because of a
 name clash, fixed in 834b4aa) had no M6.W.2 and no V7.M7.EN.1 marker in the deck's 165 sampled
 windows of 825.
+
+IR did not improve. The first whole run of the rebuilt layout (commit bbe6dd3, before its slew
+ECO, which swaps cells only) gave:
+
+.. code-block:: text
+
+   ir: drop/VDD     5.1743 % (at most 1.8), 36.2 mV at u_edge_east/out_data[170] (735.075, 67.23)
+   ir: drop/VDD_RX  2.654 %  (at most 1.8), 18.6 mV at u_tile0 (54.135, 37.257)
+   ir: drop/VSS     6.4377 % (at most 1.8), 45.1 mV at u_edge_east/out_data[170] (735.075, 66.96)
+
+==========  ==================  =====================================
+rail        first layout        rebuilt grid (bbe6dd3)
+==========  ==================  =====================================
+VDD         2.39% west column   5.17% east column, y = 67 um
+VDD_RX      2.09% u_tile7       2.65% u_tile0
+VSS         5.09% strip row     6.44% east column, y = 67 um
+DRC         577 + 115 markers   none in either class
+==========  ==================  =====================================
+
+The strip's VSS hot spot is gone, but the stack removal took the edge columns' only short path
+to M8. Their rows beside the pass-through pins, from y = 47 to 86 um, now reach the M6 straps
+only through 0.12 um M5 straps up to 20 um long, because the M6 straps stop below the pin span,
+where the pass-through wires cross the channels on M6. The east column holds the output
+registers of the bus, the busiest cells of the block. VDD_RX lost about a quarter: the block's
+M7 straps over the tiles are 0.288 um wide, where the first layout's tile grid had 0.544 um.
+
+The next grid gives each edge column M6 straps over its full height (a grid of its own on the
+column's region, so that no strap crosses a channel) and the M7 straps over the tiles their
+former 0.544 um. It was not built in this session: the layout takes about two hours from
+the floorplan.

@@ -132,3 +132,65 @@ Own checks on the final netlists
 - Scan shift of the block's final netlist (``scripts/scan_shift_sim.py``, 35,405 flops on
   eight chains, every flop on a listed chain) had not finished its simulation at the time of
   these notes. The four-state simulations of the final netlists were not run.
+
+Second layout
+=============
+
+The block was rebuilt from synthesis with the tile's views written with the clamps held open
+(runs/crc_tile_timing-views.rst), the designed clock tree (runs/guntur_crc_block-tree.rst), the
+grid without M5-to-M8 stacks and the new bump rotation (runs/guntur_crc_grid.rst), the scan
+outputs above the tiles they leave, the delay chains in front of the block's reset and
+power-good synchronizers, and the scan enable tree. All stages ran from ``make block-final``
+on eight threads.
+
+Three runs of the same placement decided the last changes:
+
+- The first routed layout (b61aef8) could not be read as Verilog: the tap buffer
+  ``clk_tap_east`` had the name of its own net. Sign-off's netlist, equivalence, crossings,
+  power and IR checks stopped on it, and its parasitics check missed 18 tap nets. The tap
+  buffers are now named apart (834b4aa), and the tree was built again from the clock tree
+  stage. The same run showed shift mode's removal and hold misses (-57 ps on ``rst_n``, -46 ps
+  on ``pwr_rx_good`` at SS, -13 ps on ``presetn`` at FF), which the flow's repair does not see
+  behind the functional max-delay bounds, and 31 pins over the slew limit (up to 400.5 ps
+  against 320 ps at SS) on APB write data buffers that drive 280 um of strip. The rebuild
+  adds fixed delay chains in front of those synchronizers and a second repair with a 30% slew
+  margin after global routing.
+- The rebuilt layout passed slack everywhere and left one pin 0.9 ps over the slew limit
+  (``place4439/Y``, 320.9 ps). The ECO stage swaps drivers near the limit to LVT cells of the
+  same footprint. Its first version wrote the database after extracting parasitics, which
+  drops the router's patches: sign-off's routing check then found 16,447 minimum-area and
+  2,344 corner-spacing violations. The stage now chooses the cells in one session and swaps
+  them on the router's database in another (394a3e5); it swapped 90 buffers.
+- The whole run of 394a3e5 gave SIGNOFF OPEN: 29 checks pass, and the static IR drop misses on all three rails under its pending rows (VDD 5.17%, VDD_RX 2.65%, VSS 6.44% against 1.8%).
+
+Detailed routing took 53 to 57 minutes on eight threads each time, with 0 violations after
+the fourth iteration; the final stage took 10 minutes, since ``scan_en`` now has a tree.
+
+=========  ==================  ==================  ==================  ==================
+mode       setup SS (ps)       setup FF (ps)       hold SS (ps)        hold FF (ps)
+=========  ==================  ==================  ==================  ==================
+func       +43.5               +223.2              +13.4               +5.5              
+standby    +43.5               +223.2              +13.4               +5.5              
+shift      +300.6              +625.1              +13.4               +5.5              
+=========  ==================  ==================  ==================  ==================
+
+Port registers lie within 32.4 ps of the mean and the clock slew is at most
+49.6 ps at typical. DRC found 0 markers beyond the stock classes. The die is
+746.334 x 100.44 um (74,961.8 um2, against the goal of 75,000), with 27,922 cells placed.
+IR is the one check that fails; runs/guntur_crc_grid.rst gives the figures, the cause and the
+next grid.
+
+Own checks on the final netlists of 394a3e5:
+
+- Flat timing (``make flat-timing``, every mode at SS and FF): hold met everywhere (+20.6 ps at
+  SS, +5.5 ps at FF); setup met but for ``rst_n`` into ``u_tile6`` and ``u_tile7`` at SS in func
+  and standby (-89.7 ps), where the 1 ns bound counts from the reference register's clock
+  arrival (signoff/pending).
+- Scan shift: 8 chains, 35,405 flops, pass (Verilator, 206 s).
+- Four-state runs: reset, standby with the rail down, rail loss 8 cycles after the power-good
+  fall and at the fall pass (``make fourstate-final``, 20 minutes on four jobs); forced at the
+  fall, 4 clk edges of unknown reach ``pb_`` and the counters turn unknown.
+- ``make targets``: SLVT, utilization, channels and straps pass; the per-tile IR table at 1.25 times peak fails
+  (worst VDD 3.54% and VDD_RX 3.69% at ``u_tile0``, VSS 3.30% at ``u_tile4``, the edge column's
+  own cells 6.47% and 8.05%), and the per-rail block analysis stopped on its cross-check of
+  sign-off's voltage file, which it does not yet read for this layout (signoff/pending).

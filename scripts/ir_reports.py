@@ -75,7 +75,9 @@ def read_voltages(path, net, volts):
             except ValueError:
                 raise ValueError(f"{path} line {number} unreadable: {row}") from None
             drop = 100.0 * (voltage if net == GROUND else volts - voltage) / volts
-            drops[row[0]] = max(drops.get(row[0], -math.inf), drop)
+            # The voltage file escapes brackets in instance names, the report does not.
+            name = row[0].replace("\\", "")
+            drops[name] = max(drops.get(name, -math.inf), drop)
     if not drops:
         raise ValueError(f"{path}: no instances")
     return drops

@@ -120,6 +120,8 @@ view.max_hier()
 view.zoom_fit()
 
 # RENDER
-box = view.box()
-height = max(200, round(args.width * box.height() / max(box.width(), 1e-9)))
+# The image takes the layout's own aspect ratio: the fitted view is as square as its window.
+box = view.active_cellview().layout().top_cell().dbbox()
+height = max(120, round(args.width * box.height() / max(box.width(), 1e-9)))
+view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
 view.save_image(args.png, args.width, min(height, 2 * args.width))
