@@ -89,7 +89,7 @@ in runs/.
      - Four-state netlist simulation with the switched logic forced unknown 8 cycles after the
        fall, requiring ``pb_`` and the counters defined. A second run forced at the fall
        records the window. ``make fourstate-final`` (runs ``rail`` and ``rail_at_fall``) on
-       the final netlists of commit bbe6dd3 before its slew ECO: defined at 8 cycles; forced at
+       the final netlists of commit 394a3e5: defined at 8 cycles; forced at
        the fall, ``pb_`` carries unknowns at clk edges 1 to 4 and the counters turn unknown.
    * - DR-8
      - medium
@@ -111,7 +111,7 @@ in runs/.
      - Block IR run on the floorplan with a source at each bump site and the tile's power from
        an early tile run (runs/). IR at both levels in sign-off: the tile meets 0.6% (0.30%
        VDD_RX); the block misses 1.8% (2.65% VDD_RX, 6.44% VSS in the layout of commit
-       bbe6dd3), listed in signoff/pending (runs/guntur_crc_grid.rst).
+       394a3e5), listed in signoff/pending (runs/guntur_crc_grid.rst).
    * - DR-10
      - medium
      - At two-track pin spacing the band gives about 273 pin slots per side after M6 straps,
@@ -132,7 +132,7 @@ in runs/.
        tile 0.01704 W on VDD, VDD_RX and VSS alike, which confirms the fault. The tile's own
        power report splits it into 3.10 mW on VDD and 13.95 mW on VDD_RX, and
        ``scripts/ir_block_rails.py`` (``make targets``) charges each rail with its own share.
-       In the layout of commit bbe6dd3 VDD misses for a cause of its own (the edge columns,
+       In the layout of commit 394a3e5 VDD misses for a cause of its own (the edge columns,
        runs/guntur_crc_grid.rst), so the row in signoff/pending is no tool row.
    * - DR-12
      - medium

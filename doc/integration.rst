@@ -57,7 +57,7 @@ to the registers, the tiles' registers included, as ``min_clock_tree_path`` and
 against these figures:
 
 .. table:: Insertion delay from the clock pin to the registers at the rising edge (ps), from
-   the views of the layout of commit bbe6dd3
+   the views of the layout of commit 394a3e5
 
    ==================  =======  =======  ========  ========
    Corner              clk min  clk max  pclk min  pclk max
@@ -372,7 +372,3 @@ until a later run replaces them.
      - the 1 ns bound misses by 89.7 ps into ``u_tile7``'s reset synchronizer at SS, counted
        from the reference register's clock arrival; port to synchronizer takes 549 ps
      - open: the bound should count from the port
-   * - four-state runs
-     - run on the final netlists before the slew ECO, which swaps 90 buffers to LVT cells of
-       the same function
-     - passes

@@ -74,3 +74,6 @@ The next grid gives each edge column M6 straps over its full height (a grid of i
 column's region, so that no strap crosses a channel) and the M7 straps over the tiles their
 former 0.544 um. It was not built in this session: the layout takes about two hours from
 the floorplan.
+
+The whole run of the layout after the slew ECO (commit 394a3e5), which swaps cells only, gave
+the same three IR figures.
