@@ -1,15 +1,24 @@
+# GRID KEEP-OUTS
+# The M6 obstructions that pdn.tcl set over the channels have served the grid, and would
+# otherwise block the bus.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # BUMP PATTERN
 # Two rows of the package's 50 um array lie under the block, centred on the die, south row
-# first and west to east. The three supplies rotate along each row and the north row is
-# shifted by one site, so both rows feed the switched regions and no two neighbours share a
-# net. The south row starts on VDD and the north row ends on VDD, so that each edge column
-# has a VDD site within 20 um: the west column's registers had dropped 2.39% 70 um from the
-# nearest one.
+# first and west to east. Sites go by each net's current at the peak workload: VSS returns
+# all 148 mW, VDD_RX carries 112 mW into the tiles and VDD 37 mW, most of it the block's own
+# cells. VSS and VDD_RX take 12 sites each in a checkerboard, which puts both nets within 28 um
+# of every tile's centre. VDD takes 6: one beside each edge column, paired with a VSS site, and
+# four over the strip at columns that no tile needs for both of the other nets.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_rows {
-  {VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX}
-  {VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD VSS VDD_RX VDD}
+  {VDD VDD_RX VSS VDD_RX VSS VDD_RX VSS VDD_RX VSS VDD VSS VDD_RX VSS VDD_RX VSS}
+  {VSS VSS VDD_RX VDD VDD_RX VDD VDD_RX VSS VDD_RX VSS VDD_RX VDD VDD_RX VSS VDD}
 }
 
 set block [ord::get_db_block]
