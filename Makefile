@@ -84,6 +84,21 @@ targets:
 	    --threads $(TARGETS_THREADS) --out $(TARGETS_OUT)/ir_block_rails; rails=$$?; \
 	test $$checks -eq 0 -a $$rails -eq 0
 
+# GRID TRIALS
+# A grid and bump pattern tried on a placed or routed block, with the currents of the last
+# per-rail analysis (make targets). Not part of sign-off.
+.PHONY: grid-trial
+
+GRID_TRIAL_ODB   ?= $(BLOCK_FINAL_ODB)
+GRID_TRIAL_PDN   ?= flow/guntur_crc/pdn.tcl
+GRID_TRIAL_BUMPS ?= flow/guntur_crc/bumps.tcl
+GRID_TRIAL_OUT   ?= build/grid_trial
+
+grid-trial:
+	$(PYTHON) scripts/ir_grid_trial.py --database $(GRID_TRIAL_ODB) --pdn $(GRID_TRIAL_PDN) --bumps $(GRID_TRIAL_BUMPS) \
+	    --rail-inputs $(TARGETS_OUT)/ir_block_rails --supply-volts $(IR_SUPPLY_VOLTS) --threads $(TARGETS_THREADS) \
+	    --out $(GRID_TRIAL_OUT)
+
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads each level's sign-off netlist and parasitics (% stands for the corner). With
 # FLAT_NO_BLOCK_SPEF=1 the block's own nets go without parasitics, for a trial on a netlist
