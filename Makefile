@@ -44,10 +44,11 @@ early: early-tile early-block
 early-tile: tile-place
 	$(SIGNOFF) run signoff/crc_tile.toml --early $(TILE_PLACED_ODB)
 
-# The block is synthesized against the placed tile's views, since CI does not route the tile.
+# The block is synthesized against the placed tile's views, since CI does not route the tile,
+# and its early run reads the same views, so that paths into the tiles are judged.
 early-block: tile-early-views
 	$(MAKE) -j 1 block-synth TILE_VIEWS=$(TILE_EARLY_VIEWS) BLOCK_TILE=
-	$(SIGNOFF) run signoff/guntur_crc.toml --early $(BLOCK_SYNTH_V)
+	$(SIGNOFF) run signoff/guntur_crc.toml --early $(BLOCK_SYNTH_V) -D tile_views=$(TILE_EARLY_VIEWS)
 
 floorplan-check: tile-place
 	$(PYTHON) scripts/check_floorplan.py $(TILE_PLACED_ODB)

@@ -257,20 +257,22 @@ Two rows of the package's 50 um array lie under the die, 15 sites each. In block
 from the die's lower-left corner, site i (0 to 14, west to east) is at x = 23.2 + 50i um, and
 the south row is at y = 25.2 um and the north row at y = 75.2 um, which centres the array on
 the 746.3 by 100.4 um die. The chip must place the block so that the package's bumps land on
-these sites. Each row rotates the three supplies, and the north row is shifted by one site, so that
-no two neighbours share a net and each supply has 10 sites:
+these sites. VSS and VDD_RX alternate in a checkerboard, and VDD takes six sites, one beside
+each edge column and four over the strip:
 
-=====  ======  ============================  ====================================
-Row    y (um)  Nets of sites 0, 1, 2         Then
-=====  ======  ============================  ====================================
-north  75.2    VSS, VDD_RX, VDD              repeated to site 14, which is VDD
-south  25.2    VDD, VSS, VDD_RX              repeated to site 14, which is VDD_RX
-=====  ======  ============================  ====================================
+=====  ======  ==================================================================
+Row    y (um)  Nets of sites 0 to 14
+=====  ======  ==================================================================
+north  75.2    VSS, VSS, VDD_RX, VDD, VDD_RX, VDD, VDD_RX, VSS, VDD_RX, VSS,
+               VDD_RX, VDD, VDD_RX, VSS, VDD
+south  25.2    VDD, VDD_RX, VSS, VDD_RX, VSS, VDD_RX, VSS, VDD_RX, VSS, VDD, VSS,
+               VDD_RX, VSS, VDD_RX, VSS
+=====  ======  ==================================================================
 
-Both rows feed the switched regions, and each edge column has a VDD site near it. The pads are
-16 um. ``flow/guntur_crc/bumps.tcl`` fixes the pattern and gives each bump to sign-off as four
-points along each M9 strap of its net under its pad (``signoff/guntur_crc.bumps.toml``), eight
-a site or twelve at south sites 4 and 8.
+VSS and VDD_RX have 12 sites each and VDD 6, in proportion to the current that each returns or
+carries. The pads are 16 um. ``flow/guntur_crc/bumps.tcl`` fixes the pattern and gives each
+bump to sign-off as four points along each M9 strap of its net under its pad
+(``signoff/guntur_crc.bumps.toml``), eight or twelve a site.
 
 Static drop from the bumps to the cells is held to 3% at 1.25 times the peak workload's power
 (guntur-crc specification, section Power grid and bumps), and drop in the package and board is

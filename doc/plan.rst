@@ -542,33 +542,40 @@ Tile:
 
 The package's 50 um array puts 15 columns by 2 rows under the die, 30 sites at
 x = 23.2 + 50i and y = 25.2 or 75.2 um on the 746.3 x 100.4 um die, centred on it. The block
-fixes their assignment. The three supplies rotate along each row (VDD, VSS, VDD_RX from the
-west end of the south row), and the north row is shifted by one site (VSS, VDD_RX, VDD), so
-that no two neighbours share a net, both rows feed the switched regions, and each edge column
-has a VDD site 20 um from it: 10 sites each for VDD_RX, VSS and VDD. Each bump is given to
-sign-off as four points on each M9 strap of its net under its 16 um pad
-(``flow/guntur_crc/bumps.tcl`` writes them to ``signoff/guntur_crc.bumps.toml``, and the
-block flow stops when the committed copy differs from the floorplan's).
+fixes their assignment by each net's current at the peak workload: VSS returns all 148 mW,
+VDD_RX carries 112 mW into the tiles and VDD 37 mW, of which the tiles draw 25 mW. VSS and
+VDD_RX take 12 sites each in a checkerboard, so both are within 28 um of every tile's centre,
+and VDD takes 6: one at each end, beside the edge column and paired there with VSS, and four
+over the strip at columns that no tile needs for both of the other nets. With 10 sites a net,
+the middle tiles have only one bump column within 31 um, so one net always lies 37 um or more
+away, and no such pattern passed (runs/guntur_crc_grid.rst). Each bump is given to sign-off as
+four points on each M9 strap of its net under its 16 um pad (``flow/guntur_crc/bumps.tcl``
+writes them to ``signoff/guntur_crc.bumps.toml``, and the block flow stops when the committed
+copy differs from the floorplan's).
 
 The block's grid joins the layers at right angles only, so that no via stack spans more than
 one layer pair:
 
 - M1 and M2 rails, and M5 straps (VDD and VSS, 0.12 um, pitch 4.32 um) over the strip, the
   edge columns, the channels and the rows under the tiles
-- M6 straps (VDD and VSS, 0.288 um) over the strip and across the block below the
-  pass-through pin span, whose M6 wires cross the channels over the tiles' northern 30 um
-- M7 straps (VDD_RX, VSS and VDD, 0.288 um, pitch 2.56 um) north to south over the whole
-  block, tiles included, joined to each tile's M6 supply pins
+- M6 straps (VDD and VSS, 0.288 um) over the strip and across the block from the south rows
+  to the tiles' top, except over the channels at the pass-through pin span, whose M6 wires
+  cross there, and within 4.5 um of the west and east edges, where the bus pins are. The edge
+  columns so get M6 over their full height. pdngen cuts the straps at M6 obstructions that
+  ``bumps.tcl`` removes once the grid is built.
+- M7 straps (VDD_RX, VSS and VDD) north to south: 0.288 um on a 2.56 um pitch over the strip,
+  the channels and the edge columns, and 0.544 um on a 1.92 um pitch over the tiles, where the
+  block routes no signal, joined to each tile's M6 supply pins
 - M8 and M9 groups of the three supplies (1.6 um straps, pitch 7.8 um), and a narrow VDD and
-  VSS pair on M8 over the rows under the tiles
+  VSS pair on M8 over the rows under the tiles. Both layers are at the deck's spacing for wide
+  straps (1.0 um), so wider straps gain little.
 
 The strip's first row is 1.3 um clear of the tiles, where the M5 straps begin.
 
 Sign-off charges a tile's whole power to each of its supplies at the block, which overstates
-VDD about six times. We confirm that from the block's ``ir/VDD.current.csv`` and give VDD the
-grid and sites to pass as counted where that costs VDD_RX nothing it needs. If it cannot, the
-VDD item is recorded as a limitation of the tool and checked with each rail's share from the
-tile run.
+VDD about six times. VDD could pass that count only with about ten sites, taken from VDD_RX and
+VSS, which carry the real current. The VDD item is therefore recorded as a limitation of the
+tool, and ``make targets`` checks VDD with each tile's own VDD current in its place.
 
 
 Clocking

@@ -77,3 +77,58 @@ the floorplan.
 
 The whole run of the layout after the slew ECO (commit 394a3e5), which swaps cells only, gave
 the same three IR figures.
+
+Third grid
+==========
+
+Before rebuilding, we tried grids and bump patterns on the routed database of layout 394a3e5
+with ``make grid-trial``, which strips the supplies' wires, builds the trial grid and bumps on
+the same placement, and solves each rail with the per-rail analysis's currents (the power
+report of that layout's sign-off). With the committed grid it gave VDD 5.16%, VDD_RX 2.65% and
+VSS 6.39%, against sign-off's 5.17, 2.65 and 6.44%, so the trials stand in for sign-off's count
+within about 0.05 points. Figures are in percent of 0.7 V at the measured power, with each
+tile's whole power on every rail as sign-off counts it, and VDD also with the tiles' own VDD
+current (3.1 mW a tile).
+
+==  ===========================================================  =====  ======  =====  ========
+id  grid and bumps                                               VDD    VDD_RX  VSS    VDD own
+==  ===========================================================  =====  ======  =====  ========
+0   second grid, rotation of 10 sites a net (394a3e5)            5.16   2.65    6.39   4.72
+1   0 with tile M7 straps 0.544 um on a 1.92 um pitch            5.04   1.93    6.18   -
+2   1 with M6 over the edge columns' full height                 2.14   1.93    2.43   -
+3   2 with eight source points along each strap under a pad      2.12   1.91    2.28   -
+4   2 with M8 and M9 straps 2.0 um on a 9.0 um pitch             1.96   2.23    1.99   -
+5   2, 30 sites placed by a distance model, 10 a net             2.93   2.82    1.91   -
+6   2, VSS/VDD_RX checkerboard, VDD at N0 S14 N5 S9              7.06   1.64    2.24   1.70
+7   2, checkerboard, VDD at S0 N14 N5 S9 N7, VSS at N0           6.70   1.64    1.28   1.67
+8   7 with VDD also at S2 and S12                                4.63   1.64    1.70   1.22
+9   7 with VDD at N3 and N11, N7 back to VSS (committed)         4.42   1.64    1.59   1.16
+==  ===========================================================  =====  ======  =====  ========
+
+Sites are named by row (S south, N north) and column from the west end (0 to 14, 50 um apart
+from x = 23.2 um). Trial 0's VDD own figure is from the per-rail analysis of the same layout.
+
+What the trials show:
+
+- The M6 straps over the edge columns remove the column hot spots (trial 2). The bus keeps
+  its tracks because pdngen cuts the straps at M6 obstructions over the channels' pin span and
+  within 4.5 um of the die's west and east edges, which ``bumps.tcl`` removes after the grid.
+- Dense M7 over the tiles takes about a quarter off every tile's drop (trial 1). The block
+  routes no signal there, and M7 allows 0.544 um straps at 0.096 um spacing.
+- M8 and M9 are at the deck's limit (2.0 um wide, 1.0 um apart), so wider straps only move
+  which straps fall under a pad (trial 4), and more source points change little (trial 3).
+- With ten sites a net, three tiles in the middle have only one bump column within 31 um of
+  their centre, so one of the three nets is always 37 um or more away and reads about 2.0% as
+  counted. No assignment of 10 sites a net passed (trials 2 to 5).
+- By current, VSS returns 148 mW, VDD_RX carries 112 mW into the tiles and VDD 37 mW, of which
+  the tiles draw 25 mW. A checkerboard of VSS and VDD_RX puts both within 28 um of every tile
+  centre and brings both below 1.7% (trials 6 to 9). VDD then has 6 sites: one at each end,
+  paired with VSS beside the edge columns, and four over the strip at columns that no tile
+  needs for both of the other nets.
+
+Trial 9 was built: a VDD_RX worst of 1.64% at ``u_tile0``, VSS 1.59% at ``u_tile6`` and VDD
+1.16% with its own currents. VDD as sign-off counts it reads 4.42%, because the count charges
+each tile's 17.04 mW to VDD, which has a quarter of the sites. Passing that count would take
+sites from VDD_RX and VSS, which carry the real current, so the VDD item stays open as a
+limitation of the tool (signoff/pending), with the per-rail analysis of ``make targets`` in its
+place.

@@ -2,6 +2,10 @@ include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml"]
 design = "designs/guntur_crc.json"
 patience = 4
 
+# The tile's views come from its routed layout. CI's early run points them at the placed tile's.
+[vars]
+tile_views = "build/crc_tile/views"
+
 [files]
 synth = "build/guntur_crc/results/asap7/guntur_crc/base/1_2_yosys.v"
 odb = "build/guntur_crc/results/asap7/guntur_crc/base/6_final.odb"
@@ -25,9 +29,9 @@ sdc = ["constraints/guntur_crc/shift.sdc"]
 
 [[macro]]
 name = "crc_tile"
-lef = "build/crc_tile/views/crc_tile.lef"
-gds = "build/crc_tile/views/crc_tile.gds"
-lib = { slow = "build/crc_tile/views/crc_tile_slow.lib", fast = "build/crc_tile/views/crc_tile_fast.lib", typical = "build/crc_tile/views/crc_tile_typical.lib" }
+lef = "$tile_views/crc_tile.lef"
+gds = "$tile_views/crc_tile.gds"
+lib = { slow = "$tile_views/crc_tile_slow.lib", fast = "$tile_views/crc_tile_fast.lib", typical = "$tile_views/crc_tile_typical.lib" }
 
 # SCAN PORTS OUTSIDE SHIFT MODE
 # Chain 7 joins the tiles' pclk chains and takes the APB budget; the others take the line budget.
