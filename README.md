@@ -55,9 +55,10 @@ measure, and each was seen to fail on a bad input:
 | script | what it checks |
 |---|---|
 | `scripts/check_floorplan.py`, `scripts/check_block_floorplan.py` | placed tile and block against the floorplan targets (utilization, regions, pins, straps, layers, channels) |
-| `scripts/check_targets.py` (`make targets`) | SLVT share, tile utilization and shape, region utilization, channel widths, M8/M9 straps, and the per-tile IR table: each tile's drop plus the block's at 1.25 times peak against 3% |
-| `scripts/ir_block_rails.py` (`make targets`) | the block's static drop with each tile's VDD and VDD_RX charged with its own current, where sign-off charges the tile's whole power to every rail; it must agree with sign-off within 0.1 points where both count the same currents |
+| `scripts/check_targets.py` (`make targets`) | SLVT share, tile utilization and shape, region utilization, channel widths, M8/M9 straps, and the per-tile IR table: each tile's drop plus the block's at 1.25 times peak against 3% (VDD_RX and VSS as sign-off counts them, VDD printed only) |
+| `scripts/ir_block_rails.py` (`make targets`) | the block's static drop with each tile's VDD and VDD_RX charged with its own current, where sign-off charges the tile's whole power to every rail; it must agree with sign-off within 0.1 points where both count the same currents, and it stands in for sign-off's VDD item |
 | `scripts/flat_timing.py` (`make flat-timing`) | setup and hold across both levels in sta, both netlists and each tile's SPEF by instance, every mode at SS and FF |
+| `scripts/ir_grid_trial.py` (`make grid-trial`) | not a check: a trial grid's drop per rail on a routed block, with sign-off's and each rail's own currents |
 | `scripts/boundary_paths.py` (`make boundary-paths`) | the worst paths across the tile pins, flat against the block through the tile's view (not part of sign-off) |
 | `scripts/scan_shift_sim.py` (`make scan-shift`) | a pattern flushed through every chain of the final netlists (Verilator, cell models from the kit's Liberty) |
 | `scripts/fourstate.py` (`make fourstate-final`) | four-state simulations of the final netlists in Icarus: standby, wake, the DR-7 variants and reset |
@@ -77,7 +78,8 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make tile-views`, `make block-final` | the tile to GDS and its Liberty and abstract, the block to GDS; a stage runs again when its inputs' content changes |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC per mode, UPF, pin and bump views) |
 | `make views-check` | the pin and bump views built again and compared with their committed copies in `views/` |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make grid-trial` | a block grid and bump pattern (`GRID_TRIAL_PDN`, `GRID_TRIAL_BUMPS`) built on the routed block and its static drop per rail, before the layout is rebuilt |
 
 `.ci/run` installs pytest and calls `make ci`.
 
