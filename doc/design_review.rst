@@ -109,9 +109,10 @@ in runs/.
        switched regions in a checkerboard, straps denser than stock, and the split moved to
        0.6% tile and 1.8% block.
      - Block IR run on the floorplan with a source at each bump site and the tile's power from
-       an early tile run (runs/). IR at both levels in sign-off: the tile meets 0.6% (0.30%
-       VDD_RX); the block misses 1.8% (2.65% VDD_RX, 6.44% VSS in the layout of commit
-       394a3e5), listed in signoff/pending (runs/guntur_crc_grid.rst).
+       an early tile run (runs/), and grid trials on the routed block (``make grid-trial``).
+       IR at both levels in sign-off: the tile meets 0.6% (0.30% VDD_RX); the block's third
+       grid meets 1.8% on VDD_RX (1.65%) and VSS (1.62%) with VSS and VDD_RX bumps in a
+       checkerboard (runs/guntur_crc_grid.rst).
    * - DR-10
      - medium
      - At two-track pin spacing the band gives about 273 pin slots per side after M6 straps,
@@ -132,8 +133,9 @@ in runs/.
        tile 0.01704 W on VDD, VDD_RX and VSS alike, which confirms the fault. The tile's own
        power report splits it into 3.10 mW on VDD and 13.95 mW on VDD_RX, and
        ``scripts/ir_block_rails.py`` (``make targets``) charges each rail with its own share.
-       In the layout of commit 394a3e5 VDD misses for a cause of its own (the edge columns,
-       runs/guntur_crc_grid.rst), so the row in signoff/pending is no tool row.
+       With bumps shared out by current, VDD has 6 of 30 sites and reads 4.48% as counted
+       against 1.17% with its own current, so the VDD item stands as a tool row in
+       signoff/pending with the per-rail analysis in its place (runs/guntur_crc_grid.rst).
    * - DR-12
      - medium
      - Over the tiles the block has only M7, north to south, so the north strip is the only

@@ -57,14 +57,14 @@ to the registers, the tiles' registers included, as ``min_clock_tree_path`` and
 against these figures:
 
 .. table:: Insertion delay from the clock pin to the registers at the rising edge (ps), from
-   the views of the layout of commit 394a3e5
+   the views of the release layout (commit 6d323ba)
 
    ==================  =======  =======  ========  ========
    Corner              clk min  clk max  pclk min  pclk max
    ==================  =======  =======  ========  ========
-   SS 0.63 V 100 C     394.7    466.5    306.3     369.5
-   TT 0.70 V 25 C      281.4    362.7    224.0     285.9
-   FF 0.77 V 0 C       215.3    305.8    172.6     237.5
+   SS 0.63 V 100 C     396.0    465.5    304.7     363.6
+   TT 0.70 V 25 C      280.9    365.3    225.6     283.1
+   FF 0.77 V 0 C       214.7    308.0    173.1     238.3
    ==================  =======  =======  ========  ========
 
 ===========  ================================  ===========================
@@ -276,7 +276,7 @@ bump to sign-off as four points along each M9 strap of its net under its pad
 
 Static drop from the bumps to the cells is held to 3% at 1.25 times the peak workload's power
 (guntur-crc specification, section Power grid and bumps), and drop in the package and board is
-outside it. The peak workload draws 148.1 mW, 136.3 mW of it in the tiles.
+outside it. The peak workload draws 148.4 mW, 136.3 mW of it in the tiles.
 
 
 Scan
@@ -355,9 +355,9 @@ same views of the tile, without pin and bump views, for flat timing.
 Known limits
 ============
 
-The tile is signed off and the block is not. These figures come from the block's sign-off of
-the layout of commit 394a3e5 (runs/guntur_crc_grid.rst, runs/guntur_crc_signoff.rst) and stand
-until a later run replaces them.
+The tile is signed off. The block's sign-off passes every check but the VDD drop as sign-off
+counts it. These figures come from the sign-off of the release layout (commit 6d323ba,
+runs/guntur_crc_grid.rst, runs/release-1.0.rst) and stand until a later run replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +366,11 @@ until a later run replaces them.
    * - Item
      - Figure
      - State
-   * - IR drop in the block at the measured power
-     - VDD 5.17% and VSS 6.44% at the east edge column (735.1, 67.2 um), VDD_RX 2.65% at
-       ``u_tile0``, against 1.8%
-     - open: the edge columns beside the pass-through pins reach M6 only through M5
+   * - VDD drop in the block as sign-off counts it
+     - 4.48% at ``u_tile4`` against 1.8%, with each tile's whole 17.04 mW charged to VDD;
+       1.17% with each tile's own 3.10 mW, and 1.69% over both levels at 1.25 times peak
+     - open as a limitation of the tool, the per-rail analysis of ``make targets`` stands in
    * - ``rst_n`` into the tiles, flat timing
-     - the 1 ns bound misses by 89.7 ps into ``u_tile7``'s reset synchronizer at SS, counted
-       from the reference register's clock arrival; port to synchronizer takes 549 ps
+     - the 1 ns bound misses by 52.7 ps into ``u_tile7``'s reset synchronizer at SS, counted
+       from the reference register's clock arrival (575 ps flat)
      - open: the bound should count from the port

@@ -132,3 +132,42 @@ each tile's 17.04 mW to VDD, which has a quarter of the sites. Passing that coun
 sites from VDD_RX and VSS, which carry the real current, so the VDD item stays open as a
 limitation of the tool (signoff/pending), with the per-rail analysis of ``make targets`` in its
 place.
+
+Results of the third grid
+-------------------------
+
+The layout was rebuilt from the floorplan with the committed grid and bumps (the flow files of
+commit ea22a5c, unchanged to the release commit 6d323ba). Global route had no overflow, setup
++2 ps and hold +10 ps, and the router ended with 0 violations. The block's whole sign-off run
+gave:
+
+.. code-block:: text
+
+   ir: drop/VDD     4.4834 % (at most 1.8), 31.4 mV at u_tile4 (418.743, 48.944)
+   ir: drop/VDD_RX  1.6476 % (at most 1.8), 11.5 mV at u_tile0 (54.135, 37.257)
+   ir: drop/VSS     1.6249 % (at most 1.8), 11.4 mV at u_tile6 (601.047, 43.041)
+   drc: ran 258 rules, 3 of 3 items passed
+
+The per-rail analysis of ``make targets``, which charges each tile's VDD and VDD_RX with its
+own current, agreed with sign-off within 0.067 points where both count the same currents, and
+gave:
+
+.. code-block:: text
+
+   PASS  VDD with its own currents: block 1.168% at top cells (at most 1.8%), 1.25 x (0.375 + 0.980) = 1.693% at u_tile4 (at most 3%)
+   PASS  VDD_RX with its own currents: block 1.342% at u_tile0 (at most 1.8%), 1.25 x (0.300 + 1.342) = 2.053% at u_tile0 (at most 3%)
+   PASS  VSS with its own currents: block 1.587% at u_tile6 (at most 1.8%), 1.25 x (0.381 + 1.587) = 2.460% at u_tile6 (at most 3%)
+
+==============================  =================  =================  ==================
+block drop at measured power    first layout       second grid        third grid
+==============================  =================  =================  ==================
+VDD as sign-off counts it       2.39%              5.17% east column  4.48% u_tile4
+VDD with the tiles' own VDD     -                  4.72% top cells    1.17% top cells
+VDD_RX                          2.09% u_tile7      2.65% u_tile0      1.65% u_tile0
+VSS                             5.09% strip row    6.44% east column  1.62% u_tile6
+VSS at the block's own cells    5.09% strip row    6.44% east column  1.38%
+DRC markers beyond stock        692                0                  0
+==============================  =================  =================  ==================
+
+VDD_RX and VSS pass sign-off. VDD passes with its own current, and stays open as counted, with
+the reason in signoff/pending.
