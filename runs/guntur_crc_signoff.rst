@@ -194,3 +194,36 @@ Own checks on the final netlists of 394a3e5:
   (worst VDD 3.54% and VDD_RX 3.69% at ``u_tile0``, VSS 3.30% at ``u_tile4``, the edge column's
   own cells 6.47% and 8.05%), and the per-rail block analysis stopped on its cross-check of
   sign-off's voltage file, which it does not yet read for this layout (signoff/pending).
+
+Third layout (release 1.0)
+--------------------------
+
+Only the grid and the bump pattern changed (runs/guntur_crc_grid.rst, flow files of commit
+ea22a5c). The layout was rebuilt from the floorplan in the working build, and then from a clean
+checkout of commit 6d323ba for the release (runs/release-1.0.rst), which gave the same
+databases stage by stage. Global route had no overflow, with setup +2 ps and hold +10 ps after
+8 more hold buffers, and the router reached 0 violations after its fourth iteration. The slew
+ECO swapped 89 drivers.
+
+=========  ==================  ==================  ==================  ==================
+mode       setup SS (ps)       setup FF (ps)       hold SS (ps)        hold FF (ps)
+=========  ==================  ==================  ==================  ==================
+func       +54.1               +204.3              +12.4               +3.3
+standby    +54.1               +204.3              +12.4               +3.3
+shift      +292.7              +622.0              +12.4               +3.3
+=========  ==================  ==================  ==================  ==================
+
+Port registers lie within 31.1 ps of the mean (at FF) and the clock slew is at most 48.1 ps
+at typical. DRC found 0 markers beyond the stock classes. IR passes on VDD_RX (1.65%) and VSS
+(1.62%), and VDD reads 4.48% as sign-off counts it, which stays open as a tool row
+(signoff/pending). The worst FF hold path is now inside ``u_counters6`` (``good_count_q[9]``
+to ``good_count_q[10]``, +3.3 ps), against +5.5 ps in the second layout.
+
+Own checks on the final netlists:
+
+- Flat timing: hold met everywhere (+19.9 ps at SS, +3.3 ps at FF); setup met but for
+  ``rst_n`` into ``u_tile0``, ``u_tile6`` and ``u_tile7`` at SS in func (-52.7 ps, 5 endpoints)
+  and standby (-46.4 ps), the same bound as before (signoff/pending).
+- ``make targets``: every item passes. The per-rail analysis agreed with sign-off within 0.067
+  points where both count the same currents, and gave VDD 1.17%, VDD_RX 1.34% and VSS 1.59% in
+  the block, and 1.69%, 2.05% and 2.46% over both levels at 1.25 times peak.
