@@ -223,7 +223,11 @@ Own checks on the final netlists:
 
 - Flat timing: hold met everywhere (+19.9 ps at SS, +3.3 ps at FF); setup met but for
   ``rst_n`` into ``u_tile0``, ``u_tile6`` and ``u_tile7`` at SS in func (-52.7 ps, 5 endpoints)
-  and standby (-46.4 ps), the same bound as before (signoff/pending).
+  and standby (-46.4 ps), the same bound as before (signoff/pending). A flat trial on the same
+  netlists and parasitics, with ``rst_n`` and ``presetn`` counted from the clock edge at the
+  port (``set_input_delay -clock clk 0`` without the reference register), passed func at SS by
+  +53.9 ps and at FF by +220.9 ps. It is not landed, because an SDC change rebuilds the block
+  from synthesis and needs a whole sign-off run.
 - ``make targets``: every item passes. The per-rail analysis agreed with sign-off within 0.067
   points where both count the same currents, and gave VDD 1.17%, VDD_RX 1.34% and VSS 1.59% in
   the block, and 1.69%, 2.05% and 2.46% over both levels at 1.25 times peak.
