@@ -189,23 +189,32 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(BLOCK_RESULTS)/6_final.gds
 # own scripts. Sign-off records each run in runs/signoff.csv. The tile's sign-off runs while the
 # block is built, and the simulations of the final netlists while the block's sign-off runs.
 # Flat timing reads both levels' extracted parasitics and the targets both reports, so they come
-# last. SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_FLAGS ?=
-SIGNOFF_LOGS  ?= build/logs
+# last.
+SIGNOFF_LOGS ?= build/logs
 
 signoff: tile-views
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/crc_tile.toml --record $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/crc_tile.toml --record > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) block-final views; built=$$?; block=1; sims=1; \
 	if test $$built -eq 0; then \
 	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
-	  $(SIGNOFF) run signoff/guntur_crc.toml --record $(SIGNOFF_FLAGS); block=$$?; \
+	  $(SIGNOFF) run signoff/guntur_crc.toml --record; block=$$?; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
 	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	$(MAKE) -k flat-timing targets; own=$$?; \
 	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing and targets $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
+
+# RELEASE
+# The release bars at each level. A release run compares its figures with the ones that the
+# last make signoff recorded, and sign-off refuses to record and release in one run.
+.PHONY: release
+
+release:
+	$(SIGNOFF) run signoff/crc_tile.toml --release; tile=$$?; \
+	$(SIGNOFF) run signoff/guntur_crc.toml --release; block=$$?; \
+	test $$tile -eq 0 -a $$block -eq 0
 
 # CI
 # Function sign-off and the tile's flow do not depend on each other, so they run side by side.

@@ -81,7 +81,8 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make tile-views`, `make block-final` | the tile to GDS and its Liberty and abstract, the block to GDS; a stage runs again when its inputs' content changes |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC per mode, UPF, pin and bump views) |
 | `make views-check` | the pin and bump views built again and compared with their committed copies in `views/` |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts |
+| `make release` | after `make signoff`, the release bars at both levels, against the figures that it recorded |
 | `make grid-trial` | a block grid and bump pattern (`GRID_TRIAL_PDN`, `GRID_TRIAL_BUMPS`) built on the routed block and its static drop per rail, before the layout is rebuilt |
 
 `.ci/run` installs pytest and calls `make ci`.
