@@ -89,7 +89,7 @@ in runs/.
      - Four-state netlist simulation with the switched logic forced unknown 8 cycles after the
        fall, requiring ``pb_`` and the counters defined. A second run forced at the fall
        records the window. ``make fourstate-final`` (runs ``rail`` and ``rail_at_fall``) on
-       the final netlists of commit 394a3e5: defined at 8 cycles; forced at
+       the final netlists of release 1.0 (commit 6d323ba): defined at 8 cycles; forced at
        the fall, ``pb_`` carries unknowns at clk edges 1 to 4 and the counters turn unknown.
    * - DR-8
      - medium

@@ -202,7 +202,10 @@ The regulator must meet these rules:
 - ``pwr_rx_good`` is high only while VDD_RX is within its operating range.
 - ``pwr_rx_good`` falls at least 8 clk cycles (8 ns) before VDD_RX leaves its range, for a
   requested drop and for any other. The block closes its clamps within 6 cycles of the fall,
-  and the other 2 cover skew between the regulator's power-good and its rail.
+  and the other 2 cover skew between the regulator's power-good and its rail. In four-state
+  runs of the final netlists (``make fourstate-final``, release 1.0), a rail lost 8 cycles
+  after the fall leaves ``pb_`` and the counters defined. A rail lost at the fall itself puts
+  unknowns on ``pb_`` at clk edges 1 to 4 after it and leaves every port's counters unknown.
 - After ``pwr_rx_off_req`` rises, the regulator either keeps the rail up or drops
   ``pwr_rx_good`` within 1,024 clk cycles, which is how long the block holds the request. A
   later drop is still safe, but it cuts short the following wake and sets PWR_EVENT.PG_LOST.

@@ -22,8 +22,9 @@ doc/images/crc_tile.png shows the tile.
 
 ## Status
 
-Release 1.0 is commit 6d323ba. A clean checkout with an empty build folder was built and signed
-off there by `make signoff SIGNOFF_FLAGS=--release` (runs/release-1.0.rst). The tile
+Release 1.0 is commit 6d323ba. A clean checkout with an empty build folder was built to GDS
+there by `make signoff`, and both levels were signed off, recorded and run at the release bars
+(runs/release-1.0.rst, which also says which steps were run by hand). The tile
 `crc_tile` is signed off: SIGNOFF PASS in every mode. The block `guntur_crc` passes every check
 of its whole run but one: the static drop on VDD as sign-off counts it (4.48% against 1.8%),
 since sign-off charges each tile's whole power to VDD where a tile draws about a fifth of it
