@@ -22,16 +22,16 @@ guntur_crc,bench_latency_cycles,7
 guntur_crc,bench_words_per_cycle,1
 guntur_crc,bench_workload_from_ns,1898
 guntur_crc,bench_workload_to_ns,5898
-guntur_crc,cell_area_um2,4214.99
+guntur_crc,cell_area_um2,4215.65
 guntur_crc,core_area_um2,73898.2
 guntur_crc,die_area_um2,74961.8
 guntur_crc,excepted_endpoints,7962
 guntur_crc,exceptions,19
-guntur_crc,hold_slack_ns,0.005486
+guntur_crc,hold_slack_ns,0.003284
 guntur_crc,max_delays_ns,6
 guntur_crc,period_ns,1
-guntur_crc,power_mw,148.425
-guntur_crc,setup_slack_ns,0.043484
+guntur_crc,power_mw,148.428
+guntur_crc,setup_slack_ns,0.054055
 guntur_crc,synth_cells,24287
 guntur_crc,timed_endpoints,50506
-guntur_crc,wire_length_um,228797
+guntur_crc,wire_length_um,228899
