@@ -60,3 +60,58 @@ Verdicts
 
    SIGNOFF PASS crc_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS crc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF FAIL guntur_crc (not signed off): 29 passed; failed: levels; ...   (first record, see above)
+   SIGNOFF OPEN guntur_crc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+The tile's record run had no ``../shared`` beside the clean checkout, so its lock check was not
+applicable. The release runs had it, and their lock checks passed.
+
+The block's one open item is the VDD drop as sign-off counts it (4.48% at ``u_tile4``), a tool
+row in signoff/pending. VDD_RX (1.65%) and VSS (1.62%) pass. Every figure of the block's record
+equals the working build's sign-off of the same layout, which the README and
+runs/guntur_crc_signoff.rst give.
+
+Own checks
+==========
+
+==========================  ========  ==============================================================
+check                       result    figures
+==========================  ========  ==============================================================
+scan shift, tile            pass      4 chains, 3,721 flops
+scan shift, block           pass      8 chains, 35,405 flops
+four-state ``reset``        pass      587 s
+four-state ``standby``      pass      1,452 s
+four-state ``rail``         pass      1,156 s, rail lost 8 cycles after the power-good fall
+four-state ``rail_at_fall`` pass      ``pb_`` unknown at clk edges 1 to 4, counters unknown
+flat timing                 fail      setup -52.7 ps (func) and -46.4 ps (standby) at SS on
+                                      ``rst_n``; hold +19.9 ps SS, +3.3 ps FF; listed in
+                                      signoff/pending
+``make targets``            pass      per-rail IR at 1.25 x peak: VDD 1.69%, VDD_RX 2.05%, VSS
+                                      2.46%; per-tile table as counted: VDD_RX 2.43%, VSS 2.51%
+==========================  ========  ==============================================================
+
+The per-tile table of ``make targets``, in percent of 0.7 V: the tile's and the block's drop at
+the measured power, and 1.25 times their sum. VDD_RX and VSS are as sign-off counts them, VDD
+with each tile's own VDD current (per-rail analysis):
+
+=======  ===================  ===================  ===================
+tile     VDD                  VDD_RX               VSS
+=======  ===================  ===================  ===================
+u_tile0  0.375, 0.644, 1.273  0.300, 1.648, 2.434  0.381, 1.111, 1.865
+u_tile1  0.375, 0.633, 1.260  0.300, 1.075, 1.718  0.381, 1.503, 2.356
+u_tile2  0.375, 0.599, 1.217  0.300, 1.051, 1.688  0.381, 1.185, 1.957
+u_tile3  0.375, 0.961, 1.670  0.300, 0.903, 1.504  0.381, 0.947, 1.660
+u_tile4  0.375, 0.980, 1.693  0.300, 0.976, 1.595  0.381, 0.747, 1.411
+u_tile5  0.375, 0.596, 1.213  0.300, 1.268, 1.960  0.381, 1.136, 1.896
+u_tile6  0.375, 0.596, 1.214  0.300, 1.095, 1.743  0.381, 1.625, 2.507
+u_tile7  0.375, 0.584, 1.198  0.300, 1.305, 2.006  0.381, 1.231, 2.015
+=======  ===================  ===================  ===================
+
+Against the README
+==================
+
+Every block figure in the README's table comes from this layout. The working build's sign-off,
+flat timing and targets gave the same figures before the release build ended, and the release
+build's runs repeat them to the last digit printed. ``make signoff`` as committed at 6d323ba
+ends with a failure, because of the flat ``rst_n`` miss and, in this build, the refused
+``--release`` flag.
