@@ -62,12 +62,14 @@ Verdicts
    SIGNOFF PASS crc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
    SIGNOFF FAIL guntur_crc (not signed off): 29 passed; failed: levels; ...   (first record, see above)
    SIGNOFF OPEN guntur_crc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+   SIGNOFF FAIL guntur_crc (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, faults   (--release)
 
 The tile's record run had no ``../shared`` beside the clean checkout, so its lock check was not
 applicable. The release runs had it, and their lock checks passed.
 
 The block's one open item is the VDD drop as sign-off counts it (4.48% at ``u_tile4``), a tool
-row in signoff/pending. VDD_RX (1.65%) and VSS (1.62%) pass. Every figure of the block's record
+row in signoff/pending. The release bars allow no open item, so the block's release run fails
+on it, while its record check found all 20 figures equal to the recorded ones. VDD_RX (1.65%) and VSS (1.62%) pass. Every figure of the block's record
 equals the working build's sign-off of the same layout, which the README and
 runs/guntur_crc_signoff.rst give.
 

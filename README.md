@@ -29,7 +29,8 @@ there by `make signoff`, and both levels were signed off, recorded and run at th
 of its whole run but one: the static drop on VDD as sign-off counts it (4.48% against 1.8%),
 since sign-off charges each tile's whole power to VDD where a tile draws about a fifth of it
 from VDD. That item stands as a tool row in signoff/pending, and the per-rail analysis of
-`make targets` stands in for it (1.17% in the block). VDD_RX and VSS pass sign-off. Flat
+`make targets` stands in for it (1.17% in the block). VDD_RX and VSS pass sign-off. At the
+release bars, which allow no open item, the tile passes and the block fails on that row. Flat
 timing across both levels passes hold in every mode and misses setup only on the `rst_n` bound
 into three tiles. RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason
 from a report, a review finding or a failing test. Block figures below come from the sign-off
