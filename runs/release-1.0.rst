@@ -64,8 +64,8 @@ Verdicts
    SIGNOFF OPEN guntur_crc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
    SIGNOFF FAIL guntur_crc (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, faults   (--release)
 
-The tile's record run had no ``../shared`` beside the clean checkout, so its lock check was not
-applicable. The release runs had it, and their lock checks passed.
+The tile's record run found no lock folder beside the clean checkout, so its lock check was not
+applicable. The later runs found it, and their lock checks passed.
 
 The block's one open item is the VDD drop as sign-off counts it (4.48% at ``u_tile4``), a tool
 row in signoff/pending. The release bars allow no open item, so the block's release run fails
