@@ -1,6 +1,6 @@
-=====================
+======================
 guntur-crc release 1.0
-=====================
+======================
 
 Release 1.0 is commit 6d323ba. It was built from a clean checkout with an empty build folder,
 on 15 cores, with the flow's thread counts as committed (tile stages 4 threads, tile routing
