@@ -428,7 +428,7 @@ Chain  Kind             Contents                                         Flops
 4      VDD_RX on clk    tile chain 0 of all eight tiles (8 x 627)        5,016
 5      VDD on clk       tile chain 2 of tiles 0 to 3, 2,097 own flops    3,917
 6      VDD on clk       tile chain 2 of tiles 4 to 7, 2,098 own flops    3,918
-7      VDD on pclk      tile chain 3 of all eight tiles, 1,442 own flops 2,498
+7      VDD on pclk      tile chain 3 of all 8 tiles, 1,442 own flops     2,498
 =====  ===============  ===============================================  ======
 
 The longest chain sets the shift time: 5,016 cycles, 50.2 us a load at 100 MHz. The 7,835 VDD

@@ -76,21 +76,21 @@ runs/guntur_crc_signoff.rst give.
 Own checks
 ==========
 
-==========================  ========  ==============================================================
-check                       result    figures
-==========================  ========  ==============================================================
-scan shift, tile            pass      4 chains, 3,721 flops
-scan shift, block           pass      8 chains, 35,405 flops
-four-state ``reset``        pass      587 s
-four-state ``standby``      pass      1,452 s
-four-state ``rail``         pass      1,156 s, rail lost 8 cycles after the power-good fall
-four-state ``rail_at_fall`` pass      ``pb_`` unknown at clk edges 1 to 4, counters unknown
-flat timing                 fail      setup -52.7 ps (func) and -46.4 ps (standby) at SS on
-                                      ``rst_n``; hold +19.9 ps SS, +3.3 ps FF; listed in
-                                      signoff/pending
-``make targets``            pass      per-rail IR at 1.25 x peak: VDD 1.69%, VDD_RX 2.05%, VSS
-                                      2.46%; per-tile table as counted: VDD_RX 2.43%, VSS 2.51%
-==========================  ========  ==============================================================
+===========================  ========  ==============================================================
+check                        result    figures
+===========================  ========  ==============================================================
+scan shift, tile             pass      4 chains, 3,721 flops
+scan shift, block            pass      8 chains, 35,405 flops
+four-state ``reset``         pass      587 s
+four-state ``standby``       pass      1,452 s
+four-state ``rail``          pass      1,156 s, rail lost 8 cycles after the power-good fall
+four-state ``rail_at_fall``  pass      ``pb_`` unknown at clk edges 1 to 4, counters unknown
+flat timing                  fail      setup -52.7 ps (func) and -46.4 ps (standby) at SS on
+                                       ``rst_n``; hold +19.9 ps SS, +3.3 ps FF; listed in
+                                       signoff/pending
+``make targets``             pass      per-rail IR at 1.25 x peak: VDD 1.69%, VDD_RX 2.05%, VSS
+                                       2.46%; per-tile table as counted: VDD_RX 2.43%, VSS 2.51%
+===========================  ========  ==============================================================
 
 The per-tile table of ``make targets``, in percent of 0.7 V: the tile's and the block's drop at
 the measured power, and 1.25 times their sum. VDD_RX and VSS are as sign-off counts them, VDD
