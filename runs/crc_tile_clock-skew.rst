@@ -30,7 +30,7 @@ measured the way sign-off measures them (midway between early and late, against 
 all ``clk`` registers):
 
 ============================== ========== ================= ================= ==============
-tree                           mean at SS pass-through (SS) pass-through (FF) rx_ registers
+tree                           mean at SS pass-through (SS) pass-through (FF) ``rx_`` registers
 ============================== ========== ================= ================= ==============
 ICGx1, platform wire estimate  350 ps     -57 to -42 ps     -31 to -16 ps     +3 to +16 ps
 ICGx1, M5 estimate             355 ps     -57 to -45 ps     -24 to -12 ps     +5 to +13 ps

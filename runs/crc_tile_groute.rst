@@ -58,7 +58,7 @@ Notes
 
 - The tree step's own report shows WNS -262.9 ps. It is taken before the SDC is read again
   with the tree built, while port delays still count from an ideal clock.
-- Almost all hold buffers sit on port paths: 501 behind the rx_ inputs and 319 behind
+- Almost all hold buffers sit on port paths: 501 behind the ``rx_`` inputs and 319 behind
   pt_in_data. The ports' minimum input delay is 0 from the mean arrival (349.5 ps at SS),
   and with 5% derates the capturing registers' clock arrives later than the reference.
   The pass-through registers see the clock at 292 to 308 ps, 42 to 58 ps before the mean,

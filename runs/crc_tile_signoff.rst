@@ -34,21 +34,21 @@ Second run
 All layout, deck and timing checks but ``ir`` pass, and so do bench, coverage, mutants,
 gatesim and equiv.
 
-============================== ================ ================
-figure                         first run        second run
-============================== ================ ================
-setup slack, func SS           +39.7 ps         +38.8 ps
-hold slack, func FF            +4.0 ps          +1.1 ps
-removal, shift                 -18.5 ps (TT)    met
-clock slew at typical          24.5 ps          24.7 ps
-port registers from the mean   6.8 ps           7.6 ps
-clock skew, arrival at SS      13.8 ps, 232 ps  16.8 ps, 232 ps
-slew over the limit            31 pins (FF)     none
-router violations, DRC         0, 0             0, 0
+============================== ====================== ======================
+figure                         first run              second run
+============================== ====================== ======================
+setup slack, func SS           +39.7 ps               +38.8 ps
+hold slack, func FF            +4.0 ps                +1.1 ps
+removal, shift                 -18.5 ps (TT)          met
+clock slew at typical          24.5 ps                24.7 ps
+port registers from the mean   6.8 ps                 7.6 ps
+clock skew, arrival at SS      13.8 ps, 232 ps        16.8 ps, 232 ps
+slew over the limit            31 pins (FF)           none
+router violations, DRC         0, 0                   0, 0
 IR drop VDD / VDD_RX / VSS     7.76 / 1.71 / 6.99 %   7.75 / 1.72 / 6.99 %
-cell area                      3,582 um2        3,583 um2
-power                          16.83 mW         16.83 mW
-============================== ================ ================
+cell area                      3,582 um2              3,583 um2
+power                          16.83 mW               16.83 mW
+============================== ====================== ======================
 
 The worst setup path is now the S3 to S4 residue update
 (``u_combine_tree/prefix_accept`` to ``u_channel_state/residue_q``). The worst hold path is
@@ -112,17 +112,17 @@ inputs 15 ps further: ``cts.tcl`` sets ``tile_hold_margin``, and the SDC then gi
 inputs a minimum input delay of -15 ps in the flow's own session. Sign-off reads the SDC
 without it.
 
-============================== ================ ================
-figure                         second run       third run
-============================== ================ ================
-setup slack, func SS           +38.8 ps         +48.6 ps
-hold slack, func FF            +1.1 ps          -9.6 ps (one endpoint)
-port registers from the mean   7.6 ps           8.3 ps
-clock slew at typical          24.7 ps          26.5 ps
+============================== ====================== ======================
+figure                         second run             third run
+============================== ====================== ======================
+setup slack, func SS           +38.8 ps               +48.6 ps
+hold slack, func FF            +1.1 ps                -9.6 ps (one endpoint)
+port registers from the mean   7.6 ps                 8.3 ps
+clock slew at typical          24.7 ps                26.5 ps
 IR drop VDD / VDD_RX / VSS     7.75 / 1.72 / 6.99 %   0.39 / 0.30 / 0.42 %
-cells (synthesis)              21,983           21,521
-power                          16.83 mW         16.81 mW
-============================== ================ ================
+cells (synthesis)              21,983                 21,521
+power                          16.83 mW               16.81 mW
+============================== ====================== ======================
 
 Fourth run
 ----------

@@ -61,18 +61,18 @@ Paths across the tile boundary after the fix
 whose cell swaps do not touch these paths) and the tile of commit a3cf3ef, worst path of each
 class in ps, flat against the block through the views:
 
-=====  =====  ===========  ==========================  ======  ======  ==========
-mode   corner check        worst tile pin              flat    block   difference
-=====  =====  ===========  ==========================  ======  ======  ==========
-func   SS     hold         ``u_tile7/pt_out_data``     +88.1   +108.1  -20.0
-func   SS     hold         ``u_tile4/rx_data[43]``     +55.8   +71.5   -15.7
-func   SS     hold         ``u_tile4/pt_in_data``      +131.3  +163.9  -32.6
-func   FF     hold         ``u_tile7/pt_out_data``     +48.3   +60.6   -12.3
-func   FF     hold         ``u_tile0/rx_data[9]``      +16.9   +17.3   -0.3
-func   FF     hold         ``u_tile5/pt_in_data``      +53.7   +68.5   -14.8
-func   SS     setup        ``u_tile6/pb_fcs_err[5]``   +68.5   +198.9  -130.4
-func   SS     setup        ``u_tile7/rst_n``           -89.7   +181.9  -271.6
-=====  =====  ===========  ==========================  ======  ======  ==========
+=====  ======  ===========  ==========================  ======  ======  ==========
+mode   corner  check        worst tile pin              flat    block   difference
+=====  ======  ===========  ==========================  ======  ======  ==========
+func   SS      hold         ``u_tile7/pt_out_data``     +88.1   +108.1  -20.0
+func   SS      hold         ``u_tile4/rx_data[43]``     +55.8   +71.5   -15.7
+func   SS      hold         ``u_tile4/pt_in_data``      +131.3  +163.9  -32.6
+func   FF      hold         ``u_tile7/pt_out_data``     +48.3   +60.6   -12.3
+func   FF      hold         ``u_tile0/rx_data[9]``      +16.9   +17.3   -0.3
+func   FF      hold         ``u_tile5/pt_in_data``      +53.7   +68.5   -14.8
+func   SS      setup        ``u_tile6/pb_fcs_err[5]``   +68.5   +198.9  -130.4
+func   SS      setup        ``u_tile7/rst_n``           -89.7   +181.9  -271.6
+=====  ======  ===========  ==========================  ======  ======  ==========
 
 The clock at each tile pin agrees within 4 ps. Flat is the lower every time, by 12 to 33 ps
 on hold through a tile's arc, which is the view's extra delay from the flow's SPEF; the line
