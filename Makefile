@@ -188,6 +188,7 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(BLOCK_RESULTS)/6_final.gds
 # Both levels from the committed files to GDS, the command at each level, then the project's
 # own scripts. Sign-off records each run in runs/signoff.csv. The tile's sign-off runs while the
 # block is built, and the simulations of the final netlists while the block's sign-off runs.
+# The block's sign-off waits for the tile's, since it reads the tile's run from its folder.
 # Flat timing reads both levels' extracted parasitics and the targets both reports, so they come
 # last.
 SIGNOFF_LOGS ?= build/logs
@@ -196,12 +197,12 @@ signoff: tile-views
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/crc_tile.toml --record > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) block-final views; built=$$?; block=1; sims=1; \
+	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	if test $$built -eq 0; then \
 	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
 	  $(SIGNOFF) run signoff/guntur_crc.toml --record; block=$$?; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
-	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	$(MAKE) -k flat-timing targets; own=$$?; \
 	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing and targets $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0

@@ -49,9 +49,10 @@ block sign-off                              38 min
 scan shift and four-state runs              45 min
 ==========================================  ===========
 
-The stages' databases equal those of the working build that made the README's figures, stage
-by stage (the sha1 of each ``.odb`` that ORFS prints, from ``3_5_place_dp`` to ``6_1_fill``),
-since every flow step runs at a fixed thread count.
+The databases compared with those of the working build that made the README's figures were
+equal (sha1 of the ``.odb``): the tile's ``3_5_place_dp``, ``4_1_cts``, ``5_1_grt``,
+``5_2_route`` and ``6_1_fill``, and the block's ``3_5_place_dp``, ``4_1_cts``, ``5_1_grt`` and
+``6_1_fill``. Other stages were not compared. Every flow step runs at a fixed thread count.
 
 Verdicts
 ========
@@ -114,6 +115,9 @@ Against the README
 
 Every block figure in the README's table comes from this layout. The working build's sign-off,
 flat timing and targets gave the same figures before the release build ended, and the release
-build's runs repeat them to the last digit printed. ``make signoff`` as committed at 6d323ba
-ends with a failure, because of the flat ``rst_n`` miss and, in this build, the refused
-``--release`` flag.
+build's runs repeat them to the last digit printed. ``make signoff`` in this build was stopped
+by hand once the views were built, since its sign-off calls had already failed on the refused
+flag. Its recipe at 6d323ba also let the block's sign-off start while the tile's could still be
+running, which is the same race as the first block record; the recipe now waits for the tile's
+sign-off first. As committed, ``make signoff`` ends with a failure while the flat ``rst_n``
+miss stands.
