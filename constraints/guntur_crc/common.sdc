@@ -62,9 +62,21 @@ if {$mode ne "shift"} {
 
   # ASYNCHRONOUS RESETS
   # Both resets assert asynchronously and reach only reset synchronizers, in the block and in
-  # each tile, while test_mode is low. Each is bounded to one clk period and has no hold check.
-  set_input_delay {*}$outside 0 [get_ports rst_n]
-  set_input_delay {*}$apb_outside 0 [get_ports presetn]
+  # each tile, while test_mode is low. Each is bounded to one clk period from the port and has
+  # no hold check.
+  # The bound counts from the clock edge at the port: an input delay against the reference
+  # register would add that register's clock arrival (about 400 ps in the block, 575 ps in flat
+  # timing) to the reset, while -ignore_clock_latency drops the capture clock's, so the same
+  # wires read up to 175 ps later flat than in the block. The flow keeps the reference
+  # register, since its hold repair on these ports serves the shift mode's removal checks,
+  # where the tester drives the resets against the mean clock arrival (SHIFT below).
+  if {[info exists ::block_flow]} {
+    set_input_delay {*}$outside 0 [get_ports rst_n]
+    set_input_delay {*}$apb_outside 0 [get_ports presetn]
+  } else {
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock pclk 0 [get_ports presetn]
+  }
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
   if {![info exists ::block_flow]} {
     set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -73,8 +85,14 @@ if {$mode ne "shift"} {
   # REGULATOR HANDSHAKE
   # The regulator's power-good is asynchronous and enters through two-flop synchronizers on
   # clk and on pclk. The off request leaves a register and is sampled by the regulator
-  # without a clock. Both are bounded to one clk period and have no hold check.
-  set_input_delay {*}$outside 0 [get_ports pwr_rx_good]
+  # without a clock. Both are bounded to one clk period and have no hold check. Power-good
+  # counts from the clock edge at the port, as the resets do, and in the flow from the
+  # reference register, for the shift mode's hold checks.
+  if {[info exists ::block_flow]} {
+    set_input_delay {*}$outside 0 [get_ports pwr_rx_good]
+  } else {
+    set_input_delay -clock clk 0 [get_ports pwr_rx_good]
+  }
   set_output_delay {*}$outside 0 [get_ports pwr_rx_off_req]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports pwr_rx_good]
   set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_rx_off_req]
