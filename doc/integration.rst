@@ -145,7 +145,9 @@ stopped in every tile.
      - 4.0
 
 The resets and ``pwr_rx_good`` are asynchronous. Outside shift, each is bounded by its maximum
-delay to its synchronizer, and ``pwr_rx_off_req`` from its register, without a hold check.
+delay from the pin, counted from the clock edge at the pin without insertion delay, to its
+synchronizer, and ``pwr_rx_off_req`` from its register, without a hold check. The bound reads
+the same in the block and in flat timing.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV at SS and FF.
 
 
@@ -360,7 +362,9 @@ Known limits
 
 The tile is signed off. The block's sign-off passes every check but the VDD drop as sign-off
 counts it. These figures come from the sign-off of the release layout (commit 6d323ba,
-runs/guntur_crc_grid.rst, runs/release-1.0.rst) and stand until a later run replaces them.
+runs/guntur_crc_grid.rst, runs/release-1.0.rst) and stand until a later run replaces them. Flat
+timing across both levels passes in every mode at SS and FF since commit 73e9416, which counts
+the asynchronous inputs' bound from the pin on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +377,3 @@ runs/guntur_crc_grid.rst, runs/release-1.0.rst) and stand until a later run repl
      - 4.48% at ``u_tile4`` against 1.8%, with each tile's whole 17.04 mW charged to VDD;
        1.17% with each tile's own 3.10 mW, and 1.69% over both levels at 1.25 times peak
      - open as a limitation of the tool, the per-rail analysis of ``make targets`` stands in
-   * - ``rst_n`` into the tiles, flat timing
-     - the 1 ns bound misses by 52.7 ps into ``u_tile7``'s reset synchronizer at SS, counted
-       from the reference register's clock arrival (575 ps flat)
-     - open: the bound should count from the port

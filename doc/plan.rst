@@ -737,7 +737,15 @@ tile uses the same driver and load.
      - as the block
 
 ``rst_n`` and ``presetn`` at both levels, and ``pwr_rx_good`` at the block, are asynchronous and
-bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns to their synchronizers.
+bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns to their synchronizers. At the
+block the bound counts from the clock edge at the pin (``set_input_delay -clock clk 0``). An
+input delay against the reference register would add that register's clock arrival to the
+path while the capture clock's is dropped, and the reference arrival differs between the block
+(about 400 ps) and flat timing (575 ps), so the same wires would read 175 ps later flat. The
+block's flow keeps the reference register on these pins, since its hold repair on them serves
+shift mode, where the tester drives them against the mean clock arrival. The tile's
+constraints still count from its reference register, which only tightens the tile's own
+bound.
 
 
 Verification

@@ -30,15 +30,21 @@ of its whole run but one: the static drop on VDD as sign-off counts it (4.48% ag
 since sign-off charges each tile's whole power to VDD where a tile draws about a fifth of it
 from VDD. That item stands as a tool row in signoff/pending, and the per-rail analysis of
 `make targets` stands in for it (1.17% in the block). VDD_RX and VSS pass sign-off. At the
-release bars, which allow no open item, the tile passes and the block fails on that row. Flat
-timing across both levels passes hold in every mode and misses setup only on the `rst_n` bound
-into three tiles. RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason
+release bars, which allow no open item, the tile passes and the block fails on that row.
+
+After the release, commit 73e9416 changed only the block's sign-off constraints: `rst_n`,
+`presetn` and `pwr_rx_good` are now bounded from the clock edge at the pin, so that flat timing
+and the block read the same reset wires alike. The flow reads the same commands as before, and
+the rebuilt layout equals the release's (same DEF, netlist and SPEF). `make signoff` on that
+commit passed every step: the tile SIGNOFF PASS, the block SIGNOFF OPEN on the same VDD row,
+and flat timing, scan shift, four-state runs and targets all pass (runs/guntur_crc_signoff.rst,
+section Asynchronous inputs from the pin). RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason
 from a report, a review finding or a failing test. Block figures below come from the sign-off
 run of the release layout (runs/signoff.csv).
 
 | target (specification) | tile `crc_tile` | block `guntur_crc` | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +54.1 / +204.3 ps, standby +54.1 / +204.3 ps, shift +292.7 / +622.0 ps; flat timing: func -52.7 ps at SS on `rst_n` into `u_tile7` (5 endpoints, TNS -195.8 ps), all else met | runs/crc_tile_signoff.rst, runs/release-1.0.rst |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +54.1 / +204.3 ps, standby +54.1 / +204.3 ps, shift +292.7 / +622.0 ps; flat timing (73e9416): func +53.9 / +220.9 ps, standby +63.4 / +214.5 ps, shift +277.0 / +605.4 ps | runs/crc_tile_signoff.rst, runs/release-1.0.rst, runs/guntur_crc_signoff.rst |
 | hold at SS and FF, 8 ps uncertainty | +30.4 / +7.5 ps in every mode | +12.4 / +3.3 ps in every mode; flat timing +19.9 / +3.3 ps in every mode | as above |
 | clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | port registers within 31.1 ps, slew 48.1 ps; clk at 523 ps at SS; 1,558 + 8 hold buffers (2,350 in the first layout) | runs/guntur_crc_block-tree.rst |
 | throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
