@@ -299,12 +299,17 @@ tile pin               flat    block   difference
 =====================  ======  ======  ==========
 
 Both analyses now bring ``rst_n`` to the tile pin at the same time (286.1 and 286.0 ps at
-``u_tile7``). The required times still differ: the tile view's setup arc on ``rst_n`` (-58.7 ps
-at SS) counts from the tile's clock pin and so credits the tile's own tree, 192.9 ps from the
-tile's clock pin to the synchronizer in flat timing, which ``-ignore_clock_latency`` removes
-there. The other 57 ps were not traced; the view is written without the driving cells, so its
-arc sees a sharper input slew than the long ``rst_n`` net gives, which is a likely part. The
-block's own figure for these pins is therefore optimistic by about 250 ps, and flat timing,
+``u_tile7``). The required times differ by the tile's own clock tree. Flat timing counts the
+tile's internal reset path from the pin, 220.9 ps at SS (the input buffer and six removal
+buffers, with the 5% late derate), against the bound and the synchronizer's recovery check
+(-29.6 ps), so the pin must see ``rst_n`` by 809.1 ps. The tile view folds that path into one
+setup arc against the tile's clock pin, -58.7 ps at SS, which is the path (210.4 ps without
+derate) and the recovery check less the tile's clock insertion to the synchronizer: 239.5 ps,
+near the tile's mean insertion of 236.6 ps. ``-ignore_clock_latency`` drops the latency at the
+tile's clock pin but cannot take the insertion out of an arc, so the block allows about 1,059 ps:
+the tile's tree (239.5 ps) and the derate on the internal path (10.5 ps) make the 250.1 ps
+within rounding.
+The block's own figure for these pins is therefore optimistic by about 250 ps, and flat timing,
 which ``make signoff`` runs and which passes by 522.6 ps, is the check that binds them. All
 other rows of the boundary table are as before.
 
