@@ -313,6 +313,38 @@ The block's own figure for these pins is therefore optimistic by about 250 ps, a
 which ``make signoff`` runs and which passes by 522.6 ps, is the check that binds them. All
 other rows of the boundary table are as before.
 
+The whole boundary table of this layout (``make boundary-paths``, build/flat_timing/boundary/
+worst.csv), worst tile pin of each class in func, flat against the block through the tile's
+views, in ps:
+
+=======  ======  ==========  ==============================  ======  ======  ==========
+corner   check   class       worst tile pin                  flat    block   difference
+=======  ======  ==========  ==============================  ======  ======  ==========
+SS       setup   block-tile  ``u_tile0/rx_data[14]``         +64.3   +100.5  -36.3
+SS       setup   tile-block  ``u_tile6/pb_fcs_err[5]``       +64.7   +194.2  -129.5
+SS       setup   tile-tile   ``u_tile3/scan_in[2]``          +420.7  +505.7  -85.1
+SS       hold    block-tile  ``u_tile4/rx_data[43]``         +54.3   +70.9   -16.6
+SS       hold    tile-block  ``u_tile7/pt_out_data[233]``    +87.4   +107.5  -20.1
+SS       hold    tile-tile   ``u_tile4/pt_in_data[300]``     +128.9  +161.5  -32.6
+FF       setup   block-tile  ``u_tile4/scan_in[1]``          +269.2  +297.4  -28.3
+FF       setup   tile-block  ``u_tile7/pb_data[4]``          +242.6  +300.1  -57.4
+FF       setup   tile-tile   ``u_tile1/scan_in[2]``          +658.8  +720.2  -61.4
+FF       hold    block-tile  ``u_tile7/rx_data[9]``          +14.8   +14.8   +0.1
+FF       hold    tile-block  ``u_tile7/pt_out_data[300]``    +47.9   +58.2   -10.3
+FF       hold    tile-tile   ``u_tile6/pt_in_data[365]``     +54.0   +76.0   -22.0
+=======  ======  ==========  ==============================  ======  ======  ==========
+
+The causes are those of runs/crc_tile_timing-views.rst, and nothing here was changed for
+them. The line inputs into a tile agree within 0.1 ps at FF. Through a tile's arc, flat is
+lower by 10 to 33 ps on hold, the view's extra clock-to-output from the flow's SPEF, and by
+up to 130 ps on setup where the latest path to a ``pb_`` pin is the isolation enable, which
+the views leave out. The block's own hold and setup figures on these paths are therefore
+optimistic by those amounts, and flat timing, which passes every one of them, is the binding
+check. In standby, 26 rows of the worst-path list (``pb_``, ``rx_`` and scan pins of the
+tiles) have a block figure and no flat one: flat timing reads the switched domain's clock pins
+held constant in that mode and counts those registers as stopped, while the tile's view still
+gives the pins their arcs.
+
 Own checks on the same build: scan shift of both final netlists passes (tile 4 chains, 3,721
 flops; block 8 chains, 35,405 flops); the four-state runs reset, standby, rail and rail_at_fall
 pass; ``make targets`` passes every item with the same IR figures as the third layout.
