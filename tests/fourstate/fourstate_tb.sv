@@ -618,6 +618,19 @@ module fourstate_tb;
     end
   endtask
 
+  // AFTER A WAKE
+  // The wake order, the flush of every channel, frames checked against the model and two
+  // ports' counters, after a standby's wake and after the rail returns alike.
+  task after_wake(input [8*40-1:0] text);
+    begin
+      check_wake;
+      expect_aborts(16, -1, text);
+      play(1);
+      counters(0, AFTER_SET1);
+      counters(7, AFTER_SET1);
+    end
+  endtask
+
   // MAIN SEQUENCE
   integer pb_unknown_edges;
   integer first_pb_unknown;
@@ -678,11 +691,7 @@ module fourstate_tb;
         apb_write(PWR_CTRL, 32'h0);
         poll(PWR_STATUS, 32'h7, RX_ACTIVE | 32'h4, 80);
         $display("NOTE cycle %0d: active again, power-good returned at cycle %0d", cycle, good_cycle);
-        check_wake;
-        expect_aborts(16, -1, "flush after the wake");
-        play(1);
-        counters(0, AFTER_SET1);
-        counters(7, AFTER_SET1);
+        after_wake("flush after the wake");
       end
     end else begin
       // POWER-GOOD LOST IN ACTIVE
@@ -733,11 +742,7 @@ module fourstate_tb;
             poll(PWR_STATUS, 32'h7, RX_ACTIVE | 32'h4, 80);
           join
           $display("NOTE cycle %0d: active again, power-good returned at cycle %0d", cycle, good_cycle);
-          check_wake;
-          expect_aborts(16, -1, "flush after the rail returned");
-          play(1);
-          counters(0, AFTER_SET1);
-          counters(7, AFTER_SET1);
+          after_wake("flush after the rail returned");
         end
       end
     end
