@@ -272,6 +272,16 @@ Sign-off (the figures in runs/signoff.csv did not change):
    SIGNOFF OPEN guntur_crc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
    fail drop/VDD: 4.4834 % (at most 1.8), 31.4 mV at u_tile4 (418.743, 48.944) [open: tool: ...]
 
+``make release`` on the same build (commit 11cd750, whose later changes are records only):
+
+.. code-block:: text
+
+   SIGNOFF PASS crc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL guntur_crc (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, faults
+
+At both levels the record check found all 20 figures equal to those of ``make signoff``. The
+release bars allow no open item, so the block fails on the VDD tool row alone.
+
 The VDD row, tried again with sign-off 1.6d on its own (``--only ir``) and in the whole run,
 reads the same 4.4834%.
 
