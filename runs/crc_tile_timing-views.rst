@@ -80,6 +80,6 @@ inputs (``rx_data``, into a tile from the block's ports) agree within 0.3 ps at 
 setup rows differ by design: the ``pb_`` outputs' latest path is the isolation enable, which
 the views leave out and flat times (+68.5 ps, met), and ``rst_n`` into the tiles, where flat
 counts its 1 ns bound from the reference register's clock arrival while the view's recovery
-arc already subtracts the tile's tree (then listed in signoff/pending; closed by counting the bound
-from the pin, runs/guntur_crc_signoff.rst, section Asynchronous inputs from the pin). Hold now passes flat in
-every mode at both corners (+20.6 ps at SS, +5.5 ps at FF), against -97.5 and -34.6 ps before.
+arc already subtracts the tile's tree (then listed in signoff/pending; closed by counting the
+bound from the pin, runs/guntur_crc_signoff.rst, section Asynchronous inputs from the pin).
+Hold now passes flat in every mode at both corners (+20.6 ps at SS, +5.5 ps at FF), against -97.5 and -34.6 ps before.

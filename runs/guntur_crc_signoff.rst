@@ -236,13 +236,19 @@ Asynchronous inputs from the pin
 --------------------------------
 
 The flat ``rst_n`` miss of the third layout (above) came from the constraint, not from the
-wires. Flat timing, func at SS, release layout:
+wires. Flat timing, func at SS, release layout (lines of func_SS_paths.rpt; the launch clock's
+path to the reference register is left out between the first two and the last lines):
 
 .. code-block:: text
 
    Startpoint: rst_n (input port clocked by clk)
    Endpoint: u_tile7/u_clk_reset_sync/meta_q$_DFF_PN0_
-   ...                                  -52.7   slack (VIOLATED)
+                    19.10    1.32  575.29 ^ u_tile4/u_frame_check/status_data[58]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                             0.00  575.29 ^ input external delay
+        1    2.50   24.29    9.98  585.27 ^ rst_n (in)
+                                  1029.58   data required time
+                                  -1082.25   data arrival time
+                                   -52.67   slack (VIOLATED)
 
 Cause: ``set_input_delay`` against the reference register (``at_mean_arrival clk``) puts that
 register's clock arrival into the reset's arrival time, while ``set_max_delay
@@ -316,12 +322,10 @@ buffers, with the 5% late derate), against the bound and the synchronizer's reco
 setup arc against the tile's clock pin, -58.7 ps at SS, which is the path (210.4 ps without
 derate) and the recovery check less the tile's clock insertion to the synchronizer: 239.5 ps,
 near the tile's mean insertion of 236.6 ps. ``-ignore_clock_latency`` drops the latency at the
-tile's clock pin but cannot take the insertion out of an arc, so the block allows about 1,059 ps:
-the tile's tree (239.5 ps) and the derate on the internal path (10.5 ps) make the 250.1 ps
-within rounding.
-The block's own figure for these pins is therefore optimistic by about 250 ps, and flat timing,
-which ``make signoff`` runs and which passes by 522.6 ps, is the check that binds them. All
-other rows of the boundary table are as before.
+tile's clock pin but cannot take the insertion out of an arc, so the block allows about
+1,059 ps: the tile's tree (239.5 ps) and the derate on the internal path (10.5 ps) make the
+250.1 ps within rounding. The block's own figure for these pins is therefore optimistic by about 250 ps, and flat timing,
+which ``make signoff`` runs and which passes by 522.6 ps, is the check that binds them.
 
 The whole boundary table of this layout (``make boundary-paths``, build/flat_timing/boundary/
 worst.csv), worst tile pin of each class in func, flat against the block through the tile's

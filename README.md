@@ -37,10 +37,13 @@ After the release, commit 73e9416 changed only the block's sign-off constraints:
 and the block read the same reset wires alike. The flow reads the same commands as before, and
 the rebuilt layout equals the release's (same DEF, netlist and SPEF). `make signoff` on that
 commit passed every step: the tile SIGNOFF PASS, the block SIGNOFF OPEN on the same VDD row,
-and flat timing, scan shift, four-state runs and targets all pass (runs/guntur_crc_signoff.rst,
-section Asynchronous inputs from the pin). RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason
-from a report, a review finding or a failing test. Block figures below come from the sign-off
-run of the release layout (runs/signoff.csv).
+and flat timing, scan shift, four-state runs and targets all pass. `make release` on that
+build gave the tile PASS and the block FAIL on the VDD row alone (runs/guntur_crc_signoff.rst,
+section Asynchronous inputs from the pin).
+
+RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason from a report, a
+review finding or a failing test. Block figures below come from the sign-off run of the
+release layout; the run of commit 73e9416 recorded the same figures (runs/signoff.csv).
 
 | target (specification) | tile `crc_tile` | block `guntur_crc` | run |
 |---|---|---|---|
