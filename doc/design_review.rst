@@ -5,7 +5,9 @@ guntur-crc design review
 The plan was reviewed against the requirements alone, by working concrete cases through it and
 recomputing its budgets. Rows DR-1 to DR-12 are the faults that review showed. Rows SR-1 to
 SR-4 are the cases that held when the fixes to the power sequence and the abort rule were
-reviewed again. The fixes are in guntur-crc specification and guntur-crc interface. The bench
+reviewed again. Rows CR-1 to CR-9 come from the review of snapshot CLEAR, the change after
+release 1.0, against the requirements, the specification and the interface before its patch
+was written. The fixes are in guntur-crc specification and guntur-crc interface. The bench
 runs are named by their plusargs, model tests are under model/tests and layout runs are recorded
 in runs/.
 
@@ -178,3 +180,67 @@ in runs/.
        channel, else for the lowest-numbered channel that needs one.
      - ``test=violations`` (channel disabled mid-frame with and without traffic on other
        channels, cycle checked against the model), ``test=standby`` (drain). Model tests.
+   * - CR-1
+     - medium
+     - ``rst_n`` falls 6.5 ns after a snapshot's capture edge, while ``pready`` is still low. The
+       acknowledge reaches the ``pclk`` side one edge before the reset does, so the access
+       completes normally, where the interface promised ``pslverr`` and unchanged copies.
+     - The interface gives both outcomes and when each can happen, and for CLEAR which events
+       each loses.
+     - ``test=clear`` (``rst_n`` at 64 clk cycles started in each step of a CLEAR snapshot),
+       ``test=resets``. Model tests.
+   * - CR-2
+     - medium
+     - Release 1.0 ignored SNAPSHOT's write data, so a driver that writes 1 as a trigger now
+       restarts the counters, and its differences of readings come out wrong.
+     - None in the design: the bit is the specified change. The interface and the integration
+       notes tell software to write 0 for a plain snapshot.
+     - ``test=clear`` (CLEAR at 0 with the other bits set keeps the readings cumulative).
+   * - CR-3
+     - low
+     - The interface said that the wake's flush counts in ABORTED, but after a standby entry that
+       drained, every channel is closed and the flush counts nothing.
+     - The interface says which aborts count after a drain and after a power-good loss.
+     - ``test=clear`` (CLEAR snapshot across standby and the wake), ``test=standby``. Model
+       tests.
+   * - CR-4
+     - low
+     - ``presetn`` cuts a CLEAR snapshot after its capture edge. The access ends with
+       ``pslverr``, which by the APB rules has no effect, yet the counters have restarted. The
+       row also gave a case (the request falling before the ``clk`` side sees it) that cannot
+       happen at these clock rates.
+     - The interface names this as the one ``pslverr`` with an effect and gives the window in
+       which the request can still rise.
+     - ``test=clear`` (``presetn`` at 4 pclk cycles in each step of a CLEAR snapshot). Model
+       tests.
+   * - CR-5
+     - low
+     - "A reset loses what was counted since the last completed snapshot" is wrong for
+       ``presetn`` alone, after which the counters keep counting.
+     - The interface and the specification's Resets section say what each reset loses.
+     - ``test=clear``, ``test=resets``. Model tests.
+   * - CR-6
+     - low
+     - The sum of CLEAR readings equals the events only modulo 2^32. At the peak workload a
+       counter wraps after 2.15 s.
+     - The interface states the modulus and the longest interval.
+     - Model tests (random series of CLEAR snapshots across the wrap).
+   * - CR-7
+     - low
+     - If the fabric's registered write data were reset by ``presetn`` while a SNAPSHOT write
+       waits behind a cut handshake, the request could carry the reset value of CLEAR.
+     - None needed: the registered write data has no reset and a counter block starts only
+       while the fabric selects it. The specification now says so.
+     - ``test=clear`` (``presetn`` in each step, a SNAPSHOT after one ended with ``pslverr``).
+   * - CR-8
+     - low
+     - The verification plan named no run for CLEAR, and its scoreboard checked differences of
+       readings, which mean nothing after a restart.
+     - ``test=clear`` in the plan. The scoreboard checks each reading against the events up to
+       a capture edge inside the access and the sum of readings against its own totals.
+     - ``test=clear``.
+   * - CR-9
+     - low
+     - The scan chain table does not count the eight CLEAR flops.
+     - The specification gives chain 7 with them (2,506 flops).
+     - ``make scan-shift`` on the changed block.

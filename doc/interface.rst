@@ -416,7 +416,8 @@ Counter registers
 ======  =========  ======  ===================================================================
 Offset  Name       Access  Meaning
 ======  =========  ======  ===================================================================
-0x00    SNAPSHOT   WO      a write (any data) takes a snapshot of all five counters. Reads 0.
+0x00    SNAPSHOT   WO      a write takes a snapshot of all five counters. Bit 0 CLEAR: 1 also
+                           restarts them at the capture edge. Other bits are ignored. Reads 0.
 0x04    GOOD       RO      frames ended with no error
 0x08    FCS_ERR    RO      frames ended with ``fcs_err`` only
 0x0C    LEN_ERR    RO      frames ended with ``len_err`` and without ``frame_err``
@@ -438,6 +439,22 @@ the clamps, in every cycle where ``pb_valid`` is 1. They are 32 bits wide and wr
 The readable counters are snapshot copies on ``pclk``. A SNAPSHOT write holds ``pready`` low
 while a handshake copies all five counters at one clk edge into a hold register and then into
 the copies. It completes within 16 pclk cycles. Reads of the copies never stall.
+
+With CLEAR at 1 the snapshot is taken in the same way, and at the same clk edge (the capture
+edge) each of the five counters restarts from the events that it adds at that edge. Events of
+words counted before the capture edge are in the copy, and those counted at the capture edge or
+later are in the restarted counters, so over a series of CLEAR snapshots the sum of the readings
+of each counter equals the events counted, modulo 2^32, with none lost or counted twice. A
+reading is exact while the port's CLEAR snapshots are at most 2.1 s apart, since the peak
+workload adds two ends per cycle. The sum holds over any interval without a reset. ``rst_n``
+loses what the counters held, and ``presetn`` loses the copies and, when it cuts a CLEAR
+snapshot, the events before that snapshot's capture edge (Where requests meet). The open-frame
+view is not restarted, so an abort that closes a frame opened before the capture edge counts in
+ABORTED after it.
+
+With CLEAR at 0 a snapshot leaves the counters running, as in release 1.0. Release 1.0 ignores
+the write data, so software written for it must write 0 to SNAPSHOT to keep its readings
+cumulative on this release.
 
 Power registers
 ---------------
@@ -499,7 +516,8 @@ No port accepts a transfer while the logic behind it is in reset.
        Earlier ones may be answered at once with ``pslverr`` and have no effect.
    * - SNAPSHOT write
      - One that begins 5 or more pclk cycles after ``rst_n`` rises completes normally. Earlier
-       ones may end with ``pslverr`` and leave the copies unchanged.
+       ones may end with ``pslverr`` and leave the copies unchanged. Either way CLEAR acts as
+       Where requests meet gives for ``rst_n`` during a CLEAR snapshot.
    * - other APB registers during ``rst_n``
      - Served. Tile and PWR_CTRL writes take effect in the ``clk`` domain once it leaves reset.
 
@@ -523,7 +541,9 @@ Where requests meet
        until it completes.
    * - A SNAPSHOT write while one is in progress
      - Cannot happen, for the same reason. A SNAPSHOT write that follows one ended with
-       ``pslverr`` holds ``pready`` low until the handshake is idle, then takes a new snapshot.
+       ``pslverr`` holds ``pready`` low until the handshake is idle, then takes a new snapshot
+       with its own CLEAR bit. The handshake that is still running keeps the CLEAR bit of the
+       write that started it.
    * - Counter events against a snapshot
      - The order is free. The copy is taken at one clk edge between the access phase and
        ``pready``. Events of words before that edge are in the copy and later ones are not, and
@@ -549,11 +569,47 @@ Where requests meet
      - The registers return to their reset values. The ``clk`` side may still capture the apply
        in flight, since its hold register is not reset. The reset values are then sent, and
        within 16 pclk cycles after ``presetn`` ends the copy holds them.
+   * - Counter events against a CLEAR snapshot
+     - Events counted at the capture edge, up to eight ends and one abort of one word, go to
+       the restarted counters and not to the copy. Events counted at the edge before are in the
+       copy.
+   * - A SNAPSHOT write after a CLEAR snapshot
+     - The first access phase cycle after ``pready`` of the CLEAR snapshot is served normally.
+       A read there returns the new copy, and a second SNAPSHOT write starts a new handshake,
+       which takes its own CLEAR bit.
    * - ``rst_n`` during a snapshot
-     - The access ends with ``pslverr`` and the copies are unchanged.
+     - If the ``pclk`` side sees the ``clk`` domain in reset before the acknowledge, the access
+       ends with ``pslverr`` and the copies are unchanged. If the acknowledge comes first, the
+       access completes normally with the values of its capture edge. Either can happen when
+       ``rst_n`` falls after the capture edge and before ``pready``. A reset that falls before
+       the capture edge always gives ``pslverr``.
+   * - ``rst_n`` during a CLEAR snapshot
+     - The outcome at APB is as for any snapshot. The counters restart from 0 with the ``clk``
+       domain. After a normal completion the events from the capture edge to the reset are
+       lost, and after ``pslverr`` those since the last completed snapshot. If the request is
+       still high when the ``clk`` domain leaves reset, the ``clk`` side takes a capture at its
+       first edge out of reset, when the counters still read 0 and nothing has been counted, so
+       no event after the reset is lost. The next SNAPSHOT write waits for the handshake to end
+       and is then normal.
    * - ``presetn`` during a snapshot
      - The access is abandoned and the copies read 0. The ``clk`` side returns to idle and the
        next snapshot is normal.
+   * - ``presetn`` during a CLEAR snapshot
+     - The access is abandoned and the copies read 0. This is the one case in which an access
+       answered with ``pslverr`` has an effect: once the request has risen, the ``clk`` side
+       always takes its capture edge, within 3 clk edges of seeing it, and restarts the
+       counters, so what was counted before that edge is lost with the copies. Events from the
+       capture edge on are in the counters. The request rises at the pclk edge after the
+       counter block accepts the write, and it cannot rise once the counter block's ``pclk``
+       logic is in reset, which is within 4 pclk edges of ``presetn`` falling. If it had not
+       risen by then, the counters run on and nothing is lost. The next snapshot is normal.
+   * - A CLEAR snapshot against standby and the wake
+     - No interaction. The counters and the handshake are always on and run through standby.
+       Each abort-only word of standby entry counts once in ABORTED where the counters' view
+       shows its channel open, in the interval of the next capture edge. After a standby entry
+       that drained, the wake's flush finds every channel closed and counts nothing. After
+       power-good is lost from CLK_ON to RESET, the flush counts once for each channel that was
+       left open.
    * - A reset against STANDBY
      - After ``rst_n`` the sequencer restarts in WAIT_GOOD and acts on STANDBY once it reaches
        ACTIVE. ``presetn`` sets STANDBY to 0, a rail-on request that the sequencer acts on in

@@ -49,6 +49,17 @@ values, and the hold register has no reset so that a ``presetn`` cannot disturb 
 flops per port behind the read mux with no handshake, while the copy keeps every read path in
 ``pclk``.
 
+CLEAR (SNAPSHOT bit 0) came after release 1.0, as a change to the routed block. Each port has
+one more ``pclk`` flop, which follows the fabric's registered write data bit 0 while the
+snapshot request is low and holds it while the request is high. The ``clk`` side reads it only
+at the capture edge, by which time it has been stable for the two synchronizer stages of the
+request. The fabric's registered write data has no reset and changes only when the fabric
+accepts an access, and a counter block starts a snapshot only while the fabric selects it, so
+the bit that the request holds is always the SNAPSHOT write's own. The CLEAR flop has no reset,
+like the hold register. At the capture edge the counters load their add registers instead of
+the sum, which costs one gate level on the low four bits and an enable on the reset term of the
+others.
+
 Ports and registers are specified in guntur-crc interface. Chip-level requirements (regulator,
 bumps, views) are in guntur-crc integration notes.
 
@@ -290,7 +301,8 @@ A reset of one domain alone does the following:
   restart from 0 and the snapshot copies keep their last values.
 - ``presetn`` alone. APB registers return to their reset values, and the ``pclk`` side sends
   this configuration (all channels disabled) to the datapath. PWR_CTRL returns to 0, which
-  requests the rail on. Counters keep counting and their snapshot copies read 0.
+  requests the rail on. Counters keep counting and their snapshot copies read 0, unless a
+  CLEAR snapshot in flight restarts them (guntur-crc interface, Where requests meet).
 
 The tile registers its ``pwr_`` inputs in always-on flops without a reset. They follow the
 sequencer, whose registers reset to the WAIT_GOOD values (``pwr_stop`` 1, ``pwr_iso`` 1,
@@ -430,6 +442,10 @@ Chain  Kind             Contents                                         Flops
 6      VDD on clk       tile chain 2 of tiles 4 to 7, 2,098 own flops    3,918
 7      VDD on pclk      tile chain 3 of all 8 tiles, 1,442 own flops     2,498
 =====  ===============  ===============================================  ======
+
+The CLEAR change adds one ``pclk`` flop per port, stitched after the request flop of its port in
+chain 7, which then holds 1,450 own flops and 2,506 in all. Eight inverting flops keep the
+chain's polarity.
 
 The longest chain sets the shift time: 5,016 cycles, 50.2 us a load at 100 MHz. The 7,835 VDD
 flops on ``clk`` need two chains, which then stay below the VDD_RX chains, since chains of
@@ -648,6 +664,9 @@ synchronizer. The SDC bounds each crossing and each asynchronous input by
    * - counter hold register to the snapshot copies
      - clk to pclk
      - data held, captured on the synchronized acknowledge
+   * - snapshot CLEAR bit
+     - pclk to clk
+     - data held while the request is high, read only at the capture edge
    * - STANDBY
      - pclk to clk
      - synchronizer
@@ -771,9 +790,14 @@ Run                   Covers
 ``test=standby``      standby and wake in mid-traffic, power-good lost in every state
 ``test=resets``       each reset alone and both together at minimum length, in each cycle of a
                       configuration apply and of a snapshot
+``test=clear``        CLEAR snapshots under the peak workload with ends and aborts at the
+                      capture edge, CLEAR at 0, each reset in each step of a CLEAR snapshot,
+                      standby and the wake, back-to-back snapshots (patched copy only)
 ====================  ========================================================================
 
-A scoreboard in each run requires each forwarded SOF to be closed once and checks the counter
-deltas. Our own scripts add a four-state simulation of the final netlist with the switched logic
+A scoreboard in each run requires each forwarded SOF to be closed once and checks each
+reading against the events counted up to a capture edge inside the access, taken from the last
+capture edge that restarted the counters. With CLEAR the sum of the readings must equal the
+scoreboard's own totals. Our own scripts add a four-state simulation of the final netlist with the switched logic
 forced unknown, the scan shift simulation, flat timing across the two levels, and the
 floorplan check.

@@ -5,16 +5,34 @@ COUNTER_MASK = 0xFFFFFFFF
 NAMES = ("good", "fcs_err", "len_err", "frame_err", "aborted")
 
 
+def zero_counts():
+    return dict.fromkeys(NAMES, 0)
+
+
 class PortCounters:
-    """crc_port_counters: events of one port's pb_ outputs, after the clamps."""
+    """crc_port_counters: events of one port's pb_ outputs, after the clamps.
+
+    A snapshot has two halves, as in the handshake: capture() is the clk side's capture edge,
+    which loads the hold register, and complete() copies the hold register into the readable
+    copies on the pclk side. A snapshot cut by a reset is written as the halves that happen.
+    """
 
     def __init__(self):
+        self.hold = zero_counts()  # no reset
         self.reset()
 
     def reset(self):
-        self.counts = dict.fromkeys(NAMES, 0)
+        self.clk_reset()
+        self.pclk_reset()
+
+    def clk_reset(self):
+        """rst_n: the counters and their open-frame view."""
+        self.counts = zero_counts()
         self.open = [False] * CHANNELS
-        self.held = dict.fromkeys(NAMES, 0)
+
+    def pclk_reset(self):
+        """presetn: the readable copies."""
+        self.copies = zero_counts()
 
     def _count(self, name):
         self.counts[name] = (self.counts[name] + 1) & COUNTER_MASK
@@ -49,6 +67,21 @@ class PortCounters:
     def open_frames(self):
         return sum(open_frame << chan for chan, open_frame in enumerate(self.open))
 
-    def snapshot(self):
-        self.held = dict(self.counts)
-        return dict(self.held)
+    def capture(self, clear=False, output=None):
+        """The capture edge. output is the pb_ word counted at that edge, which is never in the
+        hold register. With clear the counters restart from that word's events, while the
+        open-frame view runs on."""
+        self.hold = dict(self.counts)
+        if clear:
+            self.counts = zero_counts()
+        if output is not None:
+            self.update(output)
+        return dict(self.hold)
+
+    def complete(self):
+        self.copies = dict(self.hold)
+        return dict(self.copies)
+
+    def snapshot(self, clear=False, output=None):
+        self.capture(clear, output)
+        return self.complete()

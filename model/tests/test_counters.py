@@ -82,5 +82,5 @@ def test_snapshot_holds_all_five():
     held = counters.snapshot()
     counters.update(event(sof=0x01, eof=0x80, fcs_err=0x80))
     assert held == dict(good=1, fcs_err=0, len_err=0, frame_err=0, aborted=0)
-    assert counters.held == held
+    assert counters.copies == held
     assert counters.snapshot()["fcs_err"] == 1
