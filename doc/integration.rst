@@ -377,3 +377,22 @@ the asynchronous inputs' bound from the pin on the same layout.
      - 4.48% at ``u_tile4`` against 1.8%, with each tile's whole 17.04 mW charged to VDD;
        1.17% with each tile's own 3.10 mW, and 1.69% over both levels at 1.25 times peak
      - open as a limitation of the tool, the per-rail analysis of ``make targets`` stands in
+   * - ``rst_n`` into a tile, in the block's own timing and its Liberty views
+     - The tile's timing view folds the tile's clock tree (239.5 ps) into the setup arc of
+       ``rst_n``, so the block reads these pins about 250 ps optimistic (+772.7 ps against
+       +522.6 ps flat at ``u_tile7``, func at SS, ``make boundary-paths`` on commit 11cd750)
+     - flat timing across both levels binds and passes. A top that times the block from its
+       views must keep this margin on ``rst_n``
+   * - Isolation enable to ``pb_`` in the tile's timing view
+     - the view leaves the path out, so setup to ``pb_`` pins reads up to 129.5 ps optimistic
+       (``u_tile6/pb_fcs_err[5]``, func at SS, same run)
+     - flat timing binds and passes
+   * - Hold through a tile's arcs in the views
+     - 10 to 33 ps optimistic against flat timing, from the flow's SPEF in the view's
+       clock-to-output (same run, ``pt_in_`` and ``pt_out_`` pins)
+     - flat timing binds and passes
+   * - Parasitics of the views
+     - one SPEF stands for the slow, fast and typical corners, because the kit's extraction
+       rules hold one model (``make views`` stops if that changes)
+     - accepted; a second model would need an extraction for each corner
+
