@@ -12,11 +12,16 @@ all: signoff
 include flow/stamps.mk
 include flow/crc_tile/crc_tile.mk
 include flow/guntur_crc/guntur_crc.mk
+include flow/guntur_crc/eco.mk
 include flow/fourstate.mk
 include flow/views.mk
 
 TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 BLOCK_SYNTH_V   = $(BLOCK_RESULTS)/1_2_yosys.v
+
+# The block that is handed off is release 1.0's routed block with the CLEAR ECO applied. The
+# project's own scripts and the views read it.
+HANDOFF_RESULTS = $(ECO_RESULTS)
 
 # MODEL
 
@@ -34,6 +39,14 @@ func-signoff: $(addprefix func-signoff-,$(LEVELS))
 # FUNC_CORES_crc_tile and FUNC_CORES_guntur_crc set a level's cores (empty: the command's default).
 $(addprefix func-signoff-,$(LEVELS)): func-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*))
+
+# The changed block's RTL and bench are the patched copy.
+ECO_FUNC_CHECKS ?= lock,design,bench
+
+.PHONY: func-signoff-eco
+
+func-signoff-eco: eco-tree
+	$(SIGNOFF) run signoff/guntur_crc_eco.toml --only $(ECO_FUNC_CHECKS) $(if $(FUNC_CORES_eco),-j $(FUNC_CORES_eco))
 
 # EARLY CONSTRAINT CHECKS
 
@@ -57,11 +70,11 @@ floorplan-check: tile-place
 # Run after both levels' sign-off, whose reports give the IR figures.
 
 TILE_FINAL_ODB  = $(TILE_RESULTS)/6_final.odb
-BLOCK_FINAL_ODB = $(BLOCK_RESULTS)/6_final.odb
+BLOCK_FINAL_ODB = $(HANDOFF_RESULTS)/6_final.odb
 SIGNOFF_REPORTS ?= build/signoff
 
 TILE_REPORT     ?= $(SIGNOFF_REPORTS)/crc_tile/report.json
-BLOCK_REPORT    ?= $(SIGNOFF_REPORTS)/guntur_crc/report.json
+BLOCK_REPORT    ?= $(SIGNOFF_REPORTS)/guntur_crc_eco/report.json
 BLOCK_BUMPS     ?= signoff/guntur_crc.bumps.toml
 BLOCK_LIMITS    ?= signoff/guntur_crc.limits.toml
 TARGETS_OUT     ?= build/targets
@@ -108,7 +121,7 @@ grid-trial:
 .PHONY: flat-timing flat-timing-tile
 
 FLAT_TILE_DIR        ?= build/signoff/crc_tile
-FLAT_BLOCK_DIR       ?= build/signoff/guntur_crc
+FLAT_BLOCK_DIR       ?= build/signoff/guntur_crc_eco
 FLAT_TILE_NETLIST    ?= $(FLAT_TILE_DIR)/layout/final.v
 FLAT_TILE_SPEF       ?= $(FLAT_TILE_DIR)/parasitics/%.spef
 FLAT_BLOCK_NETLIST   ?= $(FLAT_BLOCK_DIR)/layout/final.v
@@ -168,44 +181,48 @@ SCAN_THREADS ?= 4
 SCAN_TIMEOUT ?= 1200
 SCAN_ARGS     = --threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT)
 
-scan-shift: $(TILE_VIEWS)/crc_tile.v $(TILE_VIEWS)/scan_chains.csv $(BLOCK_RESULTS)/6_final.gds
+scan-shift: $(TILE_VIEWS)/crc_tile.v $(TILE_VIEWS)/scan_chains.csv $(HANDOFF_RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_shift_sim.py $(TILE_VIEWS)/crc_tile.v --top crc_tile $(SCAN_ARGS) \
 	    --chains $(TILE_VIEWS)/scan_chains.csv --work build/scan/crc_tile_final
-	$(PYTHON) scripts/scan_shift_sim.py $(BLOCK_RESULTS)/6_final.v $(TILE_VIEWS)/crc_tile.v --top guntur_crc $(SCAN_ARGS) \
-	    --chains $(BLOCK_RESULTS)/scan_chains.csv --work build/scan/guntur_crc_final
+	$(PYTHON) scripts/scan_shift_sim.py $(HANDOFF_RESULTS)/6_final.v $(TILE_VIEWS)/crc_tile.v --top guntur_crc $(SCAN_ARGS) \
+	    --chains $(HANDOFF_RESULTS)/scan_chains.csv --work build/scan/guntur_crc_final
 
 # Bad copies of the tile's netlist and chain table, each of which must fail
 scan-shift-selftest: $(TILE_VIEWS)/crc_tile.v $(TILE_VIEWS)/scan_chains.csv
 	$(PYTHON) tests/scan/scan_shift_selftest.py $(TILE_VIEWS)/crc_tile.v --top crc_tile \
 	    --chains $(TILE_VIEWS)/scan_chains.csv --threads $(SCAN_THREADS) --work build/scan/selftest
 
-fourstate-final: $(TILE_VIEWS)/crc_tile.v $(BLOCK_RESULTS)/6_final.gds
-	$(MAKE) fourstate FOURSTATE_BLOCK_V=$(BLOCK_RESULTS)/6_final.v FOURSTATE_TILE_V=$(TILE_VIEWS)/crc_tile.v \
+fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
+	$(MAKE) fourstate FOURSTATE_BLOCK_V=$(HANDOFF_RESULTS)/6_final.v FOURSTATE_TILE_V=$(TILE_VIEWS)/crc_tile.v \
 	    FOURSTATE_BLOCK_ODB=$(BLOCK_FINAL_ODB) FOURSTATE_TILE_ODB=$(TILE_FINAL_ODB) \
 	    FOURSTATE_RUNS="reset standby rail rail_at_fall" FOURSTATE_WORK=build/fourstate/final
 
 # SIGN-OFF
-# Both levels from the committed files to GDS, the command at each level, then the project's
-# own scripts. Sign-off records each run in runs/signoff.csv. The tile's sign-off runs while the
-# block is built, and the simulations of the final netlists while the block's sign-off runs.
-# The block's sign-off waits for the tile's, since it reads the tile's run from its folder.
-# Flat timing reads both levels' extracted parasitics and the targets both reports, so they come
-# last.
-SIGNOFF_LOGS ?= build/logs
+# Both levels from the committed files to GDS, the CLEAR ECO on the block's routed database,
+# the command at the tile, at release 1.0's block and at the changed block, then the project's
+# own scripts on the changed block. Sign-off records each run in runs/signoff.csv. The tile's
+# sign-off runs while the block is built, and the two block runs and the simulations of the
+# final netlists run side by side. The block runs wait for the tile's, since they read the
+# tile's run from its folder. Flat timing reads both levels' extracted parasitics and the
+# targets both reports, so they come last.
+SIGNOFF_LOGS  ?= build/logs
+SIGNOFF_CORES ?= 5
 
 signoff: tile-views
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/crc_tile.toml --record > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) block-final views; built=$$?; block=1; sims=1; \
+	$(MAKE) block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
 	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	if test $$built -eq 0; then \
 	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
-	  $(SIGNOFF) run signoff/guntur_crc.toml --record; block=$$?; \
+	  $(SIGNOFF) run signoff/guntur_crc.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/signoff_guntur_crc.log 2>&1 & block=$$!; \
+	  $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_CORES); eco=$$?; \
+	  wait $$block; block=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_guntur_crc.log; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
 	$(MAKE) -k flat-timing targets; own=$$?; \
-	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing and targets $$own"; \
-	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
+	echo "make signoff: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, simulations $$sims, flat timing and targets $$own"; \
+	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # RELEASE
 # The release bars at each level. A release run compares its figures with the ones that the
@@ -215,7 +232,8 @@ signoff: tile-views
 release:
 	$(SIGNOFF) run signoff/crc_tile.toml --release; tile=$$?; \
 	$(SIGNOFF) run signoff/guntur_crc.toml --release; block=$$?; \
-	test $$tile -eq 0 -a $$block -eq 0
+	$(SIGNOFF) run signoff/guntur_crc_eco.toml --release; eco=$$?; \
+	test $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0
 
 # CI
 # Function sign-off and the tile's flow do not depend on each other, so they run side by side.
@@ -223,15 +241,17 @@ release:
 # ORFS must run in a serial make, because a parallel one synthesizes twice (one recipe for two
 # outputs) and can start a stage's steps together. The flow's metric reports are not read in CI
 # and are left out.
-CI_JOBS        ?= 4
+CI_JOBS        ?= 5
 CI_TILE_CORES  ?= 2
 CI_BLOCK_CORES ?= 3
+CI_ECO_CORES   ?= 3
 
 .PHONY: ci-flow
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test func-signoff ci-flow \
-	    FUNC_CORES_crc_tile=$(CI_TILE_CORES) FUNC_CORES_guntur_crc=$(CI_BLOCK_CORES) SKIP_REPORT_METRICS=1
+	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test func-signoff func-signoff-eco ci-flow \
+	    FUNC_CORES_crc_tile=$(CI_TILE_CORES) FUNC_CORES_guntur_crc=$(CI_BLOCK_CORES) \
+	    FUNC_CORES_eco=$(CI_ECO_CORES) SKIP_REPORT_METRICS=1
 
 ci-flow:
 	$(MAKE) -j 1 tile-place

@@ -5,10 +5,10 @@ BLOCK_VIEW_DIR  = $(VIEWS_OUT)/guntur_crc
 VIEWS_STAMPS    = $(VIEWS_OUT)/stamps
 VIEWS_CORNERS   = slow fast typical
 
-# The tile's views come from its flow, the block's from its routed database. Either can be
-# pointed at a kept run, whose folder has no rule.
+# The tile's views come from its flow, the block's from the routed database of the CLEAR ECO.
+# Either can be pointed at a kept run, whose folder has no rule.
 VIEWS_TILE_SOURCE  ?= $(TILE_VIEWS)
-VIEWS_BLOCK_SOURCE ?= $(BLOCK_RESULTS)
+VIEWS_BLOCK_SOURCE ?= $(HANDOFF_RESULTS)
 VIEWS_BLOCK_ROUTED ?= $(VIEWS_BLOCK_SOURCE)/6_final.gds
 
 .PHONY: tile-handoff block-handoff views-check

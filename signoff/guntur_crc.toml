@@ -1,4 +1,4 @@
-include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml"]
+include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml", "signoff/guntur_crc_shared.toml"]
 design = "designs/guntur_crc.json"
 patience = 4
 
@@ -11,101 +11,3 @@ synth = "build/guntur_crc/results/asap7/guntur_crc/base/1_2_yosys.v"
 odb = "build/guntur_crc/results/asap7/guntur_crc/base/6_final.odb"
 gds = "build/guntur_crc/results/asap7/guntur_crc/base/6_final.gds"
 
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/guntur_crc/func.sdc"]
-
-[[mode]]
-name = "standby"
-sdc = ["constraints/guntur_crc/standby.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/guntur_crc/shift.sdc"]
-
-# HARDENED TILE
-
-[[macro]]
-name = "crc_tile"
-lef = "$tile_views/crc_tile.lef"
-gds = "$tile_views/crc_tile.gds"
-lib = { slow = "$tile_views/crc_tile_slow.lib", fast = "$tile_views/crc_tile_fast.lib", typical = "$tile_views/crc_tile_typical.lib" }
-
-# SCAN PORTS OUTSIDE SHIFT MODE
-# Chain 7 joins the tiles' pclk chains and takes the APB budget; the others take the line budget.
-
-[[timing.port]]
-name = ["scan_in[7]", "scan_out[7]"]
-modes = ["func", "standby"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func", "standby"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# SCAN ADDED IN THE FLOW
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after placement"
-
-# CLOCK DOMAIN CROSSINGS
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pwr_rx_good"]
-reason = "the regulator's power-good is asynchronous to both clocks and enters each through a two-flop crc_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_power_seq.standby_q", "u_power_seq.active_q", "u_power_seq.off_q", "u_power_seq.lost_toggle_q",
-        "u_power_seq.reset_n_q"]
-reason = "sequencer levels and the power-good toggle, each through a two-flop crc_sync into the other clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_counters*.request_q", "u_counters*.ack_q", "u_counters*.reset_n_q"]
-reason = "four-phase snapshot request and acknowledge, and the clk side's reset state, each through a two-flop crc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_counters*.hold_q"]
-reason = "loaded on clk only while the synchronized request is high and not yet acknowledged, and copied on pclk only once the acknowledge has returned and fallen"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tile*.prdata", "u_tile*.pready"]
-reason = "the tiles' APB read data are pclk signals, from the tile's pclk registers through its read multiplexer, and pready is tied high; the tile's view gives them no clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-to = ["u_tile*.rst_n", "u_tile*.presetn"]
-reason = "each tile takes the raw resets into its own two-flop crc_reset_sync, which the tile's sign-off judges"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "asynchronous assertion, released through the two-flop crc_reset_sync on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-reason = "asynchronous assertion, released through the two-flop crc_reset_sync on pclk"
-
-# The pin and bump views that we hand off are generated from the routed database and the
-# floorplan, and must equal their committed copies.
-[[rebuilt]]
-committed = "views/guntur_crc_pins.csv"
-built = "build/views/guntur_crc/guntur_crc_pins.csv"
-
-[[rebuilt]]
-committed = "views/guntur_crc_bumps.csv"
-built = "build/views/guntur_crc/guntur_crc_bumps.csv"
