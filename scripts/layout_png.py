@@ -19,6 +19,7 @@ parser.add_argument("layout", help="DEF or GDS")
 parser.add_argument("png")
 parser.add_argument("--lef", nargs="*", default=[], help="extra LEF views, such as a hardened tile")
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--mark", help="regular expression: cells whose instance names match are drawn in their own colour")
 args = parser.parse_args()
 
 view = lay.LayoutView()
@@ -53,6 +54,7 @@ if args.layout.endswith(".def"):
     physical = picture.layer(db.LayerInfo(2, 0))
     frames = picture.layer(db.LayerInfo(3, 0))
     pins = picture.layer(db.LayerInfo(4, 0))
+    marked = picture.layer(db.LayerInfo(5, 0))
 
     # REGIONS
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
@@ -68,15 +70,17 @@ if args.layout.endswith(".def"):
     # CELLS
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for entry in components.split(";"):
-        found = re.search(r"- \S+ (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
-        if not found or found.group(1) not in sizes:
+        found = re.search(r"- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+        if not found or found.group(2) not in sizes:
             continue
-        master, x, y, orient = found.groups()
+        name, master, x, y, orient = found.groups()
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(0, 0, width, height).moved(int(x) / units, int(y) / units)
-        if PHYSICAL.match(master):
+        if args.mark and re.search(args.mark, name):
+            target = marked
+        elif PHYSICAL.match(master):
             target = physical
         else:
             target = next((layer for _, region, layer in regions if region.contains(box.center())), other)
@@ -110,6 +114,7 @@ if args.layout.endswith(".def"):
         show(layer, REGION_COLOURS[index % len(REGION_COLOURS)])
     show(frames, 0x000000, 1, 2)
     show(pins, 0xc0392b)
+    show(marked, 0xe6007e)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
 else:

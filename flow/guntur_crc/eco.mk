@@ -28,12 +28,16 @@ ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ECO_CONFIG) WORK_HOME=$(ECO_WORK) NUM_CORES=$(BLOCK_THREADS) \
 	DONT_USE_CELLS='$(BLOCK_DONT_USE)'
 
-$(eval $(call content_stamp,$(ECO_STAMPS)/synth,$(ECO_PATCHES) $(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) \
+# Only the RTL patches count here: a change to the bench's patch writes the copy again but
+# leaves the netlist as it is.
+ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
+
+$(eval $(call content_stamp,$(ECO_STAMPS)/synth,$(ECO_RTL_PATCHES) $(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) \
 	flow/guntur_crc/config.mk flow/guntur_crc/eco_config.mk))
 
 eco-synth: $(ECO_RESULTS)/1_synth.odb
 
-$(ECO_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth $(ECO_TREE)/applied
+$(ECO_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth | $(ECO_TREE)/applied
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) DONT_USE_CELLS='$(BLOCK_SYNTH_DONT_USE)' synth
 
