@@ -9,6 +9,10 @@ LEVELS := crc_tile guntur_crc
 
 all: signoff
 
+# The block that is handed off is release 1.0's routed block with the CLEAR ECO applied. The
+# project's own scripts and the views read it.
+HANDOFF_RESULTS = $(ECO_RESULTS)
+
 include flow/stamps.mk
 include flow/crc_tile/crc_tile.mk
 include flow/guntur_crc/guntur_crc.mk
@@ -18,10 +22,6 @@ include flow/views.mk
 
 TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 BLOCK_SYNTH_V   = $(BLOCK_RESULTS)/1_2_yosys.v
-
-# The block that is handed off is release 1.0's routed block with the CLEAR ECO applied. The
-# project's own scripts and the views read it.
-HANDOFF_RESULTS = $(ECO_RESULTS)
 
 # MODEL
 

@@ -28,3 +28,29 @@ start = "build/guntur_crc/results/asap7/guntur_crc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_counters*.clear_q$_DFFE_PN_"]
 reason = "release 1.0's routed block; the ECO adds CLEAR in free sites beside the counters and reroutes only the nets it touches, and the eight CLEAR flops join the pclk tree as new sinks on the leaf nets of their ports' request flops"
+
+# WHAT THE ECO MAY CHANGE
+# Per port: the CLEAR flop, its mux and inverter, a write-data buffer, restart (NOR2, NAND3,
+# buffer), keep (AND2x4 and 8 buffers) and 34 low-bit gates, 50 cells, plus an AND2 in front
+# of D for each of the 56 counter bits whose D gate takes reset_n_q deeper in: 456 in all. No
+# release cell is removed, resized or moved. The nets that gain or lose a pin are routed again,
+# and the router moves some of their neighbours to clear its markers.
+[[goal]]
+figure = "cells_added"
+max = 456
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100

@@ -4,10 +4,10 @@ guntur-crc is the receive CRC checker of an eight-port packet-over-SONET framer 
 per port) in ASAP7 at 1.0 GHz. Each port's delineator delivers one 64-bit word per cycle with
 per-lane byte valids, frame flags and a channel number. The checker verifies the FCS-16 or FCS-32
 of every frame on up to sixteen time-interleaved channels per port, forwards the words with
-per-frame status to the packet buffer within 7 cycles, counts frames and errors per port, and
-carries the egress block's 384-bit bus from west to east in exactly ten cycles. The datapath of
-every port sits on VDD_RX, a rail that the board drops in standby; configuration, counters,
-clamps and the pass-through stay on VDD.
+per-frame status to the packet buffer within 7 cycles, counts frames and errors per port with
+an atomic snapshot-and-clear, and carries the egress block's 384-bit bus from west to east in
+exactly ten cycles. The datapath of every port sits on VDD_RX, a rail that the board drops in
+standby; configuration, counters, clamps and the pass-through stay on VDD.
 
 The design is hierarchical: the tile `crc_tile` (one port) is hardened once and placed eight
 times in one row inside the block `guntur_crc`, which adds the edge registers, the per-port
@@ -15,9 +15,10 @@ counters, the APB fabric and the power sequencer.
 
 ![guntur_crc routed](doc/images/guntur_crc.png)
 
-The routed block of release 1.0 (commit 6d323ba, drawn by `scripts/layout_png.py` from
-`6_final.def` at its own aspect ratio): the eight tiles in a row, the west and east edge columns
-in blue and orange, and the strip of counters, fabric and sequencer along the north edge.
+The routed block as handed off: release 1.0's layout with the CLEAR ECO, drawn by
+`scripts/layout_png.py` from the ECO's `6_final.def` at its own aspect ratio. The eight tiles
+sit in a row, the west and east edge columns are in blue and orange, and the strip of counters,
+fabric and sequencer runs along the north edge, where the ECO's 456 cells are marked in magenta.
 doc/images/crc_tile.png shows the tile.
 
 ## Status
