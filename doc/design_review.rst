@@ -187,22 +187,22 @@ in runs/.
        completes normally, where the interface promised ``pslverr`` and unchanged copies.
      - The interface gives both outcomes and when each can happen, and for CLEAR which events
        each loses.
-     - ``test=clear`` (``rst_n`` at 64 clk cycles started in each step of a CLEAR snapshot),
-       ``test=resets``. Model tests.
+     - ``test=resets clear=resets`` (``rst_n`` at 64 clk cycles started in each step of a CLEAR
+       snapshot). Model tests.
    * - CR-2
      - medium
      - Release 1.0 ignored SNAPSHOT's write data, so a driver that writes 1 as a trigger now
        restarts the counters, and its differences of readings come out wrong.
      - None in the design: the bit is the specified change. The interface and the integration
        notes tell software to write 0 for a plain snapshot.
-     - ``test=clear`` (CLEAR at 0 with the other bits set keeps the readings cumulative).
+     - ``test=apb clear=traffic`` (CLEAR at 0 with the other bits set keeps the readings
+       cumulative).
    * - CR-3
      - low
      - The interface said that the wake's flush counts in ABORTED, but after a standby entry that
        drained, every channel is closed and the flush counts nothing.
      - The interface says which aborts count after a drain and after a power-good loss.
-     - ``test=clear`` (CLEAR snapshot across standby and the wake), ``test=standby``. Model
-       tests.
+     - ``test=standby clear=standby`` (CLEAR snapshot across standby and the wake). Model tests.
    * - CR-4
      - low
      - ``presetn`` cuts a CLEAR snapshot after its capture edge. The access ends with
@@ -211,14 +211,14 @@ in runs/.
        happen at these clock rates.
      - The interface names this as the one ``pslverr`` with an effect and gives the window in
        which the request can still rise.
-     - ``test=clear`` (``presetn`` at 4 pclk cycles in each step of a CLEAR snapshot). Model
-       tests.
+     - ``test=resets clear=resets`` (``presetn`` at 4 pclk cycles in each step of a CLEAR
+       snapshot). Model tests.
    * - CR-5
      - low
      - "A reset loses what was counted since the last completed snapshot" is wrong for
        ``presetn`` alone, after which the counters keep counting.
      - The interface and the specification's Resets section say what each reset loses.
-     - ``test=clear``, ``test=resets``. Model tests.
+     - ``test=resets clear=resets``. Model tests.
    * - CR-6
      - low
      - The sum of CLEAR readings equals the events only modulo 2^32. At the peak workload a
@@ -231,14 +231,17 @@ in runs/.
        waits behind a cut handshake, the request could carry the reset value of CLEAR.
      - None needed: the registered write data has no reset and a counter block starts only
        while the fabric selects it. The specification now says so.
-     - ``test=clear`` (``presetn`` in each step, a SNAPSHOT after one ended with ``pslverr``).
+     - ``test=resets clear=resets`` (``presetn`` in each step, a SNAPSHOT after one ended with
+       ``pslverr``).
    * - CR-8
      - low
      - The verification plan named no run for CLEAR, and its scoreboard checked differences of
        readings, which mean nothing after a restart.
-     - ``test=clear`` in the plan. The scoreboard checks each reading against the events up to
-       a capture edge inside the access and the sum of readings against its own totals.
-     - ``test=clear``.
+     - CLEAR phases in the plan's run table. The scoreboard checks each reading against the
+       events up to a capture edge inside the access and the sum of readings against its own
+       totals.
+     - ``test=apb clear=traffic``, ``test=resets clear=resets``, ``test=standby
+       clear=standby``.
    * - CR-9
      - low
      - The scan chain table does not count the eight CLEAR flops.

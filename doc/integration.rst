@@ -57,14 +57,14 @@ to the registers, the tiles' registers included, as ``min_clock_tree_path`` and
 against these figures:
 
 .. table:: Insertion delay from the clock pin to the registers at the rising edge (ps), from
-   the views of the release layout (commit 6d323ba)
+   the views of the block with the CLEAR ECO (``make views`` on the build of commit e308551)
 
    ==================  =======  =======  ========  ========
    Corner              clk min  clk max  pclk min  pclk max
    ==================  =======  =======  ========  ========
-   SS 0.63 V 100 C     396.0    465.5    304.7     363.6
-   TT 0.70 V 25 C      280.9    365.3    225.6     283.1
-   FF 0.77 V 0 C       214.7    308.0    173.1     238.3
+   SS 0.63 V 100 C     396.6    465.6    305.3     364.6
+   TT 0.70 V 25 C      281.3    365.4    225.8     283.7
+   FF 0.77 V 0 C       215.0    308.1    173.1     238.9
    ==================  =======  =======  ========  ========
 
 ===========  ================================  ===========================
@@ -355,6 +355,17 @@ views under ``views/`` with fresh ones.
 
 The block's netlist and SPEF stop at the tile instances. ``build/views/crc_tile/`` holds the
 same views of the tile, without pin and bump views, for flat timing.
+
+
+Counter snapshots
+=================
+
+A SNAPSHOT write with data bit 0 (CLEAR) at 1 restarts the port's counters at the edge where
+the snapshot is taken, so each reading then covers the interval since the last CLEAR snapshot,
+with no frame lost or counted twice (guntur-crc interface, section Counter registers). Release
+1.0 ignored the write data, so a driver written for it must write 0 to keep cumulative readings.
+A reading is exact while the CLEAR snapshots of a port are at most 2.1 s apart at the peak
+workload.
 
 
 Known limits

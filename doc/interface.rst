@@ -515,9 +515,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - An access phase that begins 4 or more pclk edges after ``presetn`` rises is served.
        Earlier ones may be answered at once with ``pslverr`` and have no effect.
    * - SNAPSHOT write
-     - One that begins 5 or more pclk cycles after ``rst_n`` rises completes normally. Earlier
-       ones may end with ``pslverr`` and leave the copies unchanged. Either way CLEAR acts as
-       Where requests meet gives for ``rst_n`` during a CLEAR snapshot.
+     - One whose setup phase (``psel`` rising) begins 5 or more pclk cycles after ``rst_n``
+       rises completes normally. Earlier ones may end with ``pslverr`` and leave the copies
+       unchanged. Either way CLEAR acts as Where requests meet gives for ``rst_n`` during a
+       CLEAR snapshot.
    * - other APB registers during ``rst_n``
      - Served. Tile and PWR_CTRL writes take effect in the ``clk`` domain once it leaves reset.
 
@@ -593,7 +594,9 @@ Where requests meet
        and is then normal.
    * - ``presetn`` during a snapshot
      - The access is abandoned and the copies read 0. The ``clk`` side returns to idle and the
-       next snapshot is normal.
+       next snapshot is normal. Since the counter block enters reset up to 4 pclk edges after
+       the pin falls, a ``presetn`` that falls within 4 pclk cycles of ``pready`` can let the
+       access complete normally before the copies are cleared.
    * - ``presetn`` during a CLEAR snapshot
      - The access is abandoned and the copies read 0. This is the one case in which an access
        answered with ``pslverr`` has an effect: once the request has risen, the ``clk`` side

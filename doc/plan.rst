@@ -790,14 +790,28 @@ Run                   Covers
 ``test=standby``      standby and wake in mid-traffic, power-good lost in every state
 ``test=resets``       each reset alone and both together at minimum length, in each cycle of a
                       configuration apply and of a snapshot
-``test=clear``        CLEAR snapshots under the peak workload with ends and aborts at the
-                      capture edge, CLEAR at 0, each reset in each step of a CLEAR snapshot,
-                      standby and the wake, back-to-back snapshots (patched copy only)
 ====================  ========================================================================
+
+On the patched copy of the CLEAR change three runs gain a CLEAR phase, chosen by a further
+plusarg, since the bench check takes at most twelve runs:
+
+================================  ==============================================================
+Plusargs                          Covers
+================================  ==============================================================
+``test=apb clear=traffic``        CLEAR snapshots under the peak workload on all eight ports,
+                                  with ends and aborts at the capture edge, the sum of readings
+                                  against the bench's totals per class, CLEAR at 0 with the
+                                  other bits set, back-to-back snapshots and a read right after
+                                  one
+``test=resets clear=resets``      each reset alone at its minimum length started in each step of
+                                  a CLEAR snapshot, and an access in the first cycle after it
+                                  ends
+``test=standby clear=standby``    a CLEAR snapshot across standby entry and the wake
+================================  ==============================================================
 
 A scoreboard in each run requires each forwarded SOF to be closed once and checks each
 reading against the events counted up to a capture edge inside the access, taken from the last
 capture edge that restarted the counters. With CLEAR the sum of the readings must equal the
-scoreboard's own totals. Our own scripts add a four-state simulation of the final netlist with the switched logic
-forced unknown, the scan shift simulation, flat timing across the two levels, and the
-floorplan check.
+scoreboard's own totals. Our own scripts add a four-state simulation of the final netlist with
+the switched logic forced unknown, the scan shift simulation, flat timing across the two
+levels, and the floorplan check.

@@ -35,3 +35,21 @@ guntur_crc,setup_slack_ns,0.054055
 guntur_crc,synth_cells,24287
 guntur_crc,timed_endpoints,50506
 guntur_crc,wire_length_um,228899
+guntur_crc_eco,bench_cycles,8833
+guntur_crc_eco,bench_latency_cycles,7
+guntur_crc_eco,bench_words_per_cycle,1
+guntur_crc_eco,bench_workload_from_ns,1898
+guntur_crc_eco,bench_workload_to_ns,5898
+guntur_crc_eco,cell_area_um2,4259.97
+guntur_crc_eco,core_area_um2,73898.2
+guntur_crc_eco,die_area_um2,74961.8
+guntur_crc_eco,excepted_endpoints,15642
+guntur_crc_eco,exceptions,19
+guntur_crc_eco,hold_slack_ns,0.003313
+guntur_crc_eco,max_delays_ns,6
+guntur_crc_eco,period_ns,1
+guntur_crc_eco,power_mw,148.442
+guntur_crc_eco,setup_slack_ns,0.051196
+guntur_crc_eco,synth_cells,24677
+guntur_crc_eco,timed_endpoints,50554
+guntur_crc_eco,wire_length_um,235252

@@ -42,25 +42,43 @@ and flat timing, scan shift, four-state runs and targets all pass. `make release
 build gave the tile PASS and the block FAIL on the VDD row alone (runs/guntur_crc_signoff.rst,
 section Asynchronous inputs from the pin).
 
+Snapshot CLEAR (SNAPSHOT bit 0, guntur-crc interface, section Counter registers) came after
+the release as an ECO on its routed block. rtl/ and tb/ stay at release 1.0, so `make` still
+rebuilds that database. The RTL and bench changes are patches in eco/ that make applies to a
+copy, and `flow/guntur_crc/eco_clear.tcl` adds 456 cells beside the counters, moves no release
+cell and routes again only the nets that it touched and the neighbours that the router moved
+(runs/guntur_crc_eco_clear.rst). The changed block is the one that `make views` hands off, and
+its pin and bump views equal release 1.0's. Its own sign-off configuration
+(signoff/guntur_crc_eco.toml: the same locked limits, a frozen table against release 1.0's
+database, and goals on what the ECO may change) gave SIGNOFF OPEN on the build of commit
+e308551, 30 checks passed and only the VDD row of release 1.0 open. On the changed block flat
+timing passes in every mode at SS and FF, scan shift passes through all eight chains (35,413
+flops), the four four-state runs pass and `make targets` passes.
+
+Release 1.1 is not declared. It needs `make signoff` and `make release` from a clean checkout
+with an empty build folder, which with the ECO stage's 51-minute route takes about five hours
+and has not been run for this change.
+
 RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason from a report, a
-review finding or a failing test. Block figures below come from the sign-off run of the
-release layout; the run of commit 73e9416 recorded the same figures (runs/signoff.csv).
+review finding or a failing test, and since release 1.0 it is made as an ECO. Block figures
+below are the changed block's, from its sign-off run on the build of commit e308551
+(runs/signoff.csv, rows guntur_crc_eco); release 1.0's are in runs/release-1.0.rst.
 
 | target (specification) | tile `crc_tile` | block `guntur_crc` | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +54.1 / +204.3 ps, standby +54.1 / +204.3 ps, shift +292.7 / +622.0 ps; flat timing (73e9416): func +53.9 / +220.9 ps, standby +63.4 / +214.5 ps, shift +277.0 / +605.4 ps | runs/crc_tile_signoff.rst, runs/release-1.0.rst, runs/guntur_crc_signoff.rst |
-| hold at SS and FF, 8 ps uncertainty | +30.4 / +7.5 ps in every mode | +12.4 / +3.3 ps in every mode; flat timing +19.9 / +3.3 ps in every mode | as above |
-| clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | port registers within 31.1 ps, slew 48.1 ps; clk at 523 ps at SS; 1,558 + 8 hold buffers (2,350 in the first layout) | runs/guntur_crc_block-tree.rst |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +51.2 / +201.8 ps, standby +51.2 / +201.8 ps, shift +291.7 / +621.2 ps; flat timing: func +53.9 / +217.8 ps, standby +60.3 / +211.2 ps, shift +278.2 / +605.3 ps | runs/crc_tile_signoff.rst, runs/guntur_crc_eco_clear.rst |
+| hold at SS and FF, 8 ps uncertainty | +30.4 / +7.5 ps in every mode | +12.7 / +3.3 ps in every mode; flat timing +20.4 / +3.3 ps in every mode | as above |
+| clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | port registers within 33.6 ps, slew 48.2 ps; clk at 523 ps at SS; 1,558 + 8 hold buffers (2,350 in the first layout); the ECO left the tree as it was but for the eight CLEAR flops | runs/guntur_crc_block-tree.rst, runs/guntur_crc_eco_clear.rst |
 | throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
 | latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | bench `+test=workload` |
-| tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | 24,287 synthesized, 27,924 placed; the plan takes the measured size (guntur-crc specification) | runs/signoff.csv |
+| tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | 24,677 synthesized from the patched RTL, 28,380 placed (release 1.0's 27,924 and the ECO's 456); the plan takes the measured size (guntur-crc specification) | runs/signoff.csv |
 | die area at most 6,650 um2 (tile) and 75,000 um2 (block) | 81.486 x 81.540 um, 6,644.4 um2 | 746.334 x 100.44 um, 74,961.8 um2 | sign-off goals |
 | tile near-square, 52% utilization | 52.6% after placement, 56.6% final; VDD_RX region 55.4%, band 37.8% | | `make floorplan-check` |
 | block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | signals on M2 to M6 | channels 9.666 um, signals M2 to M7; DRC 0 markers beyond the stock classes | runs/guntur_crc_grid.rst |
-| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.375% VDD, 0.300% VDD_RX, 0.381% VSS | VDD_RX 1.65% at u_tile0, VSS 1.62% at u_tile6; VDD 4.48% as sign-off counts it, 1.17% with the tiles' own VDD current; over both levels at 1.25 times: VDD 1.69%, VDD_RX 2.05%, VSS 2.46% with each rail's own current (2.43% VDD_RX and 2.51% VSS as sign-off counts them) | runs/guntur_crc_grid.rst, `make targets` |
-| four-state simulation with the switched logic unknown | run with the block | standby, wake, rail loss and reset pass on the final netlists; forced at the power-good fall, 4 clk edges of unknown reach pb_ (DR-7) | `make fourstate-final` |
-| scan shift through every chain | 4 chains, 3,721 flops pass | 8 chains, 35,405 flops pass (Verilator) | `make scan-shift` |
-| coverage 90% of lines and branches, mutants | 100% / 100%; mutants pass | lines 99.0%, branches 99.0%; mutants pass | sign-off |
+| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.375% VDD, 0.300% VDD_RX, 0.381% VSS | VDD_RX 1.65% at u_tile0, VSS 1.63% at u_tile6; VDD 4.48% as sign-off counts it, 1.17% with the tiles' own VDD current; over both levels at 1.25 times: VDD 1.69%, VDD_RX 2.05%, VSS 2.46% with each rail's own current (2.43% VDD_RX and 2.51% VSS as sign-off counts them) | runs/guntur_crc_grid.rst, runs/guntur_crc_eco_clear.rst, `make targets` |
+| four-state simulation with the switched logic unknown | run with the block | standby, wake, rail loss and reset pass on the changed block's final netlist; forced at the power-good fall, 4 clk edges of unknown reach pb_ (DR-7) | `make fourstate-final` |
+| scan shift through every chain | 4 chains, 3,721 flops pass | 8 chains, 35,413 flops pass (Verilator) | `make scan-shift` |
+| coverage 90% of lines and branches, mutants | 100% / 100%; mutants pass | lines 99.0%, branches 99.0%; mutants pass; one control mutant of the CLEAR flop survives (runs/guntur_crc_eco_clear.rst) | sign-off |
 
 ## Tools and own checks
 
@@ -87,14 +105,15 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off of both levels and the floorplan checks |
+| `make ci` | the test command: model tests, sign-off of lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed block on the patched copy, the tile flow through global placement, early sign-off of both levels and the floorplan checks |
 | `make model-test` | the reference model's tests |
 | `make tile-place`, `make block-place` | the flow of one level through placement |
 | `make tile-views`, `make block-final` | the tile to GDS and its Liberty and abstract, the block to GDS; a stage runs again when its inputs' content changes |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC per mode, UPF, pin and bump views) |
 | `make views-check` | the pin and bump views built again and compared with their committed copies in `views/` |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of both levels and the own scripts |
-| `make release` | after `make signoff`, the release bars at both levels, against the figures that it recorded |
+| `make eco-tree`, `make eco-synth`, `make eco-final` | the patched copy of rtl/ and tb/, its synthesis, and the CLEAR ECO on release 1.0's routed block to GDS |
+| `make signoff` | every level from a clean checkout to GDS, the ECO included, then the whole sign-off of the tile, of release 1.0's block and of the changed block, and the own scripts on the changed block |
+| `make release` | after `make signoff`, the release bars at every level, against the figures that it recorded |
 | `make grid-trial` | a block grid and bump pattern (`GRID_TRIAL_PDN`, `GRID_TRIAL_BUMPS`) built on the routed block and its static drop per rail, before the layout is rebuilt |
 
 `.ci/run` installs pytest and calls `make ci`.
@@ -103,6 +122,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking block testbench and the tile's replay bench |
+| `eco/` | the changes since release 1.0 as patches to rtl/ and tb/ |
 | `model/` | Python reference model and its tests |
 | `tests/cases/` | vectors generated by the model (`python3 -m model.guntur_model.vectors`) |
 | `constraints/` | SDC per level and mode (`func`, `standby`, `shift`) |
