@@ -7,7 +7,6 @@ patience = 4
 [vars]
 tile_views = "build/crc_tile/views"
 eco_results = "build/guntur_crc_eco/results/asap7/guntur_crc/base"
-eco_odb = "$eco_results/6_final.odb"
 
 [files]
 synth = "$eco_results/1_2_yosys.v"

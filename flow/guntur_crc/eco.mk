@@ -48,9 +48,11 @@ $(ECO_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth | $(ECO_TREE)/applied
 
 $(eval $(call content_stamp,$(ECO_STAMPS)/eco,flow/guntur_crc/eco_clear.tcl))
 
-eco-final: $(ECO_RESULTS)/6_final.gds
+eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb $(ECO_STAMPS)/eco
+# The script patches gates by query and reads no netlist, so the synthesis only has to exist
+# (it makes the folder): a newer netlist of the same RTL does not route the block again.
+$(ECO_RESULTS)/6_1_fill.odb: $(BLOCK_RESULTS)/6_final.gds $(ECO_STAMPS)/eco | $(ECO_RESULTS)/1_synth.odb
 	cp $(BLOCK_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(BLOCK_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/guntur_crc/eco_clear.tcl RUN_LOG_NAME_STEM=5_3_eco_clear \
