@@ -51,7 +51,9 @@ cell and routes again only the nets that it touched and the neighbours that the 
 its pin and bump views equal release 1.0's. Its own sign-off configuration
 (signoff/guntur_crc_eco.toml: the same locked limits, a frozen table against release 1.0's
 database, and goals on what the ECO may change) gave SIGNOFF OPEN on the build of commit
-e308551, 30 checks passed and only the VDD row of release 1.0 open. On the changed block flat
+e308551, 30 checks passed and only the VDD row of release 1.0 open. The goals on what the ECO
+changed were written after that run started and passed in a run of their own with the frozen
+check. The configuration's `--release` run was not made. On the changed block flat
 timing passes in every mode at SS and FF, scan shift passes through all eight chains (35,413
 flops), the four four-state runs pass and `make targets` passes.
 
