@@ -200,39 +200,62 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
 # SIGN-OFF
 # Both levels from the committed files to GDS, the CLEAR ECO on the block's routed database,
 # the command at the tile, at release 1.0's block and at the changed block, then the project's
-# own scripts on the changed block. Sign-off records each run in runs/signoff.csv. The tile's
-# sign-off runs while the block is built, and the two block runs and the simulations of the
-# final netlists run side by side. The block runs wait for the tile's, since they read the
-# tile's run from its folder. Flat timing reads both levels' extracted parasitics and the
-# targets both reports, so they come last.
-SIGNOFF_LOGS  ?= build/logs
-SIGNOFF_CORES ?= 5
+# own scripts on the changed block. Sign-off records each run in runs/signoff.csv.
+# Each run starts as soon as what it reads is built: the tile's sign-off while the block is
+# built; release 1.0's block sign-off while the ECO is routed; the changed block's sign-off
+# beside the hand-off views and the simulations of the final netlists. The block runs wait for
+# the tile's, since they read the tile's run from its folder. The two block runs end about an
+# hour apart, so their writes to runs/signoff.csv do not meet. Flat timing reads both levels'
+# extracted parasitics and the targets both reports, so they come last. Cores: the tile's run
+# beside the block's 8 flow threads, the block run beside the ECO's 8 routing threads, and
+# the changed block's run beside the views (2 threads) and simulations (4).
+SIGNOFF_LOGS       ?= build/logs
+SIGNOFF_TILE_CORES ?= 6
+SIGNOFF_CORES      ?= 6
+SIGNOFF_ECO_CORES  ?= 9
 
 signoff: tile-views
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/crc_tile.toml --record > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
+	$(SIGNOFF) run signoff/crc_tile.toml --record -j $(SIGNOFF_TILE_CORES) > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) block-final; built=$$?; block=1; eco=1; sims=1; \
 	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	if test $$built -eq 0; then \
-	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
 	  $(SIGNOFF) run signoff/guntur_crc.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/signoff_guntur_crc.log 2>&1 & block=$$!; \
-	  $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_CORES); eco=$$?; \
+	  $(MAKE) eco-final; built=$$?; \
+	  if test $$built -eq 0; then \
+	    $(MAKE) -k views scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
+	    $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_ECO_CORES); eco=$$?; \
+	    wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
+	  fi; \
 	  wait $$block; block=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_guntur_crc.log; \
-	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
 	$(MAKE) -k flat-timing targets; own=$$?; \
-	echo "make signoff: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, simulations $$sims, flat timing and targets $$own"; \
+	echo "make signoff: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, views and simulations $$sims, flat timing and targets $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # RELEASE
 # The release bars at each level. A release run compares its figures with the ones that the
-# last make signoff recorded, and sign-off refuses to record and release in one run.
+# last make signoff recorded, and sign-off refuses to record and release in one run. Each
+# writes a folder of its own, so that the recorded runs that the block runs read stay, and the
+# three run side by side.
+RELEASE_OUT        ?= build/signoff-release
+RELEASE_TILE_CORES ?= 3
+RELEASE_CORES      ?= 4
+RELEASE_ECO_CORES  ?= 8
+
 .PHONY: release
 
 release:
-	$(SIGNOFF) run signoff/crc_tile.toml --release; tile=$$?; \
-	$(SIGNOFF) run signoff/guntur_crc.toml --release; block=$$?; \
-	$(SIGNOFF) run signoff/guntur_crc_eco.toml --release; eco=$$?; \
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/crc_tile.toml --release -j $(RELEASE_TILE_CORES) --out $(RELEASE_OUT)/crc_tile \
+	    > $(SIGNOFF_LOGS)/release_crc_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/guntur_crc.toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)/guntur_crc \
+	    > $(SIGNOFF_LOGS)/release_guntur_crc.log 2>&1 & block=$$!; \
+	$(SIGNOFF) run signoff/guntur_crc_eco.toml --release -j $(RELEASE_ECO_CORES) --out $(RELEASE_OUT)/guntur_crc_eco \
+	    > $(SIGNOFF_LOGS)/release_guntur_crc_eco.log 2>&1 & eco=$$!; \
+	wait $$tile; tile=$$?; wait $$block; block=$$?; wait $$eco; eco=$$?; \
+	tail -n 3 $(SIGNOFF_LOGS)/release_crc_tile.log $(SIGNOFF_LOGS)/release_guntur_crc.log $(SIGNOFF_LOGS)/release_guntur_crc_eco.log; \
+	echo "make release: tile $$tile, release 1.0 block $$block, changed block $$eco"; \
 	test $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0
 
 # CI
