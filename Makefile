@@ -201,36 +201,30 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
 # Both levels from the committed files to GDS, the CLEAR ECO on the block's routed database,
 # the command at the tile, at release 1.0's block and at the changed block, then the project's
 # own scripts on the changed block. Sign-off records each run in runs/signoff.csv.
-# Each run starts as soon as what it reads is built: the tile's sign-off while the block is
-# built; release 1.0's block sign-off while the ECO is routed; the changed block's sign-off
-# beside the hand-off views and the simulations of the final netlists. The block runs wait for
-# the tile's, since they read the tile's run from its folder. The two block runs end about an
-# hour apart, so their writes to runs/signoff.csv do not meet. Flat timing reads both levels'
-# extracted parasitics and the targets both reports, so they come last. Cores: the tile's run
-# beside the block's 8 flow threads, the block run beside the ECO's 8 routing threads, and
-# the changed block's run beside the views (2 threads) and simulations (4).
+# The tile's sign-off runs while the block is built. Both block runs read the pin and bump
+# views that make views builds from the changed block ([[rebuilt]]), and the tile's run from
+# its folder, so they start once the views are built and the tile's run has ended. They run
+# side by side with the simulations of the final netlists. Flat timing reads both levels'
+# extracted parasitics and the targets both reports, so they come last.
 SIGNOFF_LOGS       ?= build/logs
 SIGNOFF_TILE_CORES ?= 6
-SIGNOFF_CORES      ?= 6
-SIGNOFF_ECO_CORES  ?= 9
+SIGNOFF_CORES      ?= 4
+SIGNOFF_ECO_CORES  ?= 8
 
 signoff: tile-views
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/crc_tile.toml --record -j $(SIGNOFF_TILE_CORES) > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) block-final; built=$$?; block=1; eco=1; sims=1; \
+	$(MAKE) block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
 	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	if test $$built -eq 0; then \
+	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
 	  $(SIGNOFF) run signoff/guntur_crc.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/signoff_guntur_crc.log 2>&1 & block=$$!; \
-	  $(MAKE) eco-final; built=$$?; \
-	  if test $$built -eq 0; then \
-	    $(MAKE) -k views scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
-	    $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_ECO_CORES); eco=$$?; \
-	    wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
-	  fi; \
+	  $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_ECO_CORES); eco=$$?; \
 	  wait $$block; block=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_guntur_crc.log; \
+	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
 	$(MAKE) -k flat-timing targets; own=$$?; \
-	echo "make signoff: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, views and simulations $$sims, flat timing and targets $$own"; \
+	echo "make signoff: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, simulations $$sims, flat timing and targets $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # RELEASE
