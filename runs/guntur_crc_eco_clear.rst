@@ -121,6 +121,7 @@ Not run
 - ``signoff run signoff/guntur_crc_eco.toml --release``: a release run takes as long as the
   record run and did not fit after it.
 - A clean checkout built by ``make signoff`` and ``make release``, which release 1.1 needs.
+  It was made later, with the same databases and figures (runs/release-1.1.rst).
 - The sign-off of release 1.0's block was not run again on this build. Its database and
   constraints are those of the run of commit 73e9416; its configuration now takes the shared
   part from signoff/guntur_crc_shared.toml, which ``signoff validate`` reads alike.

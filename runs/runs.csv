@@ -25,3 +25,4 @@ crc_tile_signoff,tile,6_final,0.054,0.000,0.007,0,0,3535,fifth whole sign-off of
 guntur_crc_release-1.0,block,6_final,0.0541,0.000,0.0033,0,0,4216,third grid (M6 over the edge columns; dense tile M7; bumps by current); release 1.0 from a clean checkout of 6d323ba; ir: VDD_RX 1.65 VSS 1.62 pass; VDD 4.48% as counted (tool row); flat setup -52.7 ps on rst_n
 guntur_crc_async-inputs,block,6_final,0.0541,0.000,0.0033,0,0,4216,asynchronous inputs bounded from the pin (73e9416); same layout as release 1.0; SIGNOFF OPEN on the VDD tool row only; flat timing met in every mode (func +53.9 ps SS; hold +19.9 SS / +3.3 FF)
 guntur_crc_eco-clear,block,6_final,0.0512,0.000,0.0033,0,0,4260,snapshot CLEAR as an ECO on release 1.0's routed block (e308551); 456 cells added, none moved, 979 nets rerouted; first run missed slew on 78 pins (tapped write-data copies, NAND3x1 on 18 loads), fixed by an own buffer line and a restart buffer; SIGNOFF OPEN on the VDD tool row only; flat func +53.9 ps SS, hold +3.3 ps FF
+guntur_crc_release-1.1,block,6_final,0.0512,0.000,0.0033,0,0,4260,release 1.1 from a clean checkout of 2146902 (CLEAR ECO on release 1.0); databases equal the working build of e308551; changed block SIGNOFF OPEN on the VDD tool row only; tile PASS at the release bars; flat func +53.9 ps SS, hold +3.3 ps FF; block sign-offs run by hand after the views (2d02618)

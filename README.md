@@ -23,48 +23,46 @@ doc/images/crc_tile.png shows the tile.
 
 ## Status
 
-Release 1.0 is commit 6d323ba. A clean checkout with an empty build folder was built to GDS
-there by `make signoff`, and both levels were signed off, recorded and run at the release bars
-(runs/release-1.0.rst, which also says which steps were run by hand). The tile
-`crc_tile` is signed off: SIGNOFF PASS in every mode. The block `guntur_crc` passes every check
-of its whole run but one: the static drop on VDD as sign-off counts it (4.48% against 1.8%),
-since sign-off charges each tile's whole power to VDD where a tile draws about a fifth of it
-from VDD. That item stands as a tool row in signoff/pending, and the per-rail analysis of
-`make targets` stands in for it (1.17% in the block). VDD_RX and VSS pass sign-off. At the
-release bars, which allow no open item, the tile passes and the block fails on that row.
+Release 1.1 is commit 2146902: release 1.0 with snapshot CLEAR (SNAPSHOT bit 0, guntur-crc
+interface, section Counter registers). A clean checkout with an empty build folder was built
+to GDS there, the CLEAR ECO included, every level was signed off and recorded, and the tile
+and release 1.0's block were run at the release bars (runs/release-1.1.rst, which also says
+which steps were run by hand: the recipe
+of 2146902 started the block sign-offs before the views that they read were built, and commit
+2d02618 restores that order).
 
-After the release, commit 73e9416 changed only the block's sign-off constraints: `rst_n`,
-`presetn` and `pwr_rx_good` are now bounded from the clock edge at the pin, so that flat timing
-and the block read the same reset wires alike. The flow reads the same commands as before, and
-the rebuilt layout equals the release's (same DEF, netlist and SPEF). `make signoff` on that
-commit passed every step: the tile SIGNOFF PASS, the block SIGNOFF OPEN on the same VDD row,
-and flat timing, scan shift, four-state runs and targets all pass. `make release` on that
-build gave the tile PASS and the block FAIL on the VDD row alone (runs/guntur_crc_signoff.rst,
-section Asynchronous inputs from the pin).
+- Signed off: the tile `crc_tile`, SIGNOFF PASS in every mode, and PASS at the release bars.
+- The changed block `guntur_crc` (signoff/guntur_crc_eco.toml) passes every check of its whole
+  run but one: SIGNOFF OPEN, 30 checks passed and `ir` open. The open item is the static drop
+  on VDD as sign-off counts it (4.48% against 1.8%), since sign-off charges each tile's whole power to VDD where a tile
+  draws about a fifth of it from VDD. It stands as a tool row in signoff/pending, and the
+  per-rail analysis of `make targets` stands in for it (1.17% in the block). VDD_RX and VSS
+  pass sign-off. At the release bars, which allow no open item, the block fails on that row
+  alone. That release run was made on the working build of commit e308551, whose databases
+  equal release 1.1's; the one in release 1.1's build was stopped to let its record run end
+  within the session. Release 1.0's block gives the same verdicts on the same row, its release
+  run included.
+- On the changed block, flat timing passes in every mode at SS and FF, scan shift passes
+  through all eight chains (35,413 flops), the four four-state runs pass and `make targets`
+  passes.
 
-Snapshot CLEAR (SNAPSHOT bit 0, guntur-crc interface, section Counter registers) came after
-the release as an ECO on its routed block. rtl/ and tb/ stay at release 1.0, so `make` still
-rebuilds that database. The RTL and bench changes are patches in eco/ that make applies to a
-copy, and `flow/guntur_crc/eco_clear.tcl` adds 456 cells beside the counters, moves no release
-cell and routes again only the nets that it touched and the neighbours that the router moved
-(runs/guntur_crc_eco_clear.rst). The changed block is the one that `make views` hands off, and
-its pin and bump views equal release 1.0's. Its own sign-off configuration
-(signoff/guntur_crc_eco.toml: the same locked limits, a frozen table against release 1.0's
-database, and goals on what the ECO may change) gave SIGNOFF OPEN on the build of commit
-e308551, 30 checks passed and only the VDD row of release 1.0 open. The goals on what the ECO
-changed were written after that run started and passed in a run of their own with the frozen
-check. The configuration's `--release` run was not made. On the changed block flat
-timing passes in every mode at SS and FF, scan shift passes through all eight chains (35,413
-flops), the four four-state runs pass and `make targets` passes.
+Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
+tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
+patches in eco/ that make applies to a copy, and `flow/guntur_crc/eco_clear.tcl` adds 456 cells
+beside the counters, moves no release cell and routes again only the nets that it touched and
+the neighbours that the router moved (runs/guntur_crc_eco_clear.rst). The changed block has its
+own sign-off configuration (the same locked limits, a frozen table against release 1.0's
+database and goals on what the ECO may change), and it is the one that `make views` hands off;
+its pin and bump views equal release 1.0's.
 
-Release 1.1 is not declared. It needs `make signoff` and `make release` from a clean checkout
-with an empty build folder, which with the ECO stage's 51-minute route takes about five hours
-and has not been run for this change.
+Release 1.0 is commit 6d323ba (runs/release-1.0.rst). Commit 73e9416 then bounded `rst_n`,
+`presetn` and `pwr_rx_good` from the clock edge at the pin in the block's sign-off constraints,
+with the same layout (runs/guntur_crc_signoff.rst, section Asynchronous inputs from the pin).
 
 RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason from a report, a
 review finding or a failing test, and since release 1.0 it is made as an ECO. Block figures
-below are the changed block's, from its sign-off run on the build of commit e308551
-(runs/signoff.csv, rows guntur_crc_eco); release 1.0's are in runs/release-1.0.rst.
+below are the changed block's, from release 1.1's build (runs/signoff.csv, rows
+guntur_crc_eco; runs/release-1.1.rst); release 1.0's are in runs/release-1.0.rst.
 
 | target (specification) | tile `crc_tile` | block `guntur_crc` | run |
 |---|---|---|---|
