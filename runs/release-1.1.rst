@@ -49,7 +49,7 @@ order that commit 2d02618 restores (views first, then both block sign-offs):
 
 #. ``signoff run signoff/guntur_crc.toml --record -j 4`` (17:30)
 #. ``signoff run signoff/guntur_crc_eco.toml --record -j 8`` (17:31)
-#. ``make -k scan-shift fourstate-final``, the recipe's own step, which had started at 17:09
+#. ``make -k views scan-shift fourstate-final``, the recipe's own step, which had started at 17:09
    and ran to its end
 #. ``make flat-timing`` once the changed block's record run had written its parasitics
    (18:15), and ``make targets`` once that run had ended

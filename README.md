@@ -27,21 +27,21 @@ Release 1.1 is commit 2146902: release 1.0 with snapshot CLEAR (SNAPSHOT bit 0, 
 interface, section Counter registers). A clean checkout with an empty build folder was built
 to GDS there, the CLEAR ECO included, every level was signed off and recorded, and the tile
 and release 1.0's block were run at the release bars (runs/release-1.1.rst, which also says
-which steps were run by hand: the recipe
-of 2146902 started the block sign-offs before the views that they read were built, and commit
-2d02618 restores that order).
+which steps were run by hand). The recipe of 2146902 started the block sign-offs before the
+views that they read were built, and commit 2d02618 restores that order; `make signoff` and
+`make release` as committed at 2d02618 have not yet run end to end in one build.
 
 - Signed off: the tile `crc_tile`, SIGNOFF PASS in every mode, and PASS at the release bars.
 - The changed block `guntur_crc` (signoff/guntur_crc_eco.toml) passes every check of its whole
   run but one: SIGNOFF OPEN, 30 checks passed and `ir` open. The open item is the static drop
-  on VDD as sign-off counts it (4.48% against 1.8%), since sign-off charges each tile's whole power to VDD where a tile
-  draws about a fifth of it from VDD. It stands as a tool row in signoff/pending, and the
-  per-rail analysis of `make targets` stands in for it (1.17% in the block). VDD_RX and VSS
-  pass sign-off. At the release bars, which allow no open item, the block fails on that row
-  alone. That release run was made on the working build of commit e308551, whose databases
-  equal release 1.1's; the one in release 1.1's build was stopped to let its record run end
-  within the session. Release 1.0's block gives the same verdicts on the same row, its release
-  run included.
+  on VDD as sign-off counts it (4.48% against 1.8%), since sign-off charges each tile's whole
+  power to VDD where a tile draws about a fifth of it from VDD. It stands as a tool row in
+  signoff/pending, and the per-rail analysis of `make targets` stands in for it (1.17% in the
+  block). VDD_RX and VSS pass sign-off. At the release bars, which allow no open item, the
+  block fails on that row alone. That release run was made on the working build of commit
+  e308551, whose databases equal release 1.1's; the one in release 1.1's build was stopped to
+  let its record run end within the session, and is not run. Release 1.0's block gives the
+  same verdicts on the same row, its release run included.
 - On the changed block, flat timing passes in every mode at SS and FF, scan shift passes
   through all eight chains (35,413 flops), the four four-state runs pass and `make targets`
   passes.
