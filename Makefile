@@ -17,6 +17,9 @@ include flow/stamps.mk
 include flow/crc_tile/crc_tile.mk
 include flow/guntur_crc/guntur_crc.mk
 include flow/guntur_crc/eco.mk
+include flow/gated.mk
+include flow/gate_equiv.mk
+include flow/power.mk
 include flow/fourstate.mk
 include flow/views.mk
 
@@ -40,13 +43,20 @@ func-signoff: $(addprefix func-signoff-,$(LEVELS))
 $(addprefix func-signoff-,$(LEVELS)): func-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*))
 
-# The changed block's RTL and bench are the patched copy.
+# The changed block's RTL and bench are the patched copy, and so are release 1.2's at both levels.
 ECO_FUNC_CHECKS ?= lock,design,bench
+GATED_LEVELS     = crc_tile_gated guntur_crc_gated
 
-.PHONY: func-signoff-eco
+.PHONY: func-signoff-eco func-signoff-gated $(addprefix func-signoff-,$(GATED_LEVELS))
 
 func-signoff-eco: eco-tree
 	$(SIGNOFF) run signoff/guntur_crc_eco.toml --only $(ECO_FUNC_CHECKS) $(if $(FUNC_CORES_eco),-j $(FUNC_CORES_eco))
+
+func-signoff-gated: $(addprefix func-signoff-,$(GATED_LEVELS))
+
+$(addprefix func-signoff-,$(GATED_LEVELS)): func-signoff-%: gated-tree
+	$(SIGNOFF) run signoff/$*.toml --only $(ECO_FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*)) \
+	    --out build/signoff-function/$*
 
 # EARLY CONSTRAINT CHECKS
 
@@ -54,14 +64,17 @@ func-signoff-eco: eco-tree
 
 early: early-tile early-block
 
+TILE_SIGNOFF  ?= signoff/crc_tile.toml
+BLOCK_SIGNOFF ?= signoff/guntur_crc.toml
+
 early-tile: tile-place
-	$(SIGNOFF) run signoff/crc_tile.toml --early $(TILE_PLACED_ODB)
+	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE_PLACED_ODB)
 
 # The block is synthesized against the placed tile's views, since CI does not route the tile,
 # and its early run reads the same views, so that paths into the tiles are judged.
 early-block: tile-early-views
 	$(MAKE) -j 1 block-synth TILE_VIEWS=$(TILE_EARLY_VIEWS) BLOCK_TILE=
-	$(SIGNOFF) run signoff/guntur_crc.toml --early $(BLOCK_SYNTH_V) -D tile_views=$(TILE_EARLY_VIEWS)
+	$(SIGNOFF) run $(BLOCK_SIGNOFF) --early $(BLOCK_SYNTH_V) -D tile_views=$(TILE_EARLY_VIEWS)
 
 floorplan-check: tile-place
 	$(PYTHON) scripts/check_floorplan.py $(TILE_PLACED_ODB)
@@ -197,82 +210,135 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
 	    FOURSTATE_BLOCK_ODB=$(BLOCK_FINAL_ODB) FOURSTATE_TILE_ODB=$(TILE_FINAL_ODB) \
 	    FOURSTATE_RUNS="reset standby rail rail_at_fall" FOURSTATE_WORK=build/fourstate/final
 
+# DESIGN FILES OF THE PATCHED COPIES
+# Each is written from its release's design file by scripts/design_variant.py. make designs
+# writes them, and make designs-check fails where a committed one differs.
+.PHONY: designs designs-check
+
+DESIGN_VARIANTS    = guntur_crc_eco guntur_crc_gated crc_tile_gated
+DESIGN_CLEAR_RUNS  = --extra 7=+clear=traffic --extra 10=+clear=standby --extra 11=+clear=resets
+DESIGN_GATED_RUNS  =
+DESIGN_CHECK_OUT  ?= build/designs
+
+design_args_guntur_crc_eco   = designs/guntur_crc.json --tree build/eco/tree --config flow/guntur_crc/eco_config.mk \
+	--seconds 50 $(DESIGN_CLEAR_RUNS)
+design_args_guntur_crc_gated = designs/guntur_crc.json --tree $(GATED_TREE) --config flow/guntur_crc/gated_config.mk \
+	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS)
+design_args_crc_tile_gated   = designs/crc_tile.json --tree $(GATED_TREE) --config flow/crc_tile/gated_config.mk \
+	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS)
+
+designs:
+	$(foreach design,$(DESIGN_VARIANTS),$(PYTHON) scripts/design_variant.py $(design_args_$(design)) \
+	    --output designs/$(design).json &&) true
+
+designs-check:
+	mkdir -p $(DESIGN_CHECK_OUT)
+	$(foreach design,$(DESIGN_VARIANTS),$(PYTHON) scripts/design_variant.py $(design_args_$(design)) \
+	    --output $(DESIGN_CHECK_OUT)/$(design).json && cmp $(DESIGN_CHECK_OUT)/$(design).json designs/$(design).json &&) true
+
 # SIGN-OFF
-# Both levels from the committed files to GDS, the CLEAR ECO on the block's routed database,
-# the command at the tile, at release 1.0's block and at the changed block, then the project's
-# own scripts on the changed block. Sign-off records each run in runs/signoff.csv.
-# The tile's sign-off runs while the block is built. Both block runs read the pin and bump
-# views that make views builds from the changed block ([[rebuilt]]), and the tile's run from
-# its folder, so they start once the views are built and the tile's run has ended. They run
-# side by side with the simulations of the final netlists. Flat timing reads both levels'
+# The current release, 1.2, from the committed files to GDS at both levels, the command at
+# each level, then the project's own scripts. Sign-off records each run in runs/signoff.csv.
+# The tile's sign-off runs while the block is built. The block's run reads the tile's run and
+# the pin and bump views that make gated-views builds ([[rebuilt]]), so it starts once both
+# exist, beside the simulations of the final netlists. Flat timing reads both levels'
 # extracted parasitics and the targets both reports, so they come last.
 SIGNOFF_LOGS       ?= build/logs
 SIGNOFF_TILE_CORES ?= 6
-SIGNOFF_CORES      ?= 4
-SIGNOFF_ECO_CORES  ?= 8
+SIGNOFF_CORES      ?= 8
 
-signoff: tile-views
+signoff: gated-tile-views
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/crc_tile.toml --record -j $(SIGNOFF_TILE_CORES) > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
-	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
+	$(SIGNOFF) run signoff/crc_tile_gated.toml --record -j $(SIGNOFF_TILE_CORES) \
+	    > $(SIGNOFF_LOGS)/signoff_crc_tile_gated.log 2>&1 & tile=$$!; \
+	$(MAKE) gated-block-final gated-views; built=$$?; block=1; sims=1; \
+	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile_gated.log; \
 	if test $$built -eq 0; then \
-	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
-	  $(SIGNOFF) run signoff/guntur_crc.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/signoff_guntur_crc.log 2>&1 & block=$$!; \
-	  $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_ECO_CORES); eco=$$?; \
-	  wait $$block; block=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_guntur_crc.log; \
+	  $(MAKE) -k gated-scan-shift gated-fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
+	  $(SIGNOFF) run signoff/guntur_crc_gated.toml --record -j $(SIGNOFF_CORES); block=$$?; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
-	$(MAKE) -k flat-timing targets; own=$$?; \
-	echo "make signoff: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, simulations $$sims, flat timing and targets $$own"; \
-	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0 -a $$sims -eq 0 -a $$own -eq 0
+	$(MAKE) -k gated-flat-timing gated-targets gated-power-table; own=$$?; \
+	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
+	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # RELEASE
 # The release bars at each level. A release run compares its figures with the ones that the
 # last make signoff recorded, and sign-off refuses to record and release in one run. Each
-# writes a folder of its own, so that the recorded runs that the block runs read stay, and the
-# three run side by side.
+# writes a folder of its own, so that the recorded runs that the block's run reads stay.
 RELEASE_OUT        ?= build/signoff-release
-RELEASE_TILE_CORES ?= 3
-RELEASE_CORES      ?= 4
-RELEASE_ECO_CORES  ?= 8
+RELEASE_TILE_CORES ?= 4
+RELEASE_CORES      ?= 8
 
-.PHONY: release
+.PHONY: release signoff-1.1 release-1.1
 
 release:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/crc_tile.toml --release -j $(RELEASE_TILE_CORES) --out $(RELEASE_OUT)/crc_tile \
+	$(SIGNOFF) run signoff/crc_tile_gated.toml --release -j $(RELEASE_TILE_CORES) --out $(RELEASE_OUT)/crc_tile_gated \
+	    > $(SIGNOFF_LOGS)/release_crc_tile_gated.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/guntur_crc_gated.toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)/guntur_crc_gated \
+	    > $(SIGNOFF_LOGS)/release_guntur_crc_gated.log 2>&1 & block=$$!; \
+	wait $$tile; tile=$$?; wait $$block; block=$$?; \
+	tail -n 3 $(SIGNOFF_LOGS)/release_crc_tile_gated.log $(SIGNOFF_LOGS)/release_guntur_crc_gated.log; \
+	echo "make release: tile $$tile, block $$block"; \
+	test $$tile -eq 0 -a $$block -eq 0
+
+# RELEASE 1.1
+# Release 1.0's tile and block, the CLEAR ECO on that block, and the command at the tile, at
+# release 1.0's block and at the changed block, with the own scripts on the changed block.
+SIGNOFF_1V1_TILE_CORES ?= 6
+SIGNOFF_1V1_CORES      ?= 4
+SIGNOFF_1V1_ECO_CORES  ?= 8
+
+signoff-1.1: tile-views
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/crc_tile.toml --record -j $(SIGNOFF_1V1_TILE_CORES) > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
+	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
+	if test $$built -eq 0; then \
+	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
+	  $(SIGNOFF) run signoff/guntur_crc.toml --record -j $(SIGNOFF_1V1_CORES) > $(SIGNOFF_LOGS)/signoff_guntur_crc.log 2>&1 & block=$$!; \
+	  $(SIGNOFF) run signoff/guntur_crc_eco.toml --record -j $(SIGNOFF_1V1_ECO_CORES); eco=$$?; \
+	  wait $$block; block=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_guntur_crc.log; \
+	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
+	fi; \
+	$(MAKE) -k flat-timing targets; own=$$?; \
+	echo "make signoff-1.1: tile $$tile, block build $$built, release 1.0 block $$block, changed block $$eco, simulations $$sims, flat timing and targets $$own"; \
+	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0 -a $$sims -eq 0 -a $$own -eq 0
+
+release-1.1:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/crc_tile.toml --release -j 3 --out $(RELEASE_OUT)/crc_tile \
 	    > $(SIGNOFF_LOGS)/release_crc_tile.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/guntur_crc.toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)/guntur_crc \
+	$(SIGNOFF) run signoff/guntur_crc.toml --release -j 4 --out $(RELEASE_OUT)/guntur_crc \
 	    > $(SIGNOFF_LOGS)/release_guntur_crc.log 2>&1 & block=$$!; \
-	$(SIGNOFF) run signoff/guntur_crc_eco.toml --release -j $(RELEASE_ECO_CORES) --out $(RELEASE_OUT)/guntur_crc_eco \
+	$(SIGNOFF) run signoff/guntur_crc_eco.toml --release -j 8 --out $(RELEASE_OUT)/guntur_crc_eco \
 	    > $(SIGNOFF_LOGS)/release_guntur_crc_eco.log 2>&1 & eco=$$!; \
 	wait $$tile; tile=$$?; wait $$block; block=$$?; wait $$eco; eco=$$?; \
 	tail -n 3 $(SIGNOFF_LOGS)/release_crc_tile.log $(SIGNOFF_LOGS)/release_guntur_crc.log $(SIGNOFF_LOGS)/release_guntur_crc_eco.log; \
-	echo "make release: tile $$tile, release 1.0 block $$block, changed block $$eco"; \
+	echo "make release-1.1: tile $$tile, release 1.0 block $$block, changed block $$eco"; \
 	test $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0
 
 # CI
-# Function sign-off and the tile's flow do not depend on each other, so they run side by side.
-# The block's sign-off gets one core more than the tile's, since its mutants take longest.
-# ORFS must run in a serial make, because a parallel one synthesizes twice (one recipe for two
-# outputs) and can start a stage's steps together. The flow's metric reports are not read in CI
-# and are left out.
+# Release 1.2's function sign-off at both levels, the design files' check and the flow's early
+# checks on the gated tile and block. Function sign-off and the flow do not depend on each
+# other, so they run side by side. ORFS must run in a serial make, because a parallel one
+# synthesizes twice (one recipe for two outputs) and can start a stage's steps together. The
+# flow's metric reports are not read in CI and are left out.
 CI_JOBS        ?= 5
-CI_TILE_CORES  ?= 2
-CI_BLOCK_CORES ?= 3
-CI_ECO_CORES   ?= 3
+CI_TILE_CORES  ?= 4
+CI_BLOCK_CORES ?= 5
 
 .PHONY: ci-flow
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test func-signoff func-signoff-eco ci-flow \
-	    FUNC_CORES_crc_tile=$(CI_TILE_CORES) FUNC_CORES_guntur_crc=$(CI_BLOCK_CORES) \
-	    FUNC_CORES_eco=$(CI_ECO_CORES) SKIP_REPORT_METRICS=1
+	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-gated ci-flow \
+	    FUNC_CORES_crc_tile_gated=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_gated=$(CI_BLOCK_CORES) \
+	    SKIP_REPORT_METRICS=1
 
 ci-flow:
-	$(MAKE) -j 1 tile-place
-	$(MAKE) early floorplan-check
+	$(MAKE) -j 1 gated-tile-place
+	$(MAKE) gated-early gated-floorplan-check
 
 clean:
 	rm -rf build/*

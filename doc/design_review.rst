@@ -7,7 +7,10 @@ recomputing its budgets. Rows DR-1 to DR-12 are the faults that review showed. R
 SR-4 are the cases that held when the fixes to the power sequence and the abort rule were
 reviewed again. Rows CR-1 to CR-9 come from the review of snapshot CLEAR, the change after
 release 1.0, against the requirements, the specification and the interface before its patch
-was written. The fixes are in guntur-crc specification and guntur-crc interface. The bench
+was written. Rows GR-1 to GR-6 come from the review of clock gating and power recovery, the
+change after release 1.1, against the same documents and the plan in the specification's
+sections Clock gating and Power recovery. The fixes are in guntur-crc specification and
+guntur-crc interface. The bench
 runs are named by their plusargs, model tests are under model/tests and layout runs are recorded
 in runs/.
 
@@ -247,3 +250,53 @@ in runs/.
      - The scan chain table does not count the eight CLEAR flops.
      - The specification gives chain 7 with them (2,506 flops).
      - ``make scan-shift`` on the changed block.
+   * - GR-1
+     - medium
+     - The plan gave the channel gates no reset term, while a reset clears the datapath. A
+       channel with residue 0x1D0F in mid-frame keeps it through ``rst_n``, and after a wake
+       the gates stay closed until each channel's first word, with power-up values inside.
+     - None needed in the function: the residue, length and flags have no reset in release
+       1.1 either, a reset sets every channel's flush flag, and the next word starts from the
+       SOF value or is aborted, so the old contents are never read. The specification now
+       says so.
+     - The equivalence proof with each gate read as an enable (``make gate-equiv``).
+       ``test=resets``, ``test=standby``, the four-state runs of the final netlists.
+   * - GR-2
+     - medium
+     - Gated registers in the tile arrive later than ungated ones (about 34 ps at SS for 50
+       flops behind an ICGx1). Either the tile's insertion delay in its views moves and the
+       block places the tile's port registers early, or the tile's tree builder pads the
+       ungated branches, with buffers that toggle every cycle.
+     - The tile's stock tree builder balances the gated groups, and the tile's views are
+       written from the new layout, so the block's balance reads the new insertion delay.
+       The specification says which.
+     - Tile clock tree reports at SS and FF, the tile's views, the block's timing and flat
+       timing on the edge-register and ``rx_`` paths.
+   * - GR-3
+     - low
+     - A block tap feeds gated and ungated registers, which cannot share one arrival: with
+       the gated ones on target the ``pb_`` capture registers are early, with the ungated ones
+       the add-to-counter hold loses about 16 ps at FF.
+     - Each tap is balanced on the mean of all its registers, the gated ones counted through
+       their gates, and the specification names the costs.
+     - The block's clock report per tap, hold at FF, flat timing.
+   * - GR-4
+     - low
+     - The power table's upper figure for the channel gates (14 mW) exceeded what gating the
+       channel registers can save at all (13.4 mW), and the block's figure held only without
+       error frames and aborts.
+     - The table gives 12 to 12.6 mW and states the workload's activity.
+     - Sign-off power on the workload, by group (the power record of release 1.2).
+   * - GR-5
+     - low
+     - CLEAR, a ``pclk`` register, now reaches 40 clock gate enables per port, whose latches
+       are open in every low phase of ``clk``.
+     - Safe because the restart term is 0 whenever CLEAR can change. The specification says
+       so, and the bound between the clocks covers the enable pins.
+     - The crossing check of sign-off, and the block's timing of the gate enables.
+   * - GR-6
+     - low
+     - An ICGx1 that drives 50 flops directly gives about 174 ps of arrival and up to 320 ps
+       of slew at SS, and the block's script built trees below its taps only.
+     - The block's clock script builds a tree below each gate too.
+     - The clock slew check of sign-off and the own clock slew measurement.

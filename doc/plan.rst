@@ -685,6 +685,82 @@ The configuration hold register is loaded only when a request is raised and is n
 it.
 
 
+
+Clock gating
+------------
+
+Release 1.2 clocks the registers that would otherwise reload their own value through gates.
+The kit has no enable flop, so each such register was a flop with a recirculating
+multiplexer, clocked every cycle. Each gate is a ``crc_clock_gate`` (the kit's ICGx1, RVT, in
+RTL) on ``clk`` or ``pclk``, and takes ``scan_en`` as its test enable, so that shift clocks
+every flop and capture follows the functional enable. Registers that load every cycle, such as
+the pipeline stages and the pass-through, stay on the plain clock, since gating them would
+change what the ports show while ``valid`` is low.
+
+==============  =====================================  =====  ======  ====================================
+Level           Registers                              Flops  Gates   Enable
+==============  =====================================  =====  ======  ====================================
+tile            one channel's residue, length, error   800    16      word accepted for that channel
+                and FCS-32 flag (``g_chan[N]``)
+tile            applied configuration copy (band)      64     1       reset, or the synchronized request
+                                                                      not yet acknowledged
+block, a port   each of the five counters              160    5       reset, restart, or a non-zero add
+block, a port   snapshot hold register                 160    1       the capture edge
+block, a port   open-frame flags                       16     1       reset, or a classified word
+block, a port   snapshot copy (``pclk``)               160    1       reset, or a finished snapshot
+==============  =====================================  =====  ======  ====================================
+
+A register with a synchronous reset keeps it, and its gate's enable includes the reset, so
+that a reset reaches the register in the cycle it did before. A channel's residue, length and
+flags have no reset, as in release 1.1: a reset sets every channel's flush flag, so that its
+next word starts a frame from the SOF value or is aborted, and the old contents are never
+read. The frame flags of a channel (``in_frame_q``, ``flush_q``) load on a reset, an accepted
+word or an abort slot, and stay on the plain clock. The tile's APB registers and its
+configuration hold register run at 100 MHz and stay ungated.
+
+Each gate belongs to its registers' domain and region: the channel gates sit in the tile's
+switched region and die with VDD_RX, while the configuration copy's gate sits in the band. A
+gate's enable is a register output through at most a few gates, timed at SS by the clock
+gating check against the gate's own clock pin. The restart term carries CLEAR, a ``pclk``
+register, to 40 gate enables of each port. It is 0 whenever CLEAR can change, and the bound
+between the clocks covers the enable pins as it covers the counters' data inputs.
+
+The tree builder builds a tree below each gate. In the tile, the stock builder balances the
+gated groups with the other registers, and the tile's views carry the insertion delay that
+results, which the block's balance reads. In the block, the gates hang on the taps, and each
+tap is balanced on the mean arrival of all its registers, the gated ones counted through their
+gates. A gated group arrives about one gate's delay (30 to 40 ps at SS) after the ungated
+registers of its tap, which costs setup on the paths out of the gated registers and hold on
+the paths into them, such as the counters' adds and resets.
+
+Power recovery
+--------------
+
+Release 1.1 reads 148.44 mW on the peak workload, 17.04 mW in each tile and 12.10 mW in the
+block's own cells (sign-off of the tile and of the changed block, power groups in
+runs/power_release-1.1.rst). The goal of release 1.2 is at most 136.5 mW on the same workload,
+8% less. The estimates below take each flop's clock pin at about 1.1 uW and the clock tree at
+about 1.0 uW for each sink it feeds, from sign-off's instance table. Under the peak workload
+one channel of a tile is written each cycle, and a port ends a good frame in most cycles and
+classifies a word in every cycle, so its good counter and open flags stay clocked while its
+error counters close.
+
+=============================================  ==============  ==========================================
+Recovery                                       Saving (mW)     Risk
+=============================================  ==============  ==========================================
+channel gates, 8 tiles                         12 to 12.6      setup on the channel update loop; gate
+                                                               enable timing; scan capture
+configuration copy gates, 8 tiles              about 1         reset and apply reaching a closed gate
+counter, hold, open and copy gates, block      about 5         CLEAR and capture edges; the block tree
+                                                               must balance gated groups
+hold buffers, at most half of 1,566            about 0.2       hold at FF through the tile arcs
+downsizing and threshold recovery              small           setup at SS
+=============================================  ==============  ==========================================
+
+The release-1.1 function is kept in every cycle at every port. The gated RTL is proved
+equivalent to release 1.1's with each gate read as an enable, and the locked testbench with
+the patches of later tests runs on it unchanged.
+
 Modes
 =====
 

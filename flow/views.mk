@@ -41,7 +41,7 @@ TILE_HANDOFF = $(TILE_COPIES) $(addprefix $(TILE_VIEW_DIR)/constraints/crc_tile/
 	$(TILE_VIEW_DIR)/upf/crc_tile.upf
 TILE_VIEW_CHECKS = $(addprefix $(TILE_VIEW_DIR)/checks/crc_tile_,lef.log $(addsuffix .log,$(VIEWS_CORNERS)))
 
-tile-handoff: $(TILE_HANDOFF) $(TILE_VIEW_CHECKS)
+tile-handoff: $(TILE_HANDOFF) $(TILE_VIEW_CHECKS) $(TILE_VIEW_DIR)/crc_tile_pins.csv
 
 $(TILE_COPIES): $(TILE_VIEW_DIR)/%: $(VIEWS_TILE_SOURCE)/%
 	mkdir -p $(@D)
@@ -116,11 +116,23 @@ $(BLOCK_VIEW_DIR)/upf/%.upf: upf/%.upf
 $(BLOCK_VIEW_DIR)/guntur_crc_pins.csv: $(VIEWS_BLOCK_ROUTED) $(TILE_VIEW_DIR)/crc_tile_slow.lib $(VIEWS_PLATFORM) \
 		$(VIEWS_STAMPS)/block_pins
 	mkdir -p $(BLOCK_VIEW_DIR)/logs
-	PIN_VIEW=$@ VIEW_ODB=$(VIEWS_BLOCK_SOURCE)/6_final.odb \
+	PIN_VIEW=$@ PIN_VIEW_DESIGN=guntur_crc VIEW_ODB=$(VIEWS_BLOCK_SOURCE)/6_final.odb \
 	VIEW_LIBS="$(views_libs_slow) $(TILE_VIEW_DIR)/crc_tile_slow.lib" \
 	  openroad -exit -no_init flow/guntur_crc/pin_view.tcl > $(BLOCK_VIEW_DIR)/logs/pin_view.log 2>&1 || \
 	  { tail -20 $(BLOCK_VIEW_DIR)/logs/pin_view.log; exit 1; }
 	tail -1 $(BLOCK_VIEW_DIR)/logs/pin_view.log
+
+# The tile's pin view comes from its routed database, so that a new layout keeps its pins.
+VIEWS_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
+
+$(eval $(call content_stamp,$(VIEWS_STAMPS)/tile_pins,flow/guntur_crc/pin_view.tcl $(TILE_SDC)))
+
+$(TILE_VIEW_DIR)/crc_tile_pins.csv: $(VIEWS_TILE_SOURCE)/crc_tile.gds $(VIEWS_PLATFORM) $(VIEWS_STAMPS)/tile_pins
+	mkdir -p $(TILE_VIEW_DIR)/logs
+	PIN_VIEW=$@ PIN_VIEW_DESIGN=crc_tile VIEW_ODB=$(VIEWS_TILE_ODB) VIEW_LIBS="$(views_libs_slow)" \
+	  openroad -exit -no_init flow/guntur_crc/pin_view.tcl > $(TILE_VIEW_DIR)/logs/pin_view.log 2>&1 || \
+	  { tail -20 $(TILE_VIEW_DIR)/logs/pin_view.log; exit 1; }
+	tail -1 $(TILE_VIEW_DIR)/logs/pin_view.log
 
 $(BLOCK_VIEW_DIR)/guntur_crc_bumps.csv: $(VIEWS_BLOCK_ROUTED) $(VIEWS_STAMPS)/block_bumps
 	mkdir -p $(BLOCK_VIEW_DIR)/logs
@@ -176,7 +188,7 @@ $(BLOCK_VIEW_DIR)/checks/guntur_crc_%.log: $(BLOCK_VIEW_DIR)/guntur_crc_%.lib $(
 
 # COMMITTED VIEWS
 # The pin and bump views are committed under views/ and must equal fresh ones.
-views-check: $(BLOCK_VIEW_DIR)/guntur_crc_pins.csv $(BLOCK_VIEW_DIR)/guntur_crc_bumps.csv
+views-check: $(BLOCK_VIEW_DIR)/guntur_crc_pins.csv $(BLOCK_VIEW_DIR)/guntur_crc_bumps.csv $(TILE_VIEW_DIR)/crc_tile_pins.csv
 	status=0; for view in $^; do \
 	  diff -u views/$$(basename $$view) $$view > $$view.diff || \
 	    { echo "views/$$(basename $$view) differs from the routed block's, see $$view.diff"; status=1; }; \

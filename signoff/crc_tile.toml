@@ -1,4 +1,4 @@
-include = "signoff/crc_tile.limits.toml"
+include = ["signoff/crc_tile.limits.toml", "signoff/crc_tile_shared.toml"]
 design = "designs/crc_tile.json"
 patience = 3
 
@@ -6,139 +6,3 @@ patience = 3
 synth = "build/crc_tile/results/asap7/crc_tile/base/1_2_yosys.v"
 odb = "build/crc_tile/results/asap7/crc_tile/base/6_final.odb"
 gds = "build/crc_tile/results/asap7/crc_tile/base/6_final.gds"
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/crc_tile/func.sdc"]
-
-[[mode]]
-name = "standby"
-sdc = ["constraints/crc_tile/standby.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/crc_tile/shift.sdc"]
-
-# PORT BUDGETS, DERIVED FROM THE BLOCK'S
-
-[[timing.port]]
-name = ["rx_*"]
-modes = ["func", "standby"]
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = ["pb_*"]
-modes = ["func", "standby"]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = ["pt_in_*"]
-modes = ["func", "standby"]
-input_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = ["pt_out_*"]
-modes = ["func", "standby"]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = ["psel", "penable", "pwrite", "paddr", "pwdata"]
-modes = ["func", "standby"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["prdata", "pready", "pslverr"]
-modes = ["func", "standby"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["pwr_*"]
-modes = ["func", "standby"]
-input_ns = [0.0, 0.60]
-
-# Scan ports outside shift mode: chain 3 is on pclk, the others on clk.
-[[timing.port]]
-name = ["scan_in[3]"]
-modes = ["func", "standby"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["scan_out[3]"]
-modes = ["func", "standby"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "standby"]
-input_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "standby"]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# SCAN ADDED IN THE FLOW
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after placement"
-
-# REPLAY OF THE REFERENCE MODEL AT THE TILE'S PORTS
-
-[[extra_bench]]
-top = "crc_tile_replay_tb"
-files = ["tb/crc_tile_replay_tb.sv"]
-plusargs = ["+case=traffic", "+case=violations", "+case=power"]
-
-# CONSTANT OUTPUTS AND UNREAD INPUTS OF THE APB PORT
-
-[[allow]]
-what = "constant_output"
-names = ["prdata[16]", "prdata[17]", "prdata[18]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]",
-         "prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]",
-         "pready"]
-reason = "every tile register is 16 bits wide and reads zero above bit 15; the tile never inserts wait states"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]",
-         "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
-         "pwdata[30]", "pwdata[31]"]
-reason = "registers are word-aligned and 16 bits wide, so the byte offset and the upper half of a write are ignored"
-
-# CLOCK DOMAIN CROSSINGS
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.request_q", "u_cfg_sync.ack_q", "u_cfg_sync.copy_valid_q"]
-reason = "four-phase request and acknowledge of the configuration copy, each through a two-flop crc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync.hold_q"]
-reason = "loaded on pclk only at the edge that raises the request, and copied on clk only while the synchronized request is high and not yet acknowledged"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "asynchronous assertion, released through the two-flop crc_reset_sync on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-reason = "asynchronous assertion, released through the two-flop crc_reset_sync on pclk"

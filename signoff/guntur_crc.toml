@@ -11,3 +11,10 @@ synth = "build/guntur_crc/results/asap7/guntur_crc/base/1_2_yosys.v"
 odb = "build/guntur_crc/results/asap7/guntur_crc/base/6_final.odb"
 gds = "build/guntur_crc/results/asap7/guntur_crc/base/6_final.gds"
 
+# HARDENED TILE
+
+[[macro]]
+name = "crc_tile"
+lef = "$tile_views/crc_tile.lef"
+gds = "$tile_views/crc_tile.gds"
+lib = { slow = "$tile_views/crc_tile_slow.lib", fast = "$tile_views/crc_tile_fast.lib", typical = "$tile_views/crc_tile_typical.lib" }

@@ -1,4 +1,5 @@
-include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml", "signoff/guntur_crc_shared.toml"]
+include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml", "signoff/guntur_crc_shared.toml",
+           "signoff/guntur_crc_clear.toml"]
 design = "designs/guntur_crc_eco.json"
 patience = 4
 
@@ -13,12 +14,13 @@ synth = "$eco_results/1_2_yosys.v"
 odb = "$eco_results/6_final.odb"
 gds = "$eco_results/6_final.gds"
 
-# CLEAR CROSSING
+# HARDENED TILE
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_counters*.clear_q"]
-reason = "follows the registered write data only while the snapshot request is low and holds while it is high; clk reads it only at the capture edge, after the request has passed its two-flop crc_sync"
+[[macro]]
+name = "crc_tile"
+lef = "$tile_views/crc_tile.lef"
+gds = "$tile_views/crc_tile.gds"
+lib = { slow = "$tile_views/crc_tile_slow.lib", fast = "$tile_views/crc_tile_fast.lib", typical = "$tile_views/crc_tile_typical.lib" }
 
 # FROZEN RELEASE DATABASE
 

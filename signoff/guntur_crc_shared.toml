@@ -12,14 +12,6 @@ sdc = ["constraints/guntur_crc/standby.sdc"]
 name = "shift"
 sdc = ["constraints/guntur_crc/shift.sdc"]
 
-# HARDENED TILE
-
-[[macro]]
-name = "crc_tile"
-lef = "$tile_views/crc_tile.lef"
-gds = "$tile_views/crc_tile.gds"
-lib = { slow = "$tile_views/crc_tile_slow.lib", fast = "$tile_views/crc_tile_fast.lib", typical = "$tile_views/crc_tile_typical.lib" }
-
 # SCAN PORTS OUTSIDE SHIFT MODE
 # Chain 7 joins the tiles' pclk chains and takes the APB budget; the others take the line budget.
 

@@ -32,8 +32,16 @@ set core_height [expr {2 * ceil($side / $row_height / 2) * $row_height}]
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A later layout keeps the released outline, so that the block's floorplan and the tile's
+# pins stay as they were.
+if {[info exists ::env(TILE_OUTLINE)]} {
+  lassign $::env(TILE_OUTLINE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
-utl::info FLW 924 [format "Cells after scan swap %.1f um2 (%d flops swapped), core %.3f x %.3f um, die %.3f x %.3f um." \
-  $area [llength $scan_flops] $core_width $core_height $die_width $die_height]
+utl::info FLW 924 [format "Cells after scan swap %.1f um2 (%d flops swapped), core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um." \
+  $area [llength $scan_flops] $core_width $core_height [expr {100.0 * $area / $core_width / $core_height}] $die_width $die_height]

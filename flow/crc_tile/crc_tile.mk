@@ -1,5 +1,5 @@
 TILE_WORK     ?= $(CURDIR)/build/crc_tile
-TILE_CONFIG   := $(CURDIR)/flow/crc_tile/config.mk
+TILE_CONFIG   ?= $(CURDIR)/flow/crc_tile/config.mk
 TILE_THREADS  ?= 4
 # The signed-off layout was built on 6 threads from the clock tree on; the router's result
 # depends on the count.
@@ -19,7 +19,14 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_THREADS) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-TILE_RTL  = designs/crc_tile.json $(shell python3 -c 'import json; print(*json.load(open("designs/crc_tile.json"))["files"])')
+# A later release builds in its own folder from its own design file and flow configuration.
+# Its synthesis depends on the design file that the configuration reads the sources from, and
+# not on the bench's runs.
+TILE_DESIGN       ?= designs/crc_tile.json
+TILE_RTL_SOURCE   ?= $(TILE_DESIGN)
+TILE_EXTRA_CONFIG ?=
+
+TILE_RTL  = $(TILE_RTL_SOURCE) $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TILE_DESIGN))
 TILE_SDC  = $(wildcard constraints/crc_tile/*.sdc)
 TILE_LIBS = $(addprefix flow/lib/,pins.tcl regions.tcl scan.tcl)
 TILE_FP   = $(addprefix flow/crc_tile/,core_size.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_join.tcl)
@@ -39,7 +46,7 @@ tile-views: $(addprefix $(TILE_VIEWS)/crc_tile,.lef .v .gds .spef _slow.lib _fas
 
 # Each stage starts again when the content of its own files changes, or an earlier stage ran.
 TILE_STAMPS = $(TILE_WORK)/stamps
-$(eval $(call content_stamp,$(TILE_STAMPS)/synth,$(TILE_RTL) $(TILE_SDC) flow/crc_tile/config.mk))
+$(eval $(call content_stamp,$(TILE_STAMPS)/synth,$(TILE_RTL) $(TILE_SDC) flow/crc_tile/config.mk $(TILE_EXTRA_CONFIG)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_FP) $(TILE_LIBS)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_PL)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts,flow/crc_tile/clock.tcl flow/crc_tile/cts.tcl))

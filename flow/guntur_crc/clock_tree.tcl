@@ -6,6 +6,10 @@
 # each tap. Delay buffers in front of each tap and each tile pin then bring every register,
 # the tiles' included, to the latest one's mean arrival at the slow corner.
 
+proc clock_is_gate {master} {
+  return [string match ICG* [$master getName]]
+}
+
 # Sink groups by location: the west column, the span of each tile with half of each channel,
 # and the east column.
 proc clock_sink_group {x tiles} {
@@ -218,13 +222,13 @@ proc balance_clock {clock pin_name lib_file} {
       foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set sinks [list $iterm]
-        # Below the tap the tree builder's buffers lead to the registers.
+        # Below the tap the tree builder's buffers and the clock gates lead to the registers.
         while {[llength $sinks]} {
           set sink [lindex $sinks 0]
           set sinks [lrange $sinks 1 end]
           set master [[$sink getInst] getMaster]
           set output [[$sink getInst] getFirstOutput]
-          if {[$master isSequential]} {
+          if {[$master isSequential] && ![clock_is_gate $master]} {
             set sum [expr {$sum + [clock_pin_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] $clock]}]
             incr count
           } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -256,5 +260,148 @@ proc balance_clock {clock pin_name lib_file} {
   utl::info FLW 738 [format "%s: registers' target %.1f ps, tile insertion %.1f ps." $clock $target $insertion]
   set targets [dict map {pin offset} $offsets {expr {$target - $offset}}]
   set buffers [expr {[dict size $offsets] + [delays_to_targets $targets $clock]}]
+  utl::info FLW 739 "$clock: $buffers delay buffers."
+}
+
+# As delays_to_targets, at several corners. Each round inserts, for every pin, the count that
+# brings it closest to its targets at all the balanced corners, from the steps that its last count gave, and then times
+# the design once. A buffer is about 24 ps at SS and 12 ps at FF, while the trunk's wire delay
+# hardly changes, so with both corners a count is the best compromise between them.
+proc delays_to_corner_targets {targets clock corners} {
+  set total 0
+  set added {}
+  set default_step {slow 24.0 fast 12.0 typical 17.0}
+  dict for {pin -} [dict get $targets [lindex $corners 0]] {
+    dict set added $pin 0
+    foreach corner $corners {
+      dict set steps $pin $corner [dict get $default_step $corner]
+      dict set before $pin $corner [clock_pin_arrival $pin $clock $corner]
+    }
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set inserted 0
+    dict for {pin -} $added {
+      foreach corner $corners {
+        dict set last $pin $corner [clock_pin_arrival $pin $clock $corner]
+      }
+      set best_count 0
+      set best_error {}
+      for {set count 0} {$count <= 40 - [dict get $added $pin]} {incr count} {
+        set error 0.0
+        foreach corner $corners {
+          set offset [expr {[dict get $targets $corner $pin] - [dict get $last $pin $corner] \
+            - $count * [dict get $steps $pin $corner]}]
+          set error [expr {max($error, abs($offset))}]
+        }
+        if {$best_error eq {} || $error < $best_error - 0.5} {
+          set best_error $error
+          set best_count $count
+        }
+      }
+      for {set i 0} {$i < $best_count} {incr i} {
+        set index [dict get $added $pin]
+        set prefix [string map {/ _} $pin]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+          -buffer_name ${prefix}_delay$index -net_name ${prefix}_delay_net$index
+        dict incr added $pin
+        incr inserted
+      }
+      dict set counts $pin $best_count
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+    dict for {pin count} $counts {
+      if {$count > 0} {
+        foreach corner $corners {
+          set arrival [clock_pin_arrival $pin $clock $corner]
+          dict set steps $pin $corner [expr {max(3.0, ($arrival - [dict get $last $pin $corner]) / $count)}]
+        }
+      }
+    }
+  }
+  dict for {pin count} $added {
+    set line "$pin: $count delay buffers"
+    foreach corner $corners {
+      set arrival [clock_pin_arrival $pin $clock $corner]
+      append line [format ", %s %.1f ps to %.1f ps, target %.1f ps" $corner [dict get $before $pin $corner] \
+        $arrival [dict get $targets $corner $pin]]
+    }
+    utl::info FLW 735 "$line."
+    incr total $count
+  }
+  return $total
+}
+
+# As balance_clock, at each of the corners that libs names, with the tile's insertion delay
+# from that corner's view.
+proc balance_clock_corners {clock pin_name libs} {
+  set block [ord::get_db_block]
+  set corners [dict keys $libs]
+  dict for {corner lib_file} $libs {
+    dict set insertion $corner [tile_insertion_delay $lib_file $pin_name]
+  }
+  estimate_parasitics -placement
+
+  # Each tap's offset from its input to the mean of its registers, at each corner.
+  set offsets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      foreach corner $corners {
+        dict set offsets $corner $name/$pin_name [dict get $insertion $corner]
+      }
+    } elseif {[regexp "^${clock}_tap_\\S+_buffer\$" $name]} {
+      set registers {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sinks [list $iterm]
+        # Below the tap the tree builder's buffers and the clock gates lead to the registers.
+        while {[llength $sinks]} {
+          set sink [lindex $sinks 0]
+          set sinks [lrange $sinks 1 end]
+          set master [[$sink getInst] getMaster]
+          set output [[$sink getInst] getFirstOutput]
+          if {[$master isSequential] && ![clock_is_gate $master]} {
+            lappend registers [[$sink getInst] getName]/[[$sink getMTerm] getName]
+          } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            foreach next [[$output getNet] getITerms] {
+              if {![$next isOutputSignal]} { lappend sinks $next }
+            }
+          }
+        }
+      }
+      foreach corner $corners {
+        set input [clock_pin_arrival $name/A $clock $corner]
+        set sum 0.0
+        foreach register $registers {
+          set sum [expr {$sum + [clock_pin_arrival $register $clock $corner]}]
+        }
+        set mean [expr {$sum / [llength $registers]}]
+        dict set offsets $corner $name/A [expr {$mean - $input}]
+        utl::info FLW 737 [format "%s at %s: input %.1f ps, %d registers at %.1f ps." $name $corner $input \
+          [llength $registers] $mean]
+      }
+    }
+  }
+
+  # One buffer in front of every pin first, so that the trunk's loads no longer change as the
+  # delay chains grow at the pins' end: a chain at one tile's pin sped up the trunk beyond it.
+  dict for {pin offset} [dict get $offsets [lindex $corners 0]] {
+    set prefix [string map {/ _} $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name ${prefix}_isolation -net_name ${prefix}_isolation_net
+  }
+  estimate_parasitics -placement
+  set targets {}
+  foreach corner $corners {
+    set target 0.0
+    dict for {pin offset} [dict get $offsets $corner] {
+      set target [expr {max($target, [clock_pin_arrival $pin $clock $corner] + $offset)}]
+    }
+    utl::info FLW 738 [format "%s at %s: registers' target %.1f ps, tile insertion %.1f ps." $clock $corner \
+      $target [dict get $insertion $corner]]
+    dict set targets $corner [dict map {pin offset} [dict get $offsets $corner] {expr {$target - $offset}}]
+  }
+  set buffers [expr {[dict size [dict get $offsets [lindex $corners 0]]] + [delays_to_corner_targets $targets $clock $corners]}]
   utl::info FLW 739 "$clock: $buffers delay buffers."
 }

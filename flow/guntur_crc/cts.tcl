@@ -37,15 +37,29 @@ source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # CLOCK BALANCE
-balance_clock clk clk $::env(TILE_SLOW_LIB)
-balance_clock pclk pclk $::env(TILE_SLOW_LIB)
+# BLOCK_BALANCE_FAST balances at the fast corner too, where the delay buffers are about half as
+# slow and the trunk's wires are not.
+if {[info exists ::env(BLOCK_BALANCE_FAST)]} {
+  set balance_libs [dict create slow $::env(TILE_SLOW_LIB) fast $::env(TILE_FAST_LIB)]
+  balance_clock_corners clk clk $balance_libs
+  balance_clock_corners pclk pclk $balance_libs
+} else {
+  balance_clock clk clk $::env(TILE_SLOW_LIB)
+  balance_clock pclk pclk $::env(TILE_SLOW_LIB)
+}
 
 # REPAIR
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform bars
 # with its *xp* pattern. With buffers alone, the port inputs took 6,442 buffers and still
-# missed by 148 ps.
+# missed by 148 ps. With BLOCK_REPAIR_AT_GRT, hold waits for the global route's parasitics:
+# repaired here on the placement's estimate, release 1.0 took 1,558 hold buffers, where about
+# 1,100 meet the check on the extracted layout.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper
+if {[info exists ::env(BLOCK_REPAIR_AT_GRT)]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,8 +1,8 @@
 # PATCHED COPY
 # rtl/ and tb/ stay at release 1.0, so that the release's database can always be rebuilt. The
-# changes since then are patches in eco/, applied in name order to a copy of both.
+# changes since then are patches in eco/, applied in order to a copy of both.
 ECO_TREE    = build/eco/tree
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/snapshot_clear_rtl.patch eco/snapshot_clear_tb.patch
 ECO_STAMPS  = build/eco/stamps
 
 .PHONY: eco-tree eco-synth
@@ -11,12 +11,17 @@ $(eval $(call content_stamp,$(ECO_STAMPS)/tree,$(ECO_PATCHES) $(wildcard rtl/*.s
 
 eco-tree: $(ECO_TREE)/applied
 
+# $(call patched_copy,TREE,PATCHES)
+define patched_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl tb $(1)/
+for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
+touch $(1)/applied
+endef
+
 $(ECO_TREE)/applied: $(ECO_STAMPS)/tree
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb $(ECO_TREE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_TREE) < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(ECO_TREE),$(ECO_PATCHES))
 
 # SYNTHESIS OF THE PATCHED RTL
 # With the release's settings. Its netlist names the registers that the gate-level patch must

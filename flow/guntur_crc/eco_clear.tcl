@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
-set db [ord::get_db]
 set block [ord::get_db_block]
 set log [open $::env(RESULTS_DIR)/eco_clear_changes.txt w]
 
@@ -124,6 +123,7 @@ foreach ports {{3 2 1 0} {4 5 6 7}} {
 # bits take restart & add, every bit loses the sum through keep = reset_n_q & ~restart.
 set counter_adds {good add_good_q fcs add_fcs_q length add_length_q frame add_frame_q abort add_abort_q}
 set buffer_loads 20
+set clear_flops 0
 
 for {set port 0} {$port < 8} {incr port} {
   set unit u_counters$port
@@ -137,6 +137,7 @@ for {set port 0} {$port < 8} {incr port} {
   set clear_d [add_net "$unit/eco_clear_d"]
   set clear [add_cell SDFHx1_ASAP7_75t_R "$unit/clear_q\$_DFFE_PN_" \
     [list CLK [pin_net $request CLK] D $clear_d SE [pin_net $request SE] SI $request_n QN $clear_n]]
+  incr clear_flops
   foreach iterm [$request_n getITerms] {
     if {[$iterm getInst] ne $clear && [[$iterm getMTerm] getName] eq "SI"} {
       rewire $iterm $clear_n
@@ -304,14 +305,14 @@ global_connect
 check_placement
 
 # SCAN CHAIN TABLE
-# Each CLEAR register joins the pclk chain of its port, which gains 8 flops and keeps its
-# inversion, since every scan flop inverts.
+# Each CLEAR register joins the pclk chain of its port, which gains one flop for each and keeps
+# its inversion, since every scan flop inverts.
 set source [open $::env(ECO_START_CHAINS)]
 set chains [open $::env(RESULTS_DIR)/scan_chains.csv w]
 foreach line [split [string trimright [read $source]] \n] {
   set fields [split $line ,]
   if {[lindex $fields 1] eq "VDD/pclk"} {
-    lset fields 2 [expr {[lindex $fields 2] + 8}]
+    lset fields 2 [expr {[lindex $fields 2] + $clear_flops}]
   }
   puts $chains [join $fields ,]
 }

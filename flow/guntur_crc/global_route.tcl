@@ -8,6 +8,19 @@ repair_design -slew_margin 30 -cap_margin 10 -verbose
 detailed_placement
 global_route -end_incremental
 
+# TIMING REPAIR
+# With BLOCK_REPAIR_AT_GRT the flow's own repair at this stage is skipped, and setup and hold
+# are repaired here on the global route's parasitics, with the kit's delay cells for hold.
+if {[info exists ::env(BLOCK_REPAIR_AT_GRT)]} {
+  unset_dont_use [get_lib_cells */HB*]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # STRIP CUTS
 # The north strip is the only east-west corridor. Count the nets whose guides on the
 # horizontal layers cross a cut at the middle of each tile and of each channel, against the

@@ -1,5 +1,5 @@
 BLOCK_WORK     ?= $(CURDIR)/build/guntur_crc
-BLOCK_CONFIG   := $(CURDIR)/flow/guntur_crc/config.mk
+BLOCK_CONFIG   ?= $(CURDIR)/flow/guntur_crc/config.mk
 BLOCK_THREADS  ?= 8
 BLOCK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BLOCK_RESULTS   = $(BLOCK_WORK)/results/asap7/guntur_crc/base
@@ -12,7 +12,11 @@ BLOCK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_CONFIG) WORK_HOME=$(BLOCK_WORK) NUM_CORES=$(BLOCK_THREADS) \
 	DONT_USE_CELLS='$(BLOCK_DONT_USE)'
 
-BLOCK_RTL   = designs/guntur_crc.json $(shell python3 -c 'import json; print(*json.load(open("designs/guntur_crc.json"))["files"])')
+BLOCK_DESIGN       ?= designs/guntur_crc.json
+BLOCK_RTL_SOURCE   ?= $(BLOCK_DESIGN)
+BLOCK_EXTRA_CONFIG ?=
+
+BLOCK_RTL   = $(BLOCK_RTL_SOURCE) $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(BLOCK_DESIGN))
 BLOCK_SDC   = $(wildcard constraints/guntur_crc/*.sdc)
 BLOCK_TILE  = $(addprefix $(TILE_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
 BLOCK_FP    = $(addprefix flow/guntur_crc/,floorplan.tcl pdn.tcl bumps.tcl)
@@ -35,7 +39,7 @@ block-final: $(BLOCK_RESULTS)/6_final.gds
 BLOCK_ECO ?= flow/guntur_crc/eco_slew.tcl
 
 BLOCK_STAMPS = $(BLOCK_WORK)/stamps
-$(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk))
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk $(BLOCK_EXTRA_CONFIG)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))

@@ -1,0 +1,94 @@
+{
+  "top": "guntur_crc",
+  "files": [
+    "build/gated/tree/rtl/crc_pkg.sv",
+    "build/gated/tree/rtl/crc_rx_input.sv",
+    "build/gated/tree/rtl/crc_lane_partial.sv",
+    "build/gated/tree/rtl/crc_combine_tree.sv",
+    "build/gated/tree/rtl/crc_channel_state.sv",
+    "build/gated/tree/rtl/crc_frame_check.sv",
+    "build/gated/tree/rtl/crc_rx_output.sv",
+    "build/gated/tree/rtl/crc_passthru.sv",
+    "build/gated/tree/rtl/crc_apb_regs.sv",
+    "build/gated/tree/rtl/crc_cfg_sync.sv",
+    "build/gated/tree/rtl/crc_iso_clamp.sv",
+    "build/gated/tree/rtl/crc_sync.sv",
+    "build/gated/tree/rtl/crc_reset_sync.sv",
+    "build/gated/tree/rtl/crc_clock_gate.sv",
+    "build/gated/tree/rtl/crc_tile.sv",
+    "build/gated/tree/rtl/crc_edge_reg.sv",
+    "build/gated/tree/rtl/crc_port_counters.sv",
+    "build/gated/tree/rtl/crc_apb_fabric.sv",
+    "build/gated/tree/rtl/crc_power_seq.sv",
+    "build/gated/tree/rtl/guntur_crc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "guntur_crc_tb",
+    "files": [
+      "build/gated/tree/tb/guntur_crc_tb.sv"
+    ],
+    "inc": [
+      "build/gated/tree/tb"
+    ],
+    "seconds": 50,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=mixes +seed=2",
+      "+test=mixes +part=long +seed=3",
+      "+test=violations +seed=4",
+      "+test=violations +part=config +seed=5",
+      "+test=passthru +seed=6",
+      "+test=apb +clear=traffic +seed=7",
+      "+test=standby +part=drain +seed=8",
+      "+test=standby +part=settle +seed=9",
+      "+test=standby +part=wake +clear=standby +seed=10",
+      "+test=resets +part=alone +clear=resets +seed=11",
+      "+test=resets +part=handshakes +seed=12"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/guntur_model/tile.py",
+  "macros": [
+    "crc_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/guntur_crc/gated_config.mk",
+    "sdc": [
+      "constraints/guntur_crc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
