@@ -217,7 +217,7 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
 
 DESIGN_VARIANTS    = guntur_crc_eco guntur_crc_gated crc_tile_gated
 DESIGN_CLEAR_RUNS  = --extra 7=+clear=traffic --extra 10=+clear=standby --extra 11=+clear=resets
-DESIGN_GATED_RUNS  =
+DESIGN_GATED_RUNS  = --extra 2=+clear=slow --extra 4=+gate=channels --extra 9=+gate=counters
 DESIGN_CHECK_OUT  ?= build/designs
 
 design_args_guntur_crc_eco   = designs/guntur_crc.json --tree build/eco/tree --config flow/guntur_crc/eco_config.mk \

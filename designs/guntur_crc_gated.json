@@ -58,14 +58,14 @@
     "seconds": 50,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=mixes +seed=2",
+      "+test=mixes +clear=slow +seed=2",
       "+test=mixes +part=long +seed=3",
-      "+test=violations +seed=4",
+      "+test=violations +gate=channels +seed=4",
       "+test=violations +part=config +seed=5",
       "+test=passthru +seed=6",
       "+test=apb +clear=traffic +seed=7",
       "+test=standby +part=drain +seed=8",
-      "+test=standby +part=settle +seed=9",
+      "+test=standby +part=settle +gate=counters +seed=9",
       "+test=standby +part=wake +clear=standby +seed=10",
       "+test=resets +part=alone +clear=resets +seed=11",
       "+test=resets +part=handshakes +seed=12"

@@ -885,6 +885,26 @@ Plusargs                          Covers
 ``test=standby clear=standby``    a CLEAR snapshot across standby entry and the wake
 ================================  ==============================================================
 
+Release 1.2's copy adds three phases for clock gating and CLEAR, on three more runs:
+
+============================================  ===================================================
+Plusargs                                      Covers
+============================================  ===================================================
+``test=mixes clear=slow``                     CLEAR snapshots with clk at 35 ns and pclk at 10 ns,
+                                              so that a capture follows its request by several
+                                              pclk cycles, each followed by a write that carries the
+                                              opposite bit 0; the readings against the bench's
+                                              counts
+``test=violations gate=channels``             eight channels of each port silent for thousands of
+                                              cycles, mostly in mid-frame, their configuration
+                                              changed while silent, frames continued and started on
+                                              them afterwards, and ``rst_n`` after an idle line with
+                                              frames open
+``test=standby part=settle gate=counters``    CLEAR snapshots on idle ports, two back to back with
+                                              the second reading 0, then frames on half the ports
+                                              and the readings against the bench's totals
+============================================  ===================================================
+
 A scoreboard in each run requires each forwarded SOF to be closed once and checks each
 reading against the events counted up to a capture edge inside the access, taken from the last
 capture edge that restarted the counters. With CLEAR the sum of the readings must equal the

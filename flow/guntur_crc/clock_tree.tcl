@@ -332,6 +332,19 @@ proc delays_to_corner_targets {targets clock corners} {
   return $total
 }
 
+# The planned advance of a pin's registers before the others, in ps, from BLOCK_CLOCK_ADVANCE
+# (pairs of a pin pattern and its advance).
+proc clock_advance {pin} {
+  if {[info exists ::env(BLOCK_CLOCK_ADVANCE)]} {
+    foreach {pattern advance} $::env(BLOCK_CLOCK_ADVANCE) {
+      if {[string match $pattern $pin]} {
+        return $advance
+      }
+    }
+  }
+  return 0.0
+}
+
 # As balance_clock, at each of the corners that libs names, with the tile's insertion delay
 # from that corner's view.
 proc balance_clock_corners {clock pin_name libs} {
@@ -396,11 +409,13 @@ proc balance_clock_corners {clock pin_name libs} {
   foreach corner $corners {
     set target 0.0
     dict for {pin offset} [dict get $offsets $corner] {
-      set target [expr {max($target, [clock_pin_arrival $pin $clock $corner] + $offset)}]
+      set target [expr {max($target, [clock_pin_arrival $pin $clock $corner] + $offset + [clock_advance $pin])}]
     }
     utl::info FLW 738 [format "%s at %s: registers' target %.1f ps, tile insertion %.1f ps." $clock $corner \
       $target [dict get $insertion $corner]]
-    dict set targets $corner [dict map {pin offset} [dict get $offsets $corner] {expr {$target - $offset}}]
+    dict set targets $corner [dict map {pin offset} [dict get $offsets $corner] {
+      expr {$target - $offset - [clock_advance $pin]}
+    }]
   }
   set buffers [expr {[dict size [dict get $offsets [lindex $corners 0]]] + [delays_to_corner_targets $targets $clock $corners]}]
   utl::info FLW 739 "$clock: $buffers delay buffers."
