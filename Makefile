@@ -247,7 +247,7 @@ SIGNOFF_LOGS       ?= build/logs
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_CORES      ?= 8
 
-signoff: gated-tile-views
+signoff: gated-tile-views gated-tile-pins
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/crc_tile_gated.toml --record -j $(SIGNOFF_TILE_CORES) \
 	    > $(SIGNOFF_LOGS)/signoff_crc_tile_gated.log 2>&1 & tile=$$!; \

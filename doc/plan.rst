@@ -641,6 +641,21 @@ is the end tiles' registers, about 509 ps for clk and 423 ps for pclk. The middl
 tiles take up to 11 delay buffers. Because each tile and its tap hang on the same repeater,
 the paths between a tile and the counters above it share the trunk up to that repeater.
 
+Release 1.2 changes the tree in three ways, each set in the gated block's configuration:
+
+- Gates. The counters' clock gates hang on the trunk beside the tap of their span, and each is
+  a balance point as a tile pin is, with its offset the measured delay from its clock pin to
+  the mean of its registers. The tree builder builds a tree below each gate.
+- Corners. The count of delay buffers at each pin is the one that brings it closest to its
+  targets at SS and at FF together. A BUFx2 is about 24 ps at SS and 12 ps at FF, while the
+  trunk's wire delay hardly changes, so a balance at SS alone leaves the end tiles about 50 ps
+  late at FF, and the line inputs short of hold there.
+- Advances. The west edge column's registers are planned 45 ps and the tiles' 30 ps before
+  the others, since their inputs from the pins have a minimum delay of 0 from the mean
+  arrival, while their setup keeps over 200 ps and 100 ps at SS.
+
+Hold is then repaired after global routing, on its parasitics, and not after the tree.
+
 Each crossing between ``clk`` and ``pclk`` is a handshake or a level through a two-flop
 synchronizer. The SDC bounds each crossing and each asynchronous input by
 ``set_max_delay -ignore_clock_latency`` of one clk period (1.0 ns) with the hold check cut.

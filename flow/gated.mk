@@ -53,3 +53,9 @@ GATED_OWN = views scan-shift fourstate-final flat-timing targets power-table ear
 
 $(addprefix gated-,$(GATED_OWN)): gated-%: $(GATED_TREE)/applied
 	$(MAKE) $* $(if $(filter views,$*),views-check) $(GATED_HANDOFF_VARS)
+
+# The tile's pin view, which the tile's sign-off holds to the committed one
+.PHONY: gated-tile-pins
+
+gated-tile-pins: $(GATED_TREE)/applied
+	$(MAKE) $(TILE_VIEW_DIR)/crc_tile_pins.csv $(GATED_HANDOFF_VARS)

@@ -32,9 +32,3 @@ set_wire_rc -clock -layer M5
 set ::env(CTS_ARGS) [list -clk_nets [join [concat $taps $gated]] -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L]
-
-# Where there are gates, the trees below the gates of one tap keep the same number of buffer
-# levels, since a snapshot's hold register takes the counters' outputs straight into D.
-if {[llength $gated]} {
-  lappend ::env(CTS_ARGS) -balance_levels
-}

@@ -34,7 +34,6 @@ proc build_clock_taps {clock pin_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   set root [[$block findBTerm $clock] getNet]
   set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -49,13 +48,20 @@ proc build_clock_taps {clock pin_name} {
   set tiles [lsort -integer -index 0 $tiles]
 
   # SINKS
+  # The clock gates of a span get a tap of their own, without a tree below it, so that the
+  # registers behind the gates can be balanced with the tap's own.
   set groups {}
+  set gates {}
   foreach iterm [$root getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    dict lappend groups [clock_sink_group $x $tiles] $iterm
+    if {[clock_is_gate [$inst getMaster]]} {
+      dict lappend gates [clock_sink_group $x $tiles] $iterm
+    } else {
+      dict lappend groups [clock_sink_group $x $tiles] $iterm
+    }
   }
 
   # TRUNK
@@ -84,33 +90,44 @@ proc build_clock_taps {clock pin_name} {
   dict set trunks west [dict get $trunks [[lindex $tiles 0 2] getName]]
   dict set trunks east [dict get $trunks [[lindex $tiles end 2] getName]]
 
+  dict for {group sinks} $gates {
+    set net [clock_tap $clock gates_$group $sinks [dict get $trunks $group]]
+    utl::info FLW 741 "$clock gate tap $group: [llength $sinks] gates."
+  }
+
   # TAPS
   # A tap buffer and its net must not share a name, which the Verilog netlist cannot hold.
   set taps {}
   dict for {group sinks} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $sinks {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set count [llength $sinks]
-    set tap [odb::dbInst_create $block $tap_master ${clock}_tap_${group}_buffer]
-    $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${clock}_tap_${group}]
-    $net setSigType CLOCK
-    [$tap findITerm A] connect [dict get $trunks $group]
-    [$tap findITerm Y] connect $net
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend taps ${clock}_tap_${group}
-    utl::info FLW 736 "$clock tap $group: $count sinks."
+    lappend taps [clock_tap $clock tap_$group $sinks [dict get $trunks $group]]
+    utl::info FLW 736 "$clock tap $group: [llength $sinks] sinks."
   }
   return $taps
+}
+
+# A tap buffer at the centroid of its sinks, fed from the trunk. Returns its net's name.
+proc clock_tap {clock name sinks trunk} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $sinks]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${clock}_${name}_buffer]
+  $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${clock}_${name}]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $trunk
+  [$tap findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return ${clock}_${name}
 }
 
 # The rising clock's arrival at a pin at the slow corner, midway between early and late, in ps.
@@ -263,6 +280,11 @@ proc balance_clock {clock pin_name lib_file} {
   utl::info FLW 739 "$clock: $buffers delay buffers."
 }
 
+# The name of a buffer in front of a pin, from the pin's name without hierarchy or escapes.
+proc clock_buffer_prefix {pin} {
+  return [string map {/ _ \\ {} [ _ ] _ . _} $pin]
+}
+
 # As delays_to_targets, at several corners. Each round inserts, for every pin, the count that
 # brings it closest to its targets at all the balanced corners, from the steps that its last count gave, and then times
 # the design once. A buffer is about 24 ps at SS and 12 ps at FF, while the trunk's wire delay
@@ -300,7 +322,7 @@ proc delays_to_corner_targets {targets clock corners} {
       }
       for {set i 0} {$i < $best_count} {incr i} {
         set index [dict get $added $pin]
-        set prefix [string map {/ _} $pin]
+        set prefix [clock_buffer_prefix $pin]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
           -buffer_name ${prefix}_delay$index -net_name ${prefix}_delay_net$index
         dict incr added $pin
@@ -363,33 +385,11 @@ proc balance_clock_corners {clock pin_name libs} {
       foreach corner $corners {
         dict set offsets $corner $name/$pin_name [dict get $insertion $corner]
       }
-    } elseif {[regexp "^${clock}_tap_\\S+_buffer\$" $name]} {
-      set registers {}
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set sinks [list $iterm]
-        # Below the tap the tree builder's buffers and the clock gates lead to the registers.
-        while {[llength $sinks]} {
-          set sink [lindex $sinks 0]
-          set sinks [lrange $sinks 1 end]
-          set master [[$sink getInst] getMaster]
-          set output [[$sink getInst] getFirstOutput]
-          if {[$master isSequential] && ![clock_is_gate $master]} {
-            lappend registers [[$sink getInst] getName]/[[$sink getMTerm] getName]
-          } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            foreach next [[$output getNet] getITerms] {
-              if {![$next isOutputSignal]} { lappend sinks $next }
-            }
-          }
-        }
-      }
+    } elseif {[regexp "^${clock}_(tap|gates)_\\S+_buffer\$" $name]} {
+      set registers [clock_registers_below [[$inst findITerm Y] getNet]]
       foreach corner $corners {
         set input [clock_pin_arrival $name/A $clock $corner]
-        set sum 0.0
-        foreach register $registers {
-          set sum [expr {$sum + [clock_pin_arrival $register $clock $corner]}]
-        }
-        set mean [expr {$sum / [llength $registers]}]
+        set mean [clock_mean_arrival $registers $clock $corner]
         dict set offsets $corner $name/A [expr {$mean - $input}]
         utl::info FLW 737 [format "%s at %s: input %.1f ps, %d registers at %.1f ps." $name $corner $input \
           [llength $registers] $mean]
@@ -400,7 +400,7 @@ proc balance_clock_corners {clock pin_name libs} {
   # One buffer in front of every pin first, so that the trunk's loads no longer change as the
   # delay chains grow at the pins' end: a chain at one tile's pin sped up the trunk beyond it.
   dict for {pin offset} [dict get $offsets [lindex $corners 0]] {
-    set prefix [string map {/ _} $pin]
+    set prefix [clock_buffer_prefix $pin]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
       -buffer_name ${prefix}_isolation -net_name ${prefix}_isolation_net
   }
@@ -418,5 +418,67 @@ proc balance_clock_corners {clock pin_name libs} {
     }]
   }
   set buffers [expr {[dict size [dict get $offsets [lindex $corners 0]]] + [delays_to_corner_targets $targets $clock $corners]}]
+
+  # GATES OF ONE TAP
+  # A gate's registers arrive after its own tree, which is deeper for the hold register's 160
+  # flops than for a counter's 32, while a snapshot takes the counters straight into the hold
+  # register. Buffers in front of the earlier gates of a tap bring them to its latest.
+  estimate_parasitics -placement
+  set trims {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^${clock}_gates_\\S+_buffer\$" [$inst getName]]} continue
+    set gates {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+    foreach corner $corners {
+      set means {}
+      foreach gate $gates {
+        dict set means [$gate getName] \
+          [clock_mean_arrival [clock_registers_below [[$gate findITerm GCLK] getNet]] $clock $corner]
+      }
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      dict for {gate mean} $means {
+        dict set trims $corner $gate/CLK [expr {[clock_pin_arrival $gate/CLK $clock $corner] + $latest - $mean}]
+      }
+    }
+  }
+  if {[dict size $trims]} {
+    incr buffers [delays_to_corner_targets $trims $clock $corners]
+  }
   utl::info FLW 739 "$clock: $buffers delay buffers."
+}
+
+# The clock pins of the registers below a clock net, through the tree builder's buffers and
+# the clock gates.
+proc clock_registers_below {net} {
+  set registers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+  }
+  while {[llength $sinks]} {
+    set sink [lindex $sinks 0]
+    set sinks [lrange $sinks 1 end]
+    set master [[$sink getInst] getMaster]
+    set output [[$sink getInst] getFirstOutput]
+    if {[$master isSequential] && ![clock_is_gate $master]} {
+      lappend registers [[$sink getInst] getName]/[[$sink getMTerm] getName]
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach next [[$output getNet] getITerms] {
+        if {![$next isOutputSignal]} { lappend sinks $next }
+      }
+    }
+  }
+  return $registers
+}
+
+proc clock_mean_arrival {registers clock corner} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_pin_arrival $register $clock $corner]}]
+  }
+  return [expr {$sum / [llength $registers]}]
 }
