@@ -277,9 +277,10 @@ in runs/.
      - A block tap feeds gated and ungated registers, which cannot share one arrival: with
        the gated ones on target the ``pb_`` capture registers are early, with the ungated ones
        the add-to-counter hold loses about 16 ps at FF.
-     - Each tap is balanced on the mean of all its registers, the gated ones counted through
-       their gates, and the specification names the costs.
-     - The block's clock report per tap, hold at FF, flat timing.
+     - The gates of each span hang on a tap of their own, balanced with the other taps, and
+       the earlier gates of a tap are trimmed to its latest with delay buffers.
+     - The block's balance report per tap and gate (flow log of the clock tree stage), hold at
+       FF, flat timing.
    * - GR-4
      - low
      - The power table's upper figure for the channel gates (14 mW) exceeded what gating the

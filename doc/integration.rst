@@ -284,6 +284,25 @@ Static drop from the bumps to the cells is held to 3% at 1.25 times the peak wor
 outside it. The peak workload draws 148.4 mW, 136.3 mW of it in the tiles.
 
 
+Power
+=====
+
+Power is at the typical corner (0.70 V, 25 C) with the extracted parasitics. The peak
+workload is back-to-back minimum-length frames on every channel of every port. Idle has no
+frames, and standby has VDD_RX off and isolation on. The pass-through bus carries random data
+in every cycle in all three, and VDD_RX draws nothing in standby. Release 1.1's figures come
+from simulations of its final netlists (runs/power_release-1.1.rst); sign-off reads 148.4 mW on
+its own workload run, whose bus is valid in 87% of cycles.
+
+=========  ===============  ===============
+Mode       VDD_RX (mW)      VDD (mW)
+=========  ===============  ===============
+peak       123.8            36.6
+idle       58.5             34.9
+standby    off              34.8
+=========  ===============  ===============
+
+
 Scan
 ====
 

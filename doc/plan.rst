@@ -643,9 +643,9 @@ the paths between a tile and the counters above it share the trunk up to that re
 
 Release 1.2 changes the tree in three ways, each set in the gated block's configuration:
 
-- Gates. The counters' clock gates hang on the trunk beside the tap of their span, and each is
-  a balance point as a tile pin is, with its offset the measured delay from its clock pin to
-  the mean of its registers. The tree builder builds a tree below each gate.
+- Gates. The counters' clock gates of each span hang on a gate tap beside the span's tap,
+  balanced as a tap, and the earlier gates of a tap are trimmed to its latest. The tree
+  builder builds a tree below each gate.
 - Corners. The count of delay buffers at each pin is the one that brings it closest to its
   targets at SS and at FF together. A BUFx2 is about 24 ps at SS and 12 ps at FF, while the
   trunk's wire delay hardly changes, so a balance at SS alone leaves the end tiles about 50 ps
@@ -742,11 +742,12 @@ between the clocks covers the enable pins as it covers the counters' data inputs
 
 The tree builder builds a tree below each gate. In the tile, the stock builder balances the
 gated groups with the other registers, and the tile's views carry the insertion delay that
-results, which the block's balance reads. In the block, the gates hang on the taps, and each
-tap is balanced on the mean arrival of all its registers, the gated ones counted through their
-gates. A gated group arrives about one gate's delay (30 to 40 ps at SS) after the ungated
-registers of its tap, which costs setup on the paths out of the gated registers and hold on
-the paths into them, such as the counters' adds and resets.
+results (228 ps at SS against 201 ps before), which the block's balance reads. In the block,
+the gates of each span hang on a tap of their own, which is balanced with the other taps on
+the mean arrival of the registers behind its gates, and delay buffers in front of the earlier
+gates of a tap bring them to its latest, since a snapshot takes the counters straight into
+the hold register. On the trials, gates left inside the taps' trees arrived about 65 ps after
+their tap's ungated registers at SS (runs/guntur_crc_hold-buffers.rst).
 
 Power recovery
 --------------

@@ -17,6 +17,24 @@ crc_tile,setup_slack_ns,0.05395
 crc_tile,synth_cells,21521
 crc_tile,timed_endpoints,17526
 crc_tile,wire_length_um,144901
+crc_tile_gated,bench_cycles,8833
+crc_tile_gated,bench_latency_cycles,7
+crc_tile_gated,bench_words_per_cycle,1
+crc_tile_gated,bench_workload_from_ns,1898
+crc_tile_gated,bench_workload_to_ns,5898
+crc_tile_gated,cell_area_um2,3401.43
+crc_tile_gated,core_area_um2,6296.9
+crc_tile_gated,die_area_um2,6644.37
+crc_tile_gated,excepted_endpoints,426
+crc_tile_gated,exceptions,14
+crc_tile_gated,hold_slack_ns,0.00628
+crc_tile_gated,max_delays_ns,1
+crc_tile_gated,period_ns,1
+crc_tile_gated,power_mw,15.6747
+crc_tile_gated,setup_slack_ns,0.036271
+crc_tile_gated,synth_cells,18605
+crc_tile_gated,timed_endpoints,17561
+crc_tile_gated,wire_length_um,137179
 guntur_crc,bench_cycles,8833
 guntur_crc,bench_latency_cycles,7
 guntur_crc,bench_words_per_cycle,1
