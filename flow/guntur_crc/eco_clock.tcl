@@ -1,0 +1,23 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# EAST COLUMN DELAY CHAIN
+# On the first extracted layout of the gated block, the BUFx2 chain in front of the east
+# column's tap took 29 to 39 ps a stage against the tree builder's 24 ps, since legalization
+# had spread it through the crowded column. The column's registers took their clock 176 ps
+# after tile 7's pin at SS, and hold from tile 7's pt_out_ missed by up to 20.5 ps on 90
+# endpoints. The chain takes the LVT twin of each buffer, which keeps the footprint and the
+# wires: in the extracted timing that brings the column 73 ps earlier at SS and 24 ps at FF.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match clk_tap_east_buffer_A_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  incr swapped
+}
+if {!$swapped} {
+  utl::error FLW 786 "ECO: no RVT buffer in front of the east column's tap."
+}
+utl::info FLW 787 "ECO: $swapped buffers in front of the east column's tap swapped to LVT."
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
