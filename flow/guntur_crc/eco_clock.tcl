@@ -9,15 +9,30 @@ set block [ord::get_db_block]
 # after tile 7's pin at SS, and hold from tile 7's pt_out_ missed by up to 20.5 ps on 90
 # endpoints. The chain takes the LVT twin of each buffer, which keeps the footprint and the
 # wires: in the extracted timing that brings the column 73 ps earlier at SS and 24 ps at FF.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![string match clk_tap_east_buffer_A_* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
-  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  incr swapped
+proc swap_to_lvt {pattern reason} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    incr swapped
+  }
+  if {!$swapped} {
+    utl::error FLW 786 "ECO: no RVT buffer matches $pattern."
+  }
+  utl::info FLW 787 "ECO: $swapped buffers in front of $reason swapped to LVT."
 }
-if {!$swapped} {
-  utl::error FLW 786 "ECO: no RVT buffer in front of the east column's tap."
+
+swap_to_lvt clk_tap_east_buffer_A_* "the east column's tap"
+
+# MIDDLE TAP
+# The tap over tile 3 takes 15 buffers, the longest chain. Its registers took their clock
+# 91 ps after the reference register's at SS, and in shift mode rst_n, which the tester drives
+# from the mean arrival and which passes the reset synchronizers there, missed hold at the power
+# sequencer's reset_n_q by up to 14.1 ps (2 endpoints). The first three buffers of the chain take
+# the LVT twin, about 18 ps earlier at SS; every other mode and corner keeps its worst slack.
+foreach index {0 1 2} {
+  swap_to_lvt clk_tap_u_tile3_buffer_A_delay${index}???? "the tap over tile 3 (buffer $index)"
 }
-utl::info FLW 787 "ECO: $swapped buffers in front of the east column's tap swapped to LVT."
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

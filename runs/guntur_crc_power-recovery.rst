@@ -1,0 +1,90 @@
+=====================================
+guntur_crc: power recovery (gated)
+=====================================
+
+Release 1.1 reads 148.44 mW on the peak workload (runs/power_release-1.1.rst). Its flops that
+reload their own value are clocked every cycle, each with a recirculating multiplexer, since the
+kit has no enable flop. Release 1.2's candidate clocks them through the kit's integrated clock
+gate and lays both levels out again from the patched RTL, with the same outlines, pins, pin
+order, bump pattern and grids (guntur-crc specification, sections Clock gating and Power
+recovery). The figures below come from the working build of commits d44bdd1 (tile) and
+b332653 (block).
+
+RTL and function
+================
+
+``eco/clock_gating_rtl.patch`` adds 17 gates a tile (16 channel gates, one for the applied
+configuration copy) and 8 a port in the block (five counters, the hold register, the open
+flags, and the snapshot copy on pclk). Each takes ``scan_en`` as its test enable.
+
+- ``make gate-equiv``: release 1.2 equals release 1.1 with each gate read as an enable, with
+  ``scan_en`` at 0: 12,667 points in the tile and 15,318 in the block, all proven, 27 s and 19 s.
+  ``make gate-equiv-selftest`` makes four wrong variants (a channel gate on the wrong select,
+  the configuration copy's or the open flags' gate without its reset, a gate on a data clock)
+  and each fails the proof.
+- The locked testbench, with CLEAR's patch and ``eco/clock_gating_tb.patch``, passes 16 of 16
+  at both levels in sign-off (tile) and in the function run of the block. The new phases
+  (``clear=slow``, ``gate=channels``, ``gate=counters``) each failed on a broken copy of the
+  RTL. Two mutants still pass every run, and are listed as misses: the CLEAR flop reloaded
+  from write data while the request is high (a SNAPSHOT write holds ``pready`` low until the
+  handshake is idle, so new write data reaches that flop only after ``rst_n`` has cut the
+  snapshot, when the counters are 0), and the applied configuration copy's gate without its
+  reset term (a fresh copy is captured at the first clock edge out of reset).
+
+Tile
+====
+
+The tile keeps 81.486 x 81.540 um (``TILE_OUTLINE``), so its utilization falls from 52.6% to
+49.5% after placement. Its pin view equals the committed one (``views/crc_tile_pins.csv``).
+The stock tree builder balanced the gated groups with the rest: at SS after the tree the
+channel registers arrive at 309 ps on average against 301 to 303 ps for the others, and the
+tile's insertion delay in its slow view rose from 201 ps to 228 ps.
+
+.. code-block:: text
+
+   signoff run signoff/crc_tile_gated.toml --record   SIGNOFF PASS, 28 passed
+   power 15.675 mW   clock 3.445   sequential 5.450   combinational 6.780   leakage 0.011
+   setup SS / FF: func +36.3 / +208.0 ps, standby +129.4 / +263.3 ps, shift +791.3 / +903.2 ps
+   hold  SS / FF: func +28.6 / +6.3 ps, standby +35.4 / +10.6 ps, shift +28.6 / +6.3 ps
+   IR 0.428% (limit 0.6%)   clock skew 26.5 ps   slew 25.8 ps   placed cells 21,954
+
+====================  ==============  ==============
+Tile (mW)             Release 1.1     Gated
+====================  ==============  ==============
+power                 17.042          15.675
+clock                 4.091           3.445
+sequential            6.239           5.450
+combinational         6.712           6.780
+hold buffers          0.788           0.951
+====================  ==============  ==============
+
+The tile now holds 2,102 hold buffers against 1,517: 229 more sit on the scan inputs of the
+channel registers, since the tile's chains still take the flops in location order and hop
+between channels' gates, and 73 more on the pass-through inputs. The block's scan order
+groups the flops of a gate, and the tile's does not yet.
+
+Block
+=====
+
+The block's tree, hold repair and scan order were changed at their causes (record
+runs/guntur_crc_hold-buffers.rst). After global routing it held 776 hold buffers and 299 + 120
+delay buffers, and detailed routing ended with no violation and no antenna violation.
+
+The first extracted layout missed hold at SS on 90 endpoints, by up to 20.5 ps, from tile 7's
+``pt_out_`` into the east edge column. The BUFx2 chain of nine in front of the east column's
+tap took 29 to 39 ps a stage once extracted, against the tree builder's 24 ps, since
+legalization had spread it through the crowded column, and the column took its clock 176 ps
+after tile 7's pin. The clock ECO (``flow/guntur_crc/eco_clock.tcl``) swaps those nine to the
+LVT twin, which keeps the footprint and the wires. Timed on the extracted layout in OpenSTA
+before it was applied:
+
+========================================  ==========  ==========
+Worst hold (ps)                           Before      After
+========================================  ==========  ==========
+tile 7 into the east column, SS           -20.5       +52.8
+tile 7 into the east column, FF           +2.4        +26.3
+a counter's scan output into the column   -8.8        +15.1
+``pt_out_`` pins, FF                      +91.5       +70.8
+whole block, SS                           -20.5       +18.5
+whole block, FF                           -8.8        +5.8
+========================================  ==========  ==========
