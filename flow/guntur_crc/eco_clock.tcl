@@ -29,9 +29,9 @@ swap_to_lvt clk_tap_east_buffer_A_* "the east column's tap"
 # The tap over tile 3 takes 15 buffers, the longest chain. Its registers took their clock
 # 91 ps after the reference register's at SS, and in shift mode rst_n, which the tester drives
 # from the mean arrival and which passes the reset synchronizers there, missed hold at the power
-# sequencer's reset_n_q by up to 14.1 ps (2 endpoints). The first three buffers of the chain take
-# the LVT twin, about 18 ps earlier at SS; every other mode and corner keeps its worst slack.
-foreach index {0 1 2} {
+# sequencer's reset_n_q by up to 14.1 ps (2 endpoints). The first five buffers of the chain take
+# the LVT twin, about 28 ps earlier at SS; every other mode and corner keeps its worst slack.
+foreach index {0 1 2 3 4} {
   swap_to_lvt clk_tap_u_tile3_buffer_A_delay${index}???? "the tap over tile 3 (buffer $index)"
 }
 
