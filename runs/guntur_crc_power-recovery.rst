@@ -8,7 +8,7 @@ kit has no enable flop. Release 1.2's candidate clocks them through the kit's in
 gate and lays both levels out again from the patched RTL, with the same outlines, pins, pin
 order, bump pattern and grids (guntur-crc specification, sections Clock gating and Power
 recovery). The figures below come from the working build of commits d44bdd1 (tile) and
-b332653 (block).
+22da7db (block).
 
 RTL and function
 ================
@@ -88,3 +88,17 @@ a counter's scan output into the column   -8.8        +15.1
 whole block, SS                           -20.5       +18.5
 whole block, FF                           -8.8        +5.8
 ========================================  ==========  ==========
+
+That layout then missed one more check in sign-off: in shift mode, where the tester drives
+``rst_n`` from the mean arrival and the reset synchronizers pass it, hold at the sequencer's
+``reset_n_q`` missed by 14.1 ps at SS (2 endpoints). The tap over tile 3 takes the longest
+chain, 15 buffers, and its registers took their clock 91 ps after the reference register's.
+The ECO swaps the first buffers of that chain to LVT too. With three, sign-off still read
+-0.15 ps on one endpoint; with five, what-if timing on that layout read +12.2 ps there and the
+same worst slack in every other mode and corner, and sign-off of the layout with five passes
+every slack check (57 of 57).
+
+The delay chains' extracted delay running above the tree builder's estimate after
+legalization is the cause of both, and it is not yet mended in the tree itself: the balance
+could place a chain where the legalizer need not spread it, or measure the chain again after
+legalization.

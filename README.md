@@ -15,36 +15,40 @@ counters, the APB fabric and the power sequencer.
 
 ![guntur_crc routed](doc/images/guntur_crc.png)
 
-The routed block as handed off: release 1.0's layout with the CLEAR ECO, drawn by
-`scripts/layout_png.py` from the ECO's `6_final.def` at its own aspect ratio. The eight tiles
-sit in a row, the west and east edge columns are in blue and orange, and the strip of counters,
-fabric and sequencer runs along the north edge, where the ECO's 456 cells are marked in magenta.
-doc/images/crc_tile.png shows the tile.
+The routed block of release 1.2's candidate (clock gating), drawn by `scripts/layout_png.py`
+from its `6_final.def` at its own aspect ratio. The eight tiles sit in a row, the west and east
+edge columns are in blue and orange, and the strip of counters, fabric and sequencer runs
+along the north edge, where the counters' clock gates are marked in magenta.
+doc/images/crc_tile.png shows the gated tile, its clock gates in magenta.
 
 ## Status
 
 Release 1.1 is commit 2146902: release 1.0 with snapshot CLEAR (SNAPSHOT bit 0, guntur-crc
-interface, section Counter registers). A clean checkout with an empty build folder was built
-to GDS there, the CLEAR ECO included, every level was signed off and recorded, and the tile
-and release 1.0's block were run at the release bars (runs/release-1.1.rst, which also says
-which steps were run by hand). The recipe of 2146902 started the block sign-offs before the
-views that they read were built, and commit 2d02618 restores that order; `make signoff` and
-`make release` as committed at 2d02618 have not yet run end to end in one build.
+interface, section Counter registers), built from a clean checkout and recorded in
+runs/release-1.1.rst. Its tile is signed off (SIGNOFF PASS, and PASS at the release bars). Its
+changed block `guntur_crc` (signoff/guntur_crc_eco.toml) passes every check but one, SIGNOFF
+OPEN with `ir` open: the static drop on VDD as sign-off counts it (4.48% against 1.8%), since
+sign-off charges each tile's whole power to VDD where a tile draws about a fifth of it from
+VDD. That is a tool row in signoff/pending, and the per-rail analysis of `make targets` stands
+in for it (1.17% in the block). At the release bars the block fails on that row alone. Flat
+timing, scan shift, the four-state runs and `make targets` pass on it.
 
-- Signed off: the tile `crc_tile`, SIGNOFF PASS in every mode, and PASS at the release bars.
-- The changed block `guntur_crc` (signoff/guntur_crc_eco.toml) passes every check of its whole
-  run but one: SIGNOFF OPEN, 30 checks passed and `ir` open. The open item is the static drop
-  on VDD as sign-off counts it (4.48% against 1.8%), since sign-off charges each tile's whole
-  power to VDD where a tile draws about a fifth of it from VDD. It stands as a tool row in
-  signoff/pending, and the per-rail analysis of `make targets` stands in for it (1.17% in the
-  block). VDD_RX and VSS pass sign-off. At the release bars, which allow no open item, the
-  block fails on that row alone. That release run was made on the working build of commit
-  e308551, whose databases equal release 1.1's; the one in release 1.1's build was stopped to
-  let its record run end within the session, and is not run. Release 1.0's block gives the
-  same verdicts on the same row, its release run included.
-- On the changed block, flat timing passes in every mode at SS and FF, scan shift passes
-  through all eight chains (35,413 flops), the four four-state runs pass and `make targets`
-  passes.
+Release 1.2, power recovery, is in progress and not yet declared. It clocks the registers
+that reload their own value through the kit's clock gate (eco/clock_gating_rtl.patch on
+CLEAR) and lays both levels out again with release 1.1's outlines, pins, pin order, bump
+pattern and grids (runs/guntur_crc_power-recovery.rst). `make signoff` now builds and signs off
+this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
+
+- The gated RTL is proved equal to release 1.1's with each gate read as an enable
+  (`make gate-equiv`), and the locked bench with its new phases passes at both levels.
+- Tile (signoff/crc_tile_gated.toml, commit d44bdd1): SIGNOFF PASS, 28 passed, 15.67 mW
+  against 17.04 mW. Its pin view equals release 1.1's.
+- Block (signoff/guntur_crc_gated.toml, layout of commit 22da7db): 776 hold buffers against
+  1,566 (runs/guntur_crc_hold-buffers.rst). The pin and bump views equal the committed ones.
+  Every slack check passes in sign-off (57 of 57); the whole record run's verdict and the
+  power figure are in runs/guntur_crc_power-recovery.rst where that run ended.
+- Not run yet on the candidate: a clean-checkout `make signoff` and `make release`, and the
+  power table per mode and rail of the new layout.
 
 Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
 tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
@@ -52,8 +56,8 @@ patches in eco/ that make applies to a copy, and `flow/guntur_crc/eco_clear.tcl`
 beside the counters, moves no release cell and routes again only the nets that it touched and
 the neighbours that the router moved (runs/guntur_crc_eco_clear.rst). The changed block has its
 own sign-off configuration (the same locked limits, a frozen table against release 1.0's
-database and goals on what the ECO may change), and it is the one that `make views` hands off;
-its pin and bump views equal release 1.0's.
+database and goals on what the ECO may change), and `make views` hands it off; its pin and bump
+views equal release 1.0's. `make gated-views` hands off release 1.2's candidate instead.
 
 Release 1.0 is commit 6d323ba (runs/release-1.0.rst). Commit 73e9416 then bounded `rst_n`,
 `presetn` and `pwr_rx_good` from the clock edge at the pin in the block's sign-off constraints,
