@@ -102,3 +102,56 @@ The delay chains' extracted delay running above the tree builder's estimate afte
 legalization is the cause of both, and it is not yet mended in the tree itself: the balance
 could place a chain where the legalizer need not spread it, or measure the chain again after
 legalization.
+
+Own checks on the gated layout
+==============================
+
+Run on the layout of commit 22da7db in the working build, beside the block's sign-off:
+
+- Views: ``make gated-views`` built every hand-off view, and the block's pin and bump views and
+  the tile's pin view equal the committed ones.
+- Scan shift: tile 4 chains, 3,721 flops, and block 8 chains, 35,413 flops, pass.
+- Flat timing: FAIL. Results per mode (ns):
+
+  .. code-block:: text
+
+     mode     corner  setup WNS   hold WNS  unconstrained
+     func     SS        -0.0339     0.0213      0
+     func     FF         0.2202    -0.0163      0
+     standby  SS        -0.0130     0.0264    128
+     standby  FF         0.2266    -0.0070    128
+     shift    SS         0.2687    -0.0184      0
+     shift    FF         0.5980    -0.0163      0
+
+  The setup miss at SS runs from the sequencer's ``iso_q`` through a tile's clamp to
+  ``scan_out[3]``: the tap over tile 4 now takes 16 delay buffers, since the tiles' planned
+  advance and their later insertion delay raised every tap's target, so ``iso_q`` launches
+  late. The hold misses at FF run from ``rx_`` into tile 0's input register: flat timing counts
+  the port budgets from a register at the mean arrival of all registers, the tiles' own
+  included, which lies later than the block's reference, and tile 0 sits early against it at
+  FF. In standby the 128 unconstrained endpoints are the channel gates' enable pins, behind
+  the tile's stopped switched clock; the script has no allowance for them yet. None of these
+  shows in the block's own sign-off, which times the tiles through their views.
+- Four-state runs: FAIL. ``reset`` (495 failed checks) and ``standby`` (6,523) report
+  ``scan_out[7]`` unknown from cycle 64: chain 7 now ends at ``u_counters7/clear_q``, which has
+  no reset by design, where release 1.1's ended at a snapshot copy flop with a reset, since the
+  grouped scan order keeps the ungated flops in location order and puts the gate groups where
+  their first flop falls. ``standby`` also reports APB reads unknown or wrong from cycle 6,288,
+  whose cause was not found in this session. The rail runs had not ended when this was
+  written.
+
+Not run on the gated layout: ``make targets`` and the power table per mode and rail
+(``make gated-power-table``), which read the block's sign-off report.
+
+Open
+====
+
+- Flat timing (above): the middle taps' delay chains and the ``rx_`` hold against the flat
+  reference, and an allowance for the gate enables behind the stopped clock in standby.
+- The four-state failures (above). The scan order must end each chain at a flop with a reset.
+- The delay chains' extracted delay above the tree builder's estimate after legalization.
+- The tile's 585 extra hold buffers on scan hops between channel gates: the tile's scan order
+  does not group the flops of a gate yet.
+- Downsizing and threshold recovery after the tree were not tried.
+- The applied configuration copy's gate without its reset term, and the CLEAR flop reloaded
+  while the request is high, pass every bench run (see RTL and function).

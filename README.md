@@ -47,8 +47,14 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   1,566 (runs/guntur_crc_hold-buffers.rst). The pin and bump views equal the committed ones.
   Every slack check passes in sign-off (57 of 57); the whole record run's verdict and the
   power figure are in runs/guntur_crc_power-recovery.rst where that run ended.
-- Not run yet on the candidate: a clean-checkout `make signoff` and `make release`, and the
-  power table per mode and rail of the new layout.
+- Own checks on the candidate: the views and scan shift pass. Flat timing fails (setup
+  -33.9 ps at SS from the sequencer's clamp enable to `scan_out[3]`, hold -16.3 ps at FF on
+  `rx_` into tile 0, and 128 gate enables unconstrained in standby), and the four-state reset
+  and standby runs fail (`scan_out[7]` unknown, since chain 7 now ends at a flop without a
+  reset, and APB reads unknown in standby). Causes and fixes are open in
+  runs/guntur_crc_power-recovery.rst.
+- Not run yet on the candidate: `make targets`, the power table per mode and rail, and a
+  clean-checkout `make signoff` and `make release`.
 
 Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
 tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
