@@ -136,8 +136,11 @@ Run on the layout of commit 22da7db in the working build, beside the block's sig
   ``scan_out[7]`` unknown from cycle 64: chain 7 now ends at ``u_counters7/clear_q``, which has
   no reset by design, where release 1.1's ended at a snapshot copy flop with a reset, since the
   grouped scan order keeps the ungated flops in location order and puts the gate groups where
-  their first flop falls. ``standby`` also reports APB reads unknown or wrong from cycle 6,288,
-  whose cause was not found in this session. The rail runs had not ended when this was
+  their first flop falls. Both runs also find port 7's counters unknown from cycle 1,308, in
+  traffic before any reset or standby, and ``standby`` then reads them unknown over APB. The
+  cause was not found in this session; the bench and the equivalence proof pass on the RTL,
+  so it lies in the gated netlist, in its four-state start or in the bench's reading of it,
+  and it blocks release 1.2 until it is understood. The rail runs had not ended when this was
   written.
 
 Not run on the gated layout: ``make targets`` and the power table per mode and rail
