@@ -138,9 +138,13 @@ Run on the layout of commit 22da7db in the working build, beside the block's sig
   grouped scan order keeps the ungated flops in location order and puts the gate groups where
   their first flop falls. Both runs also find port 7's counters unknown from cycle 1,308, in
   traffic before any reset or standby, and ``standby`` then reads them unknown over APB. The
-  cause was not found in this session; the bench and the equivalence proof pass on the RTL,
-  so it lies in the gated netlist, in its four-state start or in the bench's reading of it,
-  and it blocks release 1.2 until it is understood. The rail runs had not ended when this was
+  first wrong output is tile 7's ``pb_fcs_err`` lane 7, unknown at cycle 1,304, on a frame of
+  channel 6 that starts and ends in one word; the counters take it. The likely cause is the one
+  that row GR-1 of the design review names: a channel's residue is unknown until its first
+  word, and the synthesized logic lets that unknown through where the start value should mask
+  it. This was not confirmed in this session, release 1.1's netlist passes the same run, and
+  it blocks release 1.2 until it is understood. The bench and the equivalence proof pass on
+  the RTL. The rail runs had not ended when this was
   written.
 
 Not run on the gated layout: ``make targets`` and the power table per mode and rail

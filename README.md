@@ -51,7 +51,8 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   -33.9 ps at SS from the sequencer's clamp enable to `scan_out[3]`, hold -16.3 ps at FF on
   `rx_` into tile 0, and 128 gate enables unconstrained in standby), and the four-state reset
   and standby runs fail (`scan_out[7]` unknown, since chain 7 now ends at a flop without a
-  reset, and port 7's counters unknown from cycle 1,308 in traffic, cause not yet found).
+  reset, and tile 7's `pb_fcs_err` unknown at cycle 1,304 on a frame of a channel not yet written,
+  which the counters take; the cause is not confirmed).
   Causes and fixes are open in
   runs/guntur_crc_power-recovery.rst.
 - Not run yet on the candidate: `make targets`, the power table per mode and rail, and a
