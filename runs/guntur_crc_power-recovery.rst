@@ -103,6 +103,49 @@ legalization is the cause of both, and it is not yet mended in the tree itself: 
 could place a chain where the legalizer need not spread it, or measure the chain again after
 legalization.
 
+Sign-off of the block
+=====================
+
+``signoff run signoff/guntur_crc_gated.toml --record`` on the layout of commit 22da7db passes
+every slack check in every mode and corner, and fails ``clocks`` on the port registers' skew:
+
+.. code-block:: text
+
+   FAIL  clocks       22 of 24 items passed
+         fail port_skew/func/SS/clk: 0.075264 ns (at most 0.05), u_edge_west/out_data[130]$_DFF_P_/CLK
+         at 0.5184, mean 0.5937; 385 of 772 port registers over
+
+The west edge column was planned 45 ps before the others (``BLOCK_CLOCK_ADVANCE``) to spare
+hold buffers on ``pt_in_``, and sign-off holds every port register within 50 ps of their mean,
+which the plan did not weigh. The fix is to drop that advance, or to bound it with the east
+column's arrival so that both columns stay within 50 ps of their mean; the ``pt_in_`` hold
+then needs its buffers or a later reference. The tiles' advance does not touch this bar.
+
+``ir`` fails on VDD alone, 4.04% at u_tile4 as sign-off counts it, since it charges each
+tile's whole power to VDD; that is the tool row of releases 1.0 and 1.1, now in signoff/pending
+for this configuration too, and VDD_RX and VSS pass. The per-rail analysis that stands in for
+it (``make targets``) has not been run on this layout.
+
+Sign-off's power check passes and reads the block's own cells at 7.50 mW against 12.10 mW,
+each tile counted with the 15.67 mW of its own run: 132.89 mW in all against release 1.1's
+148.44 mW, 10.5% less, below the goal of 136.5 mW (the goal's own item is judged at the end of
+the run). From the instance list (mW):
+
+====================  ==============  ==============
+Block's own cells     Release 1.1     Gated
+====================  ==============  ==============
+flops                 6.127           2.998
+clock tree            3.975           2.653
+clock gates                           0.038
+other logic           1.647           1.675
+hold buffers          0.353           0.133
+total                 12.103          7.496
+====================  ==============  ==============
+
+The clock tree counts its repeaters, taps, delay and isolation buffers and the tree builder's
+buffers. The tree below the counters' gates and the delay buffers in front of the gate taps
+cost less than the flops' clock pins that no longer toggle.
+
 Own checks on the gated layout
 ==============================
 

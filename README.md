@@ -45,8 +45,12 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   against 17.04 mW. Its pin view equals release 1.1's.
 - Block (signoff/guntur_crc_gated.toml, layout of commit 22da7db): 776 hold buffers against
   1,566 (runs/guntur_crc_hold-buffers.rst). The pin and bump views equal the committed ones.
-  Every slack check passes in sign-off (57 of 57); the whole record run's verdict and the
-  power figure are in runs/guntur_crc_power-recovery.rst where that run ended.
+  Sign-off passes every slack check (57 of 57) and the power check: 132.89 mW on the peak
+  workload against 148.44 mW, 10.5% less, below the goal of 136.5 mW (block's own cells 7.50
+  mW against 12.10). It fails `clocks`: the west edge column's registers, planned 45 ps early
+  to spare hold buffers, sit 75.3 ps from the port registers' mean at SS against 50 ps. `ir`
+  fails on VDD alone (4.04%), the tool row of release 1.1, now pending for this configuration
+  too.
 - Own checks on the candidate: the views and scan shift pass. Flat timing fails (setup
   -33.9 ps at SS from the sequencer's clamp enable to `scan_out[3]`, hold -16.3 ps at FF on
   `rx_` into tile 0, and 128 gate enables unconstrained in standby), and the four-state reset
@@ -81,6 +85,7 @@ guntur_crc_eco; runs/release-1.1.rst); release 1.0's are in runs/release-1.0.rst
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +51.2 / +201.8 ps, standby +51.2 / +201.8 ps, shift +291.7 / +621.2 ps; flat timing: func +53.9 / +217.8 ps, standby +60.3 / +211.2 ps, shift +278.2 / +605.3 ps | runs/crc_tile_signoff.rst, runs/guntur_crc_eco_clear.rst |
 | hold at SS and FF, 8 ps uncertainty | +30.4 / +7.5 ps in every mode | +12.7 / +3.3 ps in every mode; flat timing +20.4 / +3.3 ps in every mode | as above |
 | clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | port registers within 33.6 ps, slew 48.2 ps; clk at 523 ps at SS; 1,558 + 8 hold buffers (2,350 in the first layout); the ECO left the tree as it was but for the eight CLEAR flops | runs/guntur_crc_block-tree.rst, runs/guntur_crc_eco_clear.rst |
+| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 17.04 mW; release 1.2's candidate 15.67 mW | 148.44 mW; release 1.2's candidate 132.89 mW | runs/power_release-1.1.rst, runs/guntur_crc_power-recovery.rst |
 | throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
 | latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | bench `+test=workload` |
 | tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | 24,677 synthesized from the patched RTL, 28,380 placed (release 1.0's 27,924 and the ECO's 456); the plan takes the measured size (guntur-crc specification) | runs/signoff.csv |
