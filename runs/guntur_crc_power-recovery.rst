@@ -106,8 +106,19 @@ legalization.
 Sign-off of the block
 =====================
 
-``signoff run signoff/guntur_crc_gated.toml --record`` on the layout of commit 22da7db passes
-every slack check in every mode and corner, and fails ``clocks`` on the port registers' skew:
+``signoff run signoff/guntur_crc_gated.toml --record`` on the layout of commit 22da7db ends
+SIGNOFF FAIL, 28 passed, failed ``clocks`` and ``ir``. The goals (power 132.89 mW against at
+most 136.5) pass, and so do bench, coverage (99.0% of lines and branches), mutants (96.7%,
+control 100%; a survivor holds ``abort_count_q[31]`` at 0), gatesim, equiv, rtl, drc, lvs,
+levels and every slack check:
+
+.. code-block:: text
+
+   setup SS / FF: func +7.8 / +227.6 ps, standby +7.8 / +227.6 ps, shift +227.6 / +591.1 ps
+   hold  SS / FF: func +18.5 / +3.7 ps, standby +18.5 / +3.7 ps, shift +11.8 / +3.7 ps
+   clock slew 44.2 ps   placed cells 24,237   die 74,961.8 um2
+
+``clocks`` fails on the port registers' skew:
 
 .. code-block:: text
 

@@ -27,4 +27,4 @@ guntur_crc_async-inputs,block,6_final,0.0541,0.000,0.0033,0,0,4216,asynchronous 
 guntur_crc_eco-clear,block,6_final,0.0512,0.000,0.0033,0,0,4260,snapshot CLEAR as an ECO on release 1.0's routed block (e308551); 456 cells added, none moved, 979 nets rerouted; first run missed slew on 78 pins (tapped write-data copies, NAND3x1 on 18 loads), fixed by an own buffer line and a restart buffer; SIGNOFF OPEN on the VDD tool row only; flat func +53.9 ps SS, hold +3.3 ps FF
 guntur_crc_release-1.1,block,6_final,0.0512,0.000,0.0033,0,0,4260,release 1.1 from a clean checkout of 2146902 (CLEAR ECO on release 1.0); databases equal the working build of e308551; changed block SIGNOFF OPEN on the VDD tool row only; tile PASS at the release bars; flat func +53.9 ps SS, hold +3.3 ps FF; block sign-offs run by hand after the views (2d02618)
 crc_tile_gated,tile,6_final,0.0363,0.000,0.0063,0,0,6644,release 1.2 candidate (d44bdd1): clock gating of the channel state and the applied configuration copy; released outline kept (49.5% utilization after placement); SIGNOFF PASS 28; 15.67 mW against 17.04; 2102 hold buffers against 1517 (scan hops between channel gates)
-guntur_crc_gated,block,6_final,0.0082,0.000,0.0040,0,0,4260,release 1.2 candidate (22da7db): clock gating of counters hold copy and open flags; gate taps; hold repaired after global routing; balance at SS and FF; clock ECO to LVT on two delay chains; 776 hold buffers; 132.89 mW; slack passes; FAILS clocks (west column 75.3 ps from the port mean) and ir VDD (tool row); flat timing and four-state runs fail
+guntur_crc_gated,block,6_final,0.0078,0.000,0.0037,0,0,4260,release 1.2 candidate (22da7db): clock gating of counters hold copy and open flags; gate taps; hold repaired after global routing; balance at SS and FF; clock ECO to LVT on two delay chains; 776 hold buffers; 132.89 mW; slack passes; FAILS clocks (west column 75.3 ps from the port mean) and ir VDD (tool row); flat timing and four-state runs fail

@@ -45,7 +45,8 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   against 17.04 mW. Its pin view equals release 1.1's.
 - Block (signoff/guntur_crc_gated.toml, layout of commit 22da7db): 776 hold buffers against
   1,566 (runs/guntur_crc_hold-buffers.rst). The pin and bump views equal the committed ones.
-  Sign-off passes every slack check (57 of 57) and the power check: 132.89 mW on the peak
+  Sign-off: SIGNOFF FAIL, 28 passed. Every slack check (setup +7.8 ps at SS, hold +3.7 ps at
+  FF) and the power goal pass: 132.89 mW on the peak
   workload against 148.44 mW, 10.5% less, below the goal of 136.5 mW (block's own cells 7.50
   mW against 12.10). It fails `clocks`: the west edge column's registers, planned 45 ps early
   to spare hold buffers, sit 75.3 ps from the port registers' mean at SS against 50 ps. `ir`
