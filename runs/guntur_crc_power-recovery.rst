@@ -135,7 +135,10 @@ then needs its buffers or a later reference. The tiles' advance does not touch t
 ``ir`` fails on VDD alone, 4.04% at u_tile4 as sign-off counts it, since it charges each
 tile's whole power to VDD; that is the tool row of releases 1.0 and 1.1, now in signoff/pending
 for this configuration too, and VDD_RX and VSS pass. The per-rail analysis that stands in for
-it (``make targets``) has not been run on this layout.
+it passes on this layout (``make gated-targets``): with each rail's own current, the block
+reads VDD 1.049%, VDD_RX 1.200% and VSS 1.511%, and over both levels at 1.25 times peak power
+VDD 1.668%, VDD_RX 1.920% and VSS 2.289%, against 1.693%, 2.053% and 2.460% on release 1.1's
+layout. The SLVT share is 0.3% in the tile and 0% in the block's own cells.
 
 Sign-off's power check passes and reads the block's own cells at 7.50 mW against 12.10 mW,
 each tile counted with the 15.67 mW of its own run: 132.89 mW in all against release 1.1's
@@ -198,11 +201,10 @@ Run on the layout of commit 22da7db in the working build, beside the block's sig
   word, and the synthesized logic lets that unknown through where the start value should mask
   it. This was not confirmed in this session, release 1.1's netlist passes the same run, and
   it blocks release 1.2 until it is understood. The bench and the equivalence proof pass on
-  the RTL. The rail runs had not ended when this was
-  written.
+  the RTL. The rail runs fail too (``rail`` 3,643 and ``rail_at_fall`` 123 failed checks), and
+  were not looked into.
 
-Not run on the gated layout: ``make targets`` and the power table per mode and rail
-(``make gated-power-table``), which read the block's sign-off report.
+Not run on the gated layout: the power table per mode and rail (``make gated-power-table``).
 
 Open
 ====

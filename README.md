@@ -60,8 +60,11 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   which the counters take; the cause is not confirmed).
   Causes and fixes are open in
   runs/guntur_crc_power-recovery.rst.
-- Not run yet on the candidate: `make targets`, the power table per mode and rail, and a
-  clean-checkout `make signoff` and `make release`.
+- `make targets` passes on the candidate: over both levels at 1.25 times peak power, VDD
+  1.668%, VDD_RX 1.920% and VSS 2.289% with each rail's own current (release 1.1: 1.693%,
+  2.053%, 2.460%).
+- Not run yet on the candidate: the power table per mode and rail, and a clean-checkout
+  `make signoff` and `make release`.
 
 Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
 tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
