@@ -91,7 +91,7 @@ proc build_clock_taps {clock pin_name} {
   dict set trunks east [dict get $trunks [[lindex $tiles end 2] getName]]
 
   dict for {group sinks} $gates {
-    set net [clock_tap $clock gates_$group $sinks [dict get $trunks $group]]
+    clock_tap $clock gates_$group $sinks [dict get $trunks $group]
     utl::info FLW 741 "$clock gate tap $group: [llength $sinks] gates."
   }
 
@@ -286,9 +286,10 @@ proc clock_buffer_prefix {pin} {
 }
 
 # As delays_to_targets, at several corners. Each round inserts, for every pin, the count that
-# brings it closest to its targets at all the balanced corners, from the steps that its last count gave, and then times
-# the design once. A buffer is about 24 ps at SS and 12 ps at FF, while the trunk's wire delay
-# hardly changes, so with both corners a count is the best compromise between them.
+# brings it closest to its targets at all the balanced corners, from the steps that its last
+# count gave, and then times the design once. A buffer is about 24 ps at SS and 12 ps at FF,
+# while the trunk's wire delay hardly changes, so with both corners a count is the best
+# compromise between them.
 proc delays_to_corner_targets {targets clock corners} {
   set total 0
   set added {}

@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
-set block [ord::get_db_block]
 
 # EAST COLUMN DELAY CHAIN
 # On the first extracted layout of the gated block, the BUFx2 chain in front of the east
