@@ -247,18 +247,20 @@ SIGNOFF_LOGS       ?= build/logs
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_CORES      ?= 8
 
-signoff: gated-tile-views gated-tile-pins
+signoff:
+	$(MAKE) gated-tile-views
+	$(MAKE) gated-tile-pins
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/crc_tile_gated.toml --record -j $(SIGNOFF_TILE_CORES) \
 	    > $(SIGNOFF_LOGS)/signoff_crc_tile_gated.log 2>&1 & tile=$$!; \
-	$(MAKE) gated-block-final gated-views; built=$$?; block=1; sims=1; \
+	$(MAKE) gated-block-final && $(MAKE) gated-views; built=$$?; block=1; sims=1; \
 	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile_gated.log; \
 	if test $$built -eq 0; then \
-	  $(MAKE) -k gated-scan-shift gated-fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
+	  $(MAKE) -j 1 -k gated-scan-shift gated-fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
 	  $(SIGNOFF) run signoff/guntur_crc_gated.toml --record -j $(SIGNOFF_CORES); block=$$?; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
-	$(MAKE) -k gated-flat-timing gated-targets gated-power-table; own=$$?; \
+	$(MAKE) -j 1 -k gated-flat-timing gated-targets gated-power-table; own=$$?; \
 	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
@@ -293,7 +295,7 @@ SIGNOFF_1V1_ECO_CORES  ?= 8
 signoff-1.1: tile-views
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/crc_tile.toml --record -j $(SIGNOFF_1V1_TILE_CORES) > $(SIGNOFF_LOGS)/signoff_crc_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
+	$(MAKE) -j 1 block-final eco-final views; built=$$?; block=1; eco=1; sims=1; \
 	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile.log; \
 	if test $$built -eq 0; then \
 	  $(MAKE) -k scan-shift fourstate-final > $(SIGNOFF_LOGS)/simulations.log 2>&1 & sims=$$!; \
@@ -324,6 +326,8 @@ release-1.1:
 # checks on the gated tile and block. Function sign-off and the flow do not depend on each
 # other, so they run side by side. ORFS must run in a serial make, because a parallel one
 # synthesizes twice (one recipe for two outputs) and can start a stage's steps together. The
+# flow's targets run one after another too, since each sub-make checks the same content stamps
+# and two of them side by side race on a stamp's temporary file. The
 # flow's metric reports are not read in CI and are left out.
 CI_JOBS        ?= 5
 CI_TILE_CORES  ?= 4
@@ -338,7 +342,8 @@ ci:
 
 ci-flow:
 	$(MAKE) -j 1 gated-tile-place
-	$(MAKE) gated-early gated-floorplan-check
+	$(MAKE) -j 1 gated-early
+	$(MAKE) -j 1 gated-floorplan-check
 
 clean:
 	rm -rf build/*

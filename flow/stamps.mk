@@ -1,6 +1,7 @@
 # CONTENT STAMPS
 # A stamp holds the digests of a stage's input files and is written again only when one of
-# them changes, so a stage runs again when its inputs' content changes, not their dates.
+# them changes, so a stage runs again when its inputs' content changes, not their dates. The
+# digests go to a file named by the shell's process, so two makes can check one stamp at once.
 
 .PHONY: FORCE
 FORCE:
@@ -9,6 +10,5 @@ FORCE:
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$ && if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
