@@ -78,6 +78,22 @@ proc scan_group_by_clock {insts} {
   return $order
 }
 
+# RESET FLOP LAST
+# A chain's last flop drives its scan-out port in every mode, so it must be one that reset
+# sets, or the port stays unknown after reset. The flop nearest the end whose synthesized
+# name carries an active-low synchronous reset ($_SDFF_PN0_, $_SDFFE_PN1P_ and the like) is
+# moved to the end. The grouped order of the gated layout had ended chain 7 on the CLEAR
+# flop, which has no reset by design.
+proc scan_reset_last {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[regexp {\$_SDFF(C?E)?_PN[01]} [[lindex $order $index] getName]]} {
+      set flop [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  utl::error FLW 979 "No flop with a reset can end a block scan chain."
+}
+
 # OWN FLOPS BY KIND
 set own [dict create]
 foreach inst [$block getInsts] {
@@ -138,6 +154,7 @@ dict for {kind flops} $own {
     set pin_box [$tail getBBox]
     set port_x [lindex [scan_pin_center [$block findBTerm scan_out\[$chain\]]] 0]
     set order [scan_group_by_clock [scan_sweep $share [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $port_x]]
+    set order [scan_reset_last $order]
     set onward [$tail getNet]
     set head [odb::dbNet_create $block scan_chain${chain}_own]
     $tail disconnect
