@@ -111,10 +111,15 @@ dict for {driver loads} $nets {
 
 # UNCONSTRAINED ENDPOINTS
 # A register whose clock pin the mode holds constant (the switched domain in standby) is stopped,
-# not unconstrained, and is counted apart.
+# not unconstrained, and is counted apart. So is an integrated clock gate on such a clock, whose
+# enable is checked against it.
 set stopped_registers {}
 foreach pin [all_registers -clock_pins] {
   if {[sta::pin_sim_logic_value $pin] in {0 1}} { dict set stopped_registers [get_full_name [$pin instance]] 1 }
+}
+foreach cell [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*}] {
+  set pin [$cell find_pin CLK]
+  if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}} { dict set stopped_registers [get_full_name $cell] 1 }
 }
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose

@@ -28,3 +28,12 @@ report = "build/signoff/crc_tile_gated/report.json"
 [[goal]]
 figure = "power_mw"
 max = 136.5
+
+# WEST EDGE COLUMN CLOCKED EARLY
+# The gated flow plans the west edge column 45 ps before the other registers (BLOCK_CLOCK_ADVANCE),
+# so that pt_in_, whose minimum delay is 0 from the mean arrival, keeps hold at FF with one buffer
+# a bit. The column's setup from pt_in_ keeps over 200 ps at SS, and the integration notes give the
+# top the column's early capture edge.
+[[timing.offset]]
+name = ["u_edge_west/*"]
+reason = "the west edge column takes its clock early by plan, for the hold of pt_in_ from the pins"
