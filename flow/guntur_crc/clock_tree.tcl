@@ -1,8 +1,8 @@
 # BLOCK CLOCK TREE
-# Each clock runs from its port in the middle of the north edge along the strip as a chain of
-# repeaters, one above each tile, westward and eastward. Each repeater drives its tile's clock
-# pin and a tap for the block's registers above that tile (counters, fabric, sequencer); the
-# end repeaters also drive a tap for their edge column. The tree builder builds a tree below
+# Each clock runs from its port in the middle of the north edge along the strip, on each side
+# as a balanced tree of repeaters whose last ones each drive a pair of tiles' clock pins and the
+# taps for the block's registers above those tiles (counters, fabric, sequencer); the end pairs
+# also drive a tap for their edge column. The tree builder builds a tree below
 # each tap. Delay buffers in front of each tap and each tile pin then bring every register,
 # the tiles' included, to the latest one's mean arrival at the slow corner.
 
@@ -65,28 +65,51 @@ proc build_clock_taps {clock pin_name} {
   }
 
   # TRUNK
+  # Releases 1.0 and 1.1 keep their chain of repeaters, one above each tile, out from the port.
   set trunks {}
-  set west [lreverse [lmap tile $tiles {expr {[lindex $tile 1] <= $port_x ? $tile : [continue]}}]]
+  set west [lmap tile $tiles {expr {[lindex $tile 1] <= $port_x ? $tile : [continue]}}]
   set east [lmap tile $tiles {expr {[lindex $tile 1] > $port_x ? $tile : [continue]}}]
-  foreach side {west east} {
-    set feed $root
-    foreach tile [set $side] {
-      lassign $tile x0 x1 inst
-      set name [$inst getName]
-      set pin_box [[$inst findITerm $pin_name] getBBox]
-      set repeater [odb::dbInst_create $block $repeater_master ${name}_${pin_name}_repeater]
-      $repeater setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-        [expr {[$pin_box yMax] + round(4.0 * $dbu)}]
-      $repeater setPlacementStatus PLACED
-      set trunk [odb::dbNet_create $block ${name}_${pin_name}_trunk]
-      $trunk setSigType CLOCK
-      [$repeater findITerm A] connect $feed
-      [$repeater findITerm Y] connect $trunk
-      [$inst findITerm $pin_name] connect $trunk
-      dict set trunks $name $trunk
-      set feed $trunk
+  if {![info exists ::env(BLOCK_BALANCED_TRUNK)]} {
+    foreach side {west east} {
+      set feed $root
+      foreach tile [expr {$side eq "west" ? [lreverse $west] : $east}] {
+        lassign $tile x0 x1 inst
+        set name [$inst getName]
+        set pin_box [[$inst findITerm $pin_name] getBBox]
+        set repeater [odb::dbInst_create $block $repeater_master ${name}_${pin_name}_repeater]
+        $repeater setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+          [expr {[$pin_box yMax] + round(4.0 * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        set trunk [odb::dbNet_create $block ${name}_${pin_name}_trunk]
+        $trunk setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $trunk
+        [$inst findITerm $pin_name] connect $trunk
+        dict set trunks $name $trunk
+        set feed $trunk
+      }
     }
+    return [clock_taps_on_trunks $clock $tiles $trunks $groups $gates]
   }
+
+  # BALANCED TRUNK
+  set pin_y [expr {[[[[lindex $tiles 0 2] findITerm $pin_name] getBBox] yMax] + round(4.0 * $dbu)}]
+  set repeater [odb::dbInst_create $block $repeater_master ${clock}_trunk_repeater]
+  $repeater setLocation $port_x $pin_y
+  $repeater setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block ${clock}_trunk]
+  $trunk setSigType CLOCK
+  [$repeater findITerm A] connect $root
+  [$repeater findITerm Y] connect $trunk
+  foreach side {west east} {
+    set trunks [dict merge $trunks [clock_branch $trunk [set $side] $pin_y $pin_name ${clock}_trunk_$side]]
+  }
+  return [clock_taps_on_trunks $clock $tiles $trunks $groups $gates]
+}
+
+# The gate taps and taps of each group, each on the trunk net of its tile, the edge columns on
+# their end tile's. Returns the taps' net names.
+proc clock_taps_on_trunks {clock tiles trunks groups gates} {
   dict set trunks west [dict get $trunks [[lindex $tiles 0 2] getName]]
   dict set trunks east [dict get $trunks [[lindex $tiles end 2] getName]]
 
@@ -103,6 +126,42 @@ proc build_clock_taps {clock pin_name} {
     utl::info FLW 736 "$clock tap $group: [llength $sinks] sinks."
   }
   return $taps
+}
+
+# A balanced trunk for a row of tiles, as an H-tree along the strip: a repeater at the middle of
+# the row drives one at the middle of each half, down to one for each pair, which drives the
+# pair's clock pins. Every tile then sees the same repeaters and the same wire at every corner.
+# A chain of repeaters from the port put the end tiles four repeaters out, and at FF, whose
+# buffers are about twice as fast as at SS and whose wires are not, tile 0 took its clock 40 ps
+# after tile 1 and flat timing missed hold on rx_ there by 16 ps. Returns the net that reaches
+# each tile's pin, by tile name.
+proc clock_branch {feed tiles y pin_name name} {
+  set block [ord::get_db_block]
+  set centres [lmap tile $tiles {
+    set box [[[lindex $tile 2] findITerm $pin_name] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+  }]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_repeater]
+  $repeater setLocation [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2}] $y
+  $repeater setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $feed
+  [$repeater findITerm Y] connect $net
+
+  set trunks {}
+  if {[llength $tiles] <= 2} {
+    foreach tile $tiles {
+      [[lindex $tile 2] findITerm $pin_name] connect $net
+      dict set trunks [[lindex $tile 2] getName] $net
+    }
+    return $trunks
+  }
+  set half [expr {[llength $tiles] / 2}]
+  foreach part {0 1} range [list [list 0 [expr {$half - 1}]] [list $half end]] {
+    set trunks [dict merge $trunks [clock_branch $net [lrange $tiles {*}$range] $y $pin_name ${name}_$part]]
+  }
+  return $trunks
 }
 
 # A tap buffer at the centroid of its sinks, fed from the trunk. Returns its net's name.
