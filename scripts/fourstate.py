@@ -26,6 +26,11 @@ ALWAYS_ON_UNITS = ("u_passthru", "u_iso_clamp", "u_apb_regs", "u_cfg_sync", "u_c
                    "u_pclk_reset_sync", "u_clock_gate")
 SWITCHED = r"(^|\.)u_tile\d+\.(" + "|".join(SWITCHED_UNITS) + r")\."
 COUNTERS = r"(^|\.)u_counters(?P<port>\d+)\.(good|fcs|length|frame|abort)_count_q\b"
+
+# The tile's per-channel residue, length and flags have no reset by design, and silicon powers
+# them up at some 0 or 1. They start at random known values, so a real dependence on them shows
+# as a mismatch against the model rather than as X.
+RANDOM_START = r"^u_channel_state\.(g_chan\[\d+\]\.)?(residue|length|error|fcs32)_q\b"
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 KIT_CELL = re.compile(r"^(\w+_ASAP7_75t)_(R|L|SL)$")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign",
@@ -49,6 +54,8 @@ SELFTESTS = {
     "fcs_err_stuck_low": ("fcs_err_stuck_low", "reset", [], None, r"port \d+ edge \d+: pb_ differs from the model"),
     "abort_stuck_low": ("abort_stuck_low", "reset", [], None, r"wrong number of abort-only words"),
     "valid_unreset": ("valid_unreset", "reset", [], None, r"unknown on a clk-domain control output"),
+    "residue_never_written": ("residue_never_written", "reset", [], None,
+                              r"port \d+ edge \d+: pb_ differs from the model at cycle \d+$"),
     "iso_with_reset": ("iso_with_reset", "reset", [], None, r"tile controls changed out of the wake order"),
     "apb_register_on_rail": ("apb_register_on_rail", "rail", ["+stop_after_down=1"], None, r"APB read wrong"),
     "force_before_clamp": (None, "rail", ["+force_delay=2", "+stop_after_down=1"], None,
@@ -108,6 +115,7 @@ def read_models(directory):
                 "inputs": [port.strip() for declaration in re.finditer(r"^\s*input\s+([^;]+);", body, re.M)
                            for port in declaration.group(1).split(",")],
                 "flop": "altos_dff" in body,
+                "latch": "altos_latch" in body,
             }
     return files, cells
 
@@ -204,37 +212,54 @@ def walk(modules, cells, top):
     return found
 
 
-def rewrite(text, modules, flops):
+def rewrite(text, modules, flops, random_names=()):
     # Kit cells of every threshold map to the RVT models, and flops to the delayed wrappers.
     pieces = []
     last = 0
-    spans = sorted((start, end, celltype) for module in modules.values() for celltype, _, start, end in module)
-    for start, end, celltype in spans:
+    spans = sorted((start, end, celltype, name) for module in modules.values()
+                   for celltype, name, start, end in module)
+    for start, end, celltype, name in spans:
         match = KIT_CELL.match(celltype)
         if not match:
             continue
         model = f"{match.group(1)}_R"
-        pieces += [text[last:start], f"fourstate_{model}" if model in flops else model]
+        if model in flops:
+            model = f"fourstate_random_{model}" if name in random_names else f"fourstate_{model}"
+        pieces += [text[last:start], model]
         last = end
     pieces.append(text[last:])
     return "`timescale 1ns/1ps\n" + "".join(pieces)
 
 
-def flop_wrappers(cells, flops, delay_ns):
+def flop_wrappers(cells, flops, random_models, delay_ns):
     # Every flop output changes a little after its clock edge. Without this the gated clock
     # and any clock buffers add delta cycles, and a flop would capture its neighbour's new value.
     lines = ["`timescale 1ns/1ps"]
-    for name in sorted(flops):
+    wrappers = [(name, False) for name in sorted(flops)] + [(name, True) for name in sorted(random_models)]
+    for name, random_start in wrappers:
         cell = cells[name]
-        lines.append(f"module fourstate_{name} ({', '.join(cell['ports'])});")
+        prefix = "fourstate_random_" if random_start else "fourstate_"
+        lines.append(f"module {prefix}{name} ({', '.join(cell['ports'])});")
         lines += [f"  output {port};" for port in cell["outputs"]]
         lines += [f"  input {port};" for port in cell["inputs"]]
         lines += [f"  wire cell_{port};" for port in cell["outputs"]]
         connections = ", ".join(f".{port}({'cell_' + port if port in cell['outputs'] else port})"
                                 for port in cell["ports"])
         lines.append(f"  {name} flop ({connections});")
-        lines += [f"  assign #{delay_ns} {port} = cell_{port};" for port in cell["outputs"]]
-        lines.append("endmodule")
+        if not random_start:
+            lines += [f"  assign #{delay_ns} {port} = cell_{port};" for port in cell["outputs"]]
+            lines.append("endmodule")
+            continue
+
+        # Until the cell first holds a known value, its X reads as the random value that the
+        # bench draws at the start and at each loss of the rail. An X stored later stays X.
+        output = cell["outputs"][0]
+        lines += ["  reg unwritten = 1'b1;",
+                  "  reg value = 1'b0;",
+                  f"  wire known = cell_{output} === 1'b0 || cell_{output} === 1'b1;",
+                  "  always @(known) if (known) unwritten = 1'b0;",
+                  f"  assign #{delay_ns} {output} = unwritten && !known ? value : cell_{output};",
+                  "endmodule"]
     return "\n".join(lines) + "\n"
 
 
@@ -365,6 +390,15 @@ def mutate(name, tile_text, block_text, extra_switched):
         # The output valid flop loads its own state, so it keeps the unknown of power-up.
         tile_text = edit_instance(tile_text, r"u_rx_output/pb_valid$_SDFF_PP0_",
                                   lambda cell, pins: (cell, {**pins, "D": pins["QN"]}))
+    elif name == "residue_never_written":
+        # Channel 6's residue flops lose their clock, so every frame of the channel merges the
+        # random start value. Release 1.1 names the same flops by one flat index.
+        names = re.findall(r"^\s*\w+_ASAP7_75t_\w+\s+\\(u_channel_state/(?:g_chan\[6\]\.residue_q\[\d+\]"
+                           r"|residue_q\[(?:19[2-9]|2[01]\d|22[0-3])\])\S*)\s", tile_text, re.M)
+        if len(names) != 32:
+            raise Stop(f"mutation: {len(names)} residue flops of channel 6")
+        for flop in names:
+            tile_text = edit_instance(tile_text, flop, lambda cell, pins: (cell, {**pins, "CLK": "1'b0"}))
     elif name == "iso_with_reset":
         # The tile's isolation register loads the sequencer's reset, so isolation opens with the reset.
         reset = find_instance(tile_text, r"pwr_srst_q$_DFF_P_")[1]["D"]
@@ -379,9 +413,19 @@ def mutate(name, tile_text, block_text, extra_switched):
 
 # HOOKS FOR THE BENCH
 
-def hooks(switched, counters, controls, cells):
+def hooks(switched, counters, controls, random_flops, cells, seed):
     lines = [f"localparam integer SWITCHED_CELLS = {len(switched)};",
-             f"localparam integer SWITCHED_FLOPS = {sum(cells[model]['flop'] for _, model in switched)};"]
+             f"localparam integer SWITCHED_FLOPS = {sum(cells[model]['flop'] for _, model in switched)};",
+             f"localparam integer SWITCHED_LATCHES = {sum(cells[model]['latch'] for _, model in switched)};",
+             f"localparam integer RANDOM_FLOPS = {len(random_flops)};", ""]
+
+    lines.append(f"integer random_seed = {seed};")
+    lines.append("task random_start;")
+    lines.append("  begin")
+    for path, _ in random_flops:
+        lines += [f"    {reference(path)}.unwritten = 1'b1;",
+                  f"    {reference(path)}.value = $random(random_seed);"]
+    lines += ["  end", "endtask", ""]
 
     lines.append("task switched_force;")
     lines.append("  begin")
@@ -395,14 +439,18 @@ def hooks(switched, counters, controls, cells):
         lines += [f"    release {reference(path)}.{port};" for port in cells[model]["outputs"]]
     lines += ["  end", "endtask", ""]
 
-    # A change on the kit flop's notifier sets its state to X, which is what the rail
-    # leaves behind when it returns.
+    # A change on the notifier of a kit flop or latch sets its state to X, which is what the
+    # rail leaves behind when it returns. The clock gates' latches are among them.
+    random_paths = {tuple(path) for path, _ in random_flops}
     lines.append("task switched_lose_state;")
     lines.append("  begin")
     for path, model in switched:
-        if cells[model]["flop"]:
-            notifier = f"{reference(path)}.flop.notifier"
+        if cells[model]["flop"] or cells[model]["latch"]:
+            notifier = f"{reference(path)}{'.flop' if cells[model]['flop'] else ''}.notifier"
             lines.append(f"    {notifier} = ({notifier} === 1'b0);")
+        if tuple(path) in random_paths:
+            lines += [f"    {reference(path)}.unwritten = 1'b1;",
+                      f"    {reference(path)}.value = $random(random_seed);"]
     lines += ["  end", "endtask", ""]
 
     ports = sorted(counters)
@@ -596,9 +644,22 @@ def build(args, work, checks, mutation=None):
         raise Stop(f"tile 0's pwr_ registers not found by name: {sorted(controls)}")
     controls = {name: found[0] for name, found in controls.items()}
 
+    random_pattern = re.compile(RANDOM_START)
+    random_flops = [(path, model) for path, model in leaves
+                    if len(path) == 3 and cells[model]["flop"] and random_pattern.search(logical(path[2:]))]
+    per_tile = {}
+    for path, _ in random_flops:
+        per_tile[path[1]] = per_tile.get(path[1], 0) + 1
+    random_models = {model for _, model in random_flops}
+    if any(len(cells[model]["outputs"]) != 1 for model in random_models):
+        raise Stop(f"flops without reset of a kind with more than one output: {sorted(random_models)}")
+
     tiles = {logical(path[1:2]) for path, _ in switched}
     checks.check(len(tiles) == 8 and len(switched) > 0,
                  f"switched logic from {source}: {len(switched)} cells in {len(tiles)} tiles")
+    checks.check(len(per_tile) == 8 and len(set(per_tile.values())) == 1,
+                 f"flops without reset found by name, to start at random values: {len(random_flops)} "
+                 f"in {len(per_tile)} tiles")
     checks.check(sorted(counters) == list(range(8)) and all(len(bits) == 160 for bits in counters.values()),
                  "counter flops found by name: " + ", ".join(f"port {port} {len(bits)}"
                                                            for port, bits in sorted(counters.items())))
@@ -607,17 +668,19 @@ def build(args, work, checks, mutation=None):
 
     with open(os.path.join(work, "switched_cells.txt"), "w") as listing:
         listing.writelines(f"{logical(path[1:])} {model}\n" for path, model in switched)
+    with open(os.path.join(work, "random_flops.txt"), "w") as listing:
+        listing.writelines(f"{logical(path[1:])} {model}\n" for path, model in random_flops)
     with open(os.path.join(work, "counter_flops.txt"), "w") as listing:
         listing.writelines(f"{logical(path[1:])} {model}\n"
                            for bits in counters.values() for path, model in bits)
     with open(os.path.join(work, "block.v"), "w") as netlist:
         netlist.write(rewrite(block_text, block, flops))
     with open(os.path.join(work, "tile.v"), "w") as netlist:
-        netlist.write(rewrite(tile_text, tile, flops))
+        netlist.write(rewrite(tile_text, tile, flops, {path[-1] for path, _ in random_flops}))
     with open(os.path.join(work, "fourstate_cells.v"), "w") as wrappers:
-        wrappers.write(flop_wrappers(cells, flops, args.clock_to_output))
+        wrappers.write(flop_wrappers(cells, flops, random_models, args.clock_to_output))
     with open(os.path.join(work, "fourstate_hooks.vh"), "w") as include:
-        include.write(hooks(switched, counters, controls, cells))
+        include.write(hooks(switched, counters, controls, random_flops, cells, args.seed))
     lengths = write_frames(work, args.seed)
     print(f"{checks.label}frames from the reference model: {lengths[0]} and {lengths[1]} cycles per port", flush=True)
 

@@ -114,8 +114,13 @@ module fourstate_port #(
           || (expected_valid && pb_chan !== expected[67:64])
           || (data_compared && pb_data !== expected[63:0])) begin
         if (errors < 8) begin
-          $display("FAIL port %0d edge %0d: pb_ differs from the model at cycle %0d", PORT,
-                   position - sets[2 * set_index], cycle);
+          if (^{pb_valid, flags, pb_chan, pb_data} === 1'bx) begin
+            $display("FAIL port %0d edge %0d: pb_ differs from the model at cycle %0d, with unknown bits",
+                     PORT, position - sets[2 * set_index], cycle);
+          end else begin
+            $display("FAIL port %0d edge %0d: pb_ differs from the model at cycle %0d", PORT,
+                     position - sets[2 * set_index], cycle);
+          end
           $display("NOTE   seen     valid %b abort %b chan %h lanes %b sof %b eof %b fcs %b len %b frame %b data %h",
                    pb_valid, pb_abort, pb_chan, pb_lane_valid, pb_sof, pb_eof, pb_fcs_err, pb_len_err,
                    pb_frame_err, pb_data);

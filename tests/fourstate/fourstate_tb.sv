@@ -104,8 +104,12 @@ module fourstate_tb;
     .scan_out       (scan_out)
   );
 
-  // Forces, state loss and counter watch, generated from the netlist
+  // Forces, state loss, random start values and counter watch, generated from the netlist
   `include "fourstate_hooks.vh"
+
+  initial begin
+    random_start;
+  end
 
   // PORTS
   reg          start = 1'b0;
@@ -652,8 +656,8 @@ module fourstate_tb;
     if (!$value$plusargs("stop_after_down=%d", stop_after_down)) begin
       stop_after_down = 0;
     end
-    $display("NOTE %0s run, %0d switched cells (%0d flops) forced, %0d counter flops watched",
-             test, SWITCHED_CELLS, SWITCHED_FLOPS, COUNTER_FLOPS);
+    $display("NOTE %0s run, %0d switched cells (%0d flops, %0d latches) forced, %0d flops without reset at random values, %0d counter flops watched",
+             test, SWITCHED_CELLS, SWITCHED_FLOPS, SWITCHED_LATCHES, RANDOM_FLOPS, COUNTER_FLOPS);
 
     // BRING-UP
     reset_both;
