@@ -260,7 +260,11 @@ in runs/.
        SOF value or is aborted, so the old contents are never read. The specification now
        says so.
      - The equivalence proof with each gate read as an enable (``make gate-equiv``).
-       ``test=resets``, ``test=standby``, the four-state runs of the final netlists.
+       ``test=resets``, ``test=standby``, the four-state runs of the final netlists. In
+       those runs the channels' residue, length and flags start at random known values, as
+       in silicon: left unknown, a never-written residue came out of the synthesized frame
+       check of the gated tile as an unknown ``pb_fcs_err``, although every 0 or 1 value
+       gives 0 there.
    * - GR-2
      - medium
      - Gated registers in the tile arrive later than ungated ones (about 34 ps at SS for 50

@@ -641,7 +641,14 @@ is the end tiles' registers, about 509 ps for clk and 423 ps for pclk. The middl
 tiles take up to 11 delay buffers. Because each tile and its tap hang on the same repeater,
 the paths between a tile and the counters above it share the trunk up to that repeater.
 
-Release 1.2 changes the tree in three ways, each set in the gated block's configuration:
+Release 1.2 changes the tree in four ways, each set in the gated block's configuration:
+
+- Trunk. The chain of repeaters is replaced by an H-tree along the strip: a repeater at the
+  port drives one at the middle of each side's four tiles, which drives one at the middle of
+  each pair, which drives the pair's clock pins, their taps and gate taps, and at the ends the
+  column taps. Every tile pin then lies three repeaters and the same wire from the port. With
+  the chain, the end tiles were four repeaters out, and at FF, whose buffers are about twice
+  as fast as at SS and whose wires are not, tile 0 took its clock about 40 ps after tile 1.
 
 - Gates. The counters' clock gates of each span hang on a gate tap beside the span's tap,
   balanced as a tap, and the earlier gates of a tap are trimmed to its latest. The tree
