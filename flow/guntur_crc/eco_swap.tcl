@@ -34,6 +34,14 @@ foreach index {0 1 2 3 4} {
   swap_to_lvt clk_tap_u_tile3_buffer_A_delay${index}???? "the tap over tile 3 (buffer $index)"
 }
 
+# TILE 7'S CLOCK PIN
+# On the balanced-trunk layout (commit 62378d7) the buffer in front of tile 7's clock pin, a
+# BUFx2 that drives the wire to the pin, took 48 ps at FF, and tile 7 took its clock about
+# 10 ps after tile 6. Hold from rx_ into tile 7 then kept 5 ps at FF on only a few bits in the
+# block and missed by 9.6 ps in flat timing. The buffer takes its LVT twin: in the extracted
+# timing every rx_ bit of tile 7 keeps over 5 ps at FF, and no other endpoint falls below it.
+swap_to_lvt u_tile7_clk_isolation* "tile 7's clock pin"
+
 # ISOLATION ENABLE TO THE SCAN OUTPUTS
 # The power sequencer's iso_q sits under the tap over tile 4 and launches about 15 ps after
 # the reference register at SS, and its enable crosses the strip to the clamps in front of
