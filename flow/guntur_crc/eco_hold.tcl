@@ -25,8 +25,11 @@ set endpoints {
   counters4_sof BUFx2_ASAP7_75t_R   {u_counters4/word_sof_q[0]$_DFF_P_/SI}
   counters3_open BUFx2_ASAP7_75t_R  {u_counters3/open_q[8]$_SDFFE_PN0P_/SI}
 }
+set before [dict create]
+foreach cell [$block getInsts] {
+  dict set before [$cell getName] 1
+}
 set touched {}
-set added {}
 foreach {name master pins} $endpoints {
   set loads [get_pins $pins]
   if {[llength $loads] != [llength $pins]} {
@@ -34,10 +37,20 @@ foreach {name master pins} $endpoints {
   }
   lappend touched [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
   insert_buffer -buffer_cell $master -load_pins $loads -buffer_name eco_${name}_hold -net_name eco_${name}_hold_net
-  lappend touched eco_${name}_hold_net
-  lappend added eco_${name}_hold
+  lappend touched [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
 }
 global_connect
+
+# The tool appends a number to the new names, so the new cells are found by difference.
+set added {}
+foreach cell [$block getInsts] {
+  if {![dict exists $before [$cell getName]]} {
+    lappend added [$cell getName]
+  }
+}
+if {[llength $added] != [llength $endpoints] / 3} {
+  utl::error FLW 792 "ECO: [llength $added] new cells, against [expr {[llength $endpoints] / 3}] endpoints."
+}
 
 # PLACEMENT
 # Every other cell is locked, so the legalizer moves only the new ones.
