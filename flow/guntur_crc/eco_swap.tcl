@@ -39,8 +39,25 @@ foreach index {0 1 2 3 4} {
 # BUFx2 that drives the wire to the pin, took 48 ps at FF, and tile 7 took its clock about
 # 10 ps after tile 6. Hold from rx_ into tile 7 then kept 5 ps at FF on only a few bits in the
 # block and missed by 9.6 ps in flat timing. The buffer takes its LVT twin: in the extracted
-# timing every rx_ bit of tile 7 keeps over 5 ps at FF, and no other endpoint falls below it.
+# timing every rx_ bit of tile 7 then keeps over 5 ps at FF.
 swap_to_lvt u_tile7_clk_isolation* "tile 7's clock pin"
+
+# PCLK RESET SYNCHRONIZER AND PWR_RX_GOOD
+# On the same layout, in shift mode at FF, the removal of presetn at the pclk reset
+# synchronizer missed by 9.1 ps and the hold of pwr_rx_good at its first synchronizer stage by
+# 1.2 ps. The pclk tap over tile 3, which clocks the reset synchronizer, takes the LVT twin of
+# its isolation buffer and first two delay buffers, which brings it about 11 ps earlier at FF,
+# and the first stage takes the LVT flop, whose hold time is shorter. In the extracted timing
+# the two read +1.5 and +0.3 ps, and no other endpoint falls below +1.1 ps in any mode.
+swap_to_lvt pclk_tap_u_tile3_buffer_A_isolation* "the pclk tap over tile 3"
+foreach index {0 1} {
+  swap_to_lvt pclk_tap_u_tile3_buffer_A_delay${index}???? "the pclk tap over tile 3 (buffer $index)"
+}
+set first_stage [[ord::get_db_block] findInst {u_power_seq/u_good_sync/meta_q$_DFF_P_}]
+if {$first_stage eq "NULL" || [[$first_stage getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
+  utl::error FLW 793 "ECO: no RVT first stage of the pwr_rx_good synchronizer."
+}
+$first_stage swapMaster [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
 
 # ISOLATION ENABLE TO THE SCAN OUTPUTS
 # The power sequencer's iso_q sits under the tap over tile 4 and launches about 15 ps after

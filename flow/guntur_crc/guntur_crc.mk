@@ -38,17 +38,15 @@ block-final: $(BLOCK_RESULTS)/6_final.gds
 # extracted wires, the other applies them to the router's database.
 BLOCK_ECO ?= flow/guntur_crc/eco_slew.tcl
 
-# A later layout's own cell swaps and delay cells on the router's database, after the first
-# (empty: none)
+# A later layout's own cell swaps on the router's database, after the first (empty: none)
 BLOCK_SWAP_ECO ?=
-BLOCK_HOLD_ECO ?=
 
 BLOCK_STAMPS = $(BLOCK_WORK)/stamps
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk $(BLOCK_EXTRA_CONFIG)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))
-$(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(BLOCK_ECO) $(BLOCK_SWAP_ECO) $(BLOCK_HOLD_ECO) \
+$(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(BLOCK_ECO) $(BLOCK_SWAP_ECO) \
 	$(TILE_VIEWS)/crc_tile.gds))
 
 # The tile's views are built first where the tile flow makes them.
@@ -83,7 +81,6 @@ $(BLOCK_RESULTS)/6_final.gds: $(BLOCK_RESULTS)/5_2_route.odb $(BLOCK_STAMPS)/fin
 	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco ECO_STEP=analyse)
 	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco_apply ECO_STEP=apply)
 	$(if $(BLOCK_SWAP_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_SWAP_ECO) RUN_LOG_NAME_STEM=5_2_eco_swap)
-	$(if $(BLOCK_HOLD_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_HOLD_ECO) RUN_LOG_NAME_STEM=5_2_eco_hold)
 	$(BLOCK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 block-check:
