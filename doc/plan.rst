@@ -659,7 +659,9 @@ Release 1.2 changes the tree in four ways, each set in the gated block's configu
   late at FF, and the line inputs short of hold there.
 - Advances. The west edge column's registers are planned 45 ps and the tiles' 30 ps before
   the others, since their inputs from the pins have a minimum delay of 0 from the mean
-  arrival, while their setup keeps over 200 ps and 100 ps at SS.
+  arrival, while their setup keeps over 200 ps and 100 ps at SS. Sign-off holds the port
+  registers within 50 ps of the mean arrival, so its configuration lists the west column as
+  registers clocked apart for pin timing, with that reason.
 
 Hold is then repaired after global routing, on its parasitics, and not after the tree.
 
