@@ -8,7 +8,7 @@ kit has no enable flop. Release 1.2's candidate clocks them through the kit's in
 gate and lays both levels out again from the patched RTL, with the same outlines, pins, pin
 order, bump pattern and grids (guntur-crc specification, sections Clock gating and Power
 recovery). The figures below come from the working build of commits d44bdd1 (tile) and
-22da7db (block).
+22da7db (block, first layout), and the section Second block layout from commit ac2a772.
 
 RTL and function
 ================
@@ -206,15 +206,172 @@ Run on the layout of commit 22da7db in the working build, beside the block's sig
 
 Not run on the gated layout: the power table per mode and rail (``make gated-power-table``).
 
+Second block layout
+===================
+
+The first layout's misses were mended at their causes and the block was laid out again from
+the same tile views and RTL, in the working build of commits 62378d7 to ac2a772. Every figure
+below comes from that build.
+
+Clock trunk
+-----------
+
+The trunk's chain of repeaters put the end tiles four repeaters out from the port. At FF a
+BUFx2 is about half as slow as at SS while the trunk's wires are not, so no count of delay
+buffers could balance the tile pins at both corners: after the balance the pins still spread
+over 26 ps at FF in the tree builder's estimate, tile 0 the latest, and the extracted layout
+put tile 0 about 40 ps after tile 1. Hold on ``rx_`` into tile 0 then missed in flat timing,
+and the many tile arcs that start late at FF took hold buffers in the block (``pb_`` into the
+counters, ``pt_out_`` into the east column).
+
+The gated block now builds an H-tree along the strip (``BLOCK_BALANCED_TRUNK``,
+``flow/guntur_crc/clock_tree.tcl``): a repeater at the port, one at the middle of each side's
+four tiles and one at the middle of each pair, which drives the pair's clock pins and taps.
+Every tile pin lies three repeaters and the same wire from the port. Releases 1.0 and 1.1 keep
+the chain. From the same placement:
+
+==============================  ===============  ===============
+Global route (5_1_grt)          Chain            H-tree
+==============================  ===============  ===============
+hold buffers                    783              520
+hold WNS, TNS                   -57 ps, -7.55 ns +10 ps, 0
+setup WNS                       +6 ps            +16 ps
+tile pins at FF after balance   152 to 178 ps    180 to 190 ps
+delay buffers at tile pins      25               9
+==============================  ===============  ===============
+
+The chain run was stopped in detailed routing. The routed H-tree layout holds 516 hold buffers
+(384 of them on ``pt_in_`` into the west column, 71 on the counters' scan inputs) and 280 delay
+buffers, against 776 and 419 on the first layout and 1,566 in release 1.1. None is left on
+``pb_`` into the counters or on ``pt_out_`` into the east column.
+
+Scan order
+----------
+
+Each chain with own flops now ends on a flop whose synthesized name carries an active-low
+synchronous reset (``flow/guntur_crc/scan_stitch.tcl``). Chain 7 ends at
+``u_counters7/request_q``, which ``presetn`` clears, chain 5 at the sequencer's ``srst_q`` and
+chain 6 at the east column's ``out_valid``.
+
+ECO on the routed database
+--------------------------
+
+The extracted H-tree layout, timed in each mode with sign-off's constraints (OpenSTA with the
+block's SPEF and the tile's views, scripts kept outside the repository), kept +79.6 ps of setup
+at SS and missed hold at FF on a few paths from the pins, which the repair at global route had
+met on its estimate. The swaps of ``eco_swap.tcl`` mend them without moving a cell or a wire:
+
+- the buffer in front of tile 7's clock pin, a BUFx2 that drives the wire to the pin and took
+  48 ps at FF, so that tile 7 took its clock about 10 ps after tile 6,
+- the pclk tap over tile 3, which clocks the pclk reset synchronizer (its isolation buffer and
+  first two delay buffers), and the first stage of the ``pwr_rx_good`` synchronizer,
+- every RVT cell on the paths from the sequencer's ``iso_q`` to the scan outputs (12 cells,
+  for the flat setup miss of the first layout).
+
+Each takes its LVT twin. The swaps of the first layout (the east column's chain and the tap
+over tile 3) still serve: undone, hold in shift mode reads -15.9 ps at SS.
+
+==============================  ===========  ===========
+Worst hold (ps), what-if        Before       After
+==============================  ===========  ===========
+FF, func and standby            -0.41        +1.29
+FF, shift                       -9.10        +0.28
+SS, every mode                  +1.15        +1.15
+==============================  ===========  ===========
+
+A routed ECO that put a delay cell in front of six endpoints, for 5 ps of margin at FF, was
+tried and withdrawn: after the new cells were legalized and their nets routed again, the
+detailed router still held 314 markers after two passes over the whole die (commit b060bf8).
+
+Sign-off of the second layout
+-----------------------------
+
+``signoff run signoff/guntur_crc_gated.toml --record`` on the layout of commit ac2a772 ends
+SIGNOFF OPEN, 29 passed, open ``ir`` alone: VDD reads 4.04% as sign-off counts it, the tool row
+of release 1.1 (signoff/pending), tried again with sign-off 1.6d, while VDD_RX reads 1.52% and
+VSS 1.46%. The goals pass (power 132.71 mW against at most 136.5, die 74,962 um2), and so do
+bench, coverage (99.0% of lines, 99.1% of branches), mutants (96.7%, control 100%), gatesim,
+equiv, rtl, drc, lvs, crossings and levels. ``clocks`` passes with the west edge column listed
+under ``[[timing.offset]]`` (registers clocked apart for pin timing, with the reason in the
+configuration); the east column is then the farthest port register, 49.4 ps from the mean at
+SS against 50.
+
+.. code-block:: text
+
+   setup SS / FF: func +79.6 / +225.9 ps, standby +79.6 / +225.9 ps, shift +260.6 / +593.0 ps
+   hold  SS / FF: func +1.2 / +1.3 ps, standby +1.2 / +1.3 ps, shift +1.2 / +0.3 ps
+   IR VDD 4.04% as counted (tool row), VDD_RX and VSS pass
+
+From the instance list (mW), with each tile counted at 15.67 mW as in sign-off:
+
+====================  ==============  ==============  ==============
+Block's own cells     Release 1.1     First layout    Second layout
+====================  ==============  ==============  ==============
+flops                 6.127           2.998           2.971
+clock tree            3.975           2.653           2.454
+clock gates                           0.038           0.038
+other logic           1.647           1.675           1.749
+hold buffers          0.353           0.133           0.098
+total                 12.103          7.496           7.310
+====================  ==============  ==============  ==============
+
+Own checks on the second layout
+-------------------------------
+
+Run in the working build beside the block's sign-off:
+
+- Views: ``make gated-views`` passes, so the block's pin and bump views and the tile's pin view
+  equal the committed ones.
+- Scan shift: tile 4 chains, 3,721 flops, and block 8 chains, 35,413 flops, pass.
+- Four-state runs: ``reset``, ``standby``, ``rail`` and ``rail_at_fall`` pass with 0 failed
+  checks (433 s, 1,303 s, 987 s and 381 s). The runs now start the tile's 800 channel flops a
+  tile, which have no reset, at random known values and draw new ones at each loss of the rail,
+  and the clock gates' latches lose their state with the rail (``scripts/fourstate.py``). On
+  the first layout's netlists tile 7's ``pb_fcs_err`` lane 7 went unknown at cycle 1,304 from a
+  never-written residue: the synthesized frame check joins the residue's terms in an AO221
+  whose inputs are ``a`` and ``not a``, which simulates as unknown, while 3,000 random values
+  of the 33 unknown inputs all gave 0. Release 1.1's netlist is free of that structure by
+  chance. With the random start, the first layout's runs kept only the ``scan_out[7]``
+  failures, release 1.1's netlists pass all four, and the new self-test
+  ``residue_never_written`` (channel 6's residue flops without a clock) is caught, 13 of 13.
+- Flat timing: FAIL on hold at FF by up to 3.8 ps, from ``rx_`` into tiles 4 and 5. Per mode
+  (ns):
+
+  .. code-block:: text
+
+     mode     corner  setup WNS   hold WNS  setup TNS   hold TNS  unconstr.  stopped
+     func     SS         0.0374     0.0012     0.0000     0.0000          0        0
+     func     FF         0.2327    -0.0038     0.0000    -0.0396          0        0
+     standby  SS         0.0721     0.0012     0.0000     0.0000          0    48968
+     standby  FF         0.2329    -0.0013     0.0000    -0.0013          0    48968
+     shift    SS         0.2753     0.0002     0.0000     0.0000          0        0
+     shift    FF         0.5862    -0.0038     0.0000    -0.0396          0        0
+
+  The block keeps 5.8 ps on the same bits, timed through the tile's fast view, whose hold
+  arcs are about 10 ps optimistic against the tile's own registers (integration notes, Known
+  limits). The setup miss from ``iso_q`` (-33.9 ps on the first layout) is gone, and the gate
+  enables behind the stopped switched clock are counted as stopped in standby.
+- ``make gated-targets`` passes: with each rail's own current the block reads VDD 1.037%,
+  VDD_RX 1.200% and VSS 1.429%, and over both levels at 1.25 times peak power VDD 1.665%,
+  VDD_RX 1.920% and VSS 2.288% (first layout: 1.668%, 1.920%, 2.289%; release 1.1: 1.693%,
+  2.053%, 2.460%). The SLVT share is 0.3% in the tile and 0% in the block's own cells.
+
 Open
 ====
 
-- Flat timing (above): the middle taps' delay chains and the ``rx_`` hold against the flat
-  reference, and an allowance for the gate enables behind the stopped clock in standby.
-- The four-state failures (above). The scan order must end each chain at a flop with a reset.
-- The delay chains' extracted delay above the tree builder's estimate after legalization.
+- Flat timing misses hold at FF by up to 3.8 ps on ``rx_`` into tiles 4 and 5. The block's
+  repair reads those bits through the tile's fast view; a hold margin of about 10 ps on
+  ``rx_`` in the block's repair, or an earlier pin buffer for the middle tiles as for tile 7,
+  would cover the view's optimism.
+- The block's hold at FF keeps only 0.3 ps in shift mode (``pwr_rx_good`` into its first
+  synchronizer stage) and 1.3 ps in func; a routed ECO for a 5 ps margin did not converge in
+  the detailed router (above).
+- ``ir`` on VDD stays the tool row (4.04% as counted), tried again with sign-off 1.6d.
+- No clean-checkout ``make signoff`` or ``make release`` of release 1.2 has run; the figures
+  here come from the working build.
 - The tile's 585 extra hold buffers on scan hops between channel gates: the tile's scan order
   does not group the flops of a gate yet.
 - Downsizing and threshold recovery after the tree were not tried.
+- The power table per mode and rail on the gated layout (``make gated-power-table``): @POWERTABLE@
 - The applied configuration copy's gate without its reset term, and the CLEAR flop reloaded
   while the request is high, pass every bench run (see RTL and function).

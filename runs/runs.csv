@@ -28,3 +28,6 @@ guntur_crc_eco-clear,block,6_final,0.0512,0.000,0.0033,0,0,4260,snapshot CLEAR a
 guntur_crc_release-1.1,block,6_final,0.0512,0.000,0.0033,0,0,4260,release 1.1 from a clean checkout of 2146902 (CLEAR ECO on release 1.0); databases equal the working build of e308551; changed block SIGNOFF OPEN on the VDD tool row only; tile PASS at the release bars; flat func +53.9 ps SS, hold +3.3 ps FF; block sign-offs run by hand after the views (2d02618)
 crc_tile_gated,tile,6_final,0.0363,0.000,0.0063,0,0,6644,release 1.2 candidate (d44bdd1): clock gating of the channel state and the applied configuration copy; released outline kept (49.5% utilization after placement); SIGNOFF PASS 28; 15.67 mW against 17.04; 2102 hold buffers against 1517 (scan hops between channel gates)
 guntur_crc_gated,block,6_final,0.0078,0.000,0.0037,0,0,4260,release 1.2 candidate (22da7db): clock gating of counters hold copy and open flags; gate taps; hold repaired after global routing; balance at SS and FF; clock ECO to LVT on two delay chains; 776 hold buffers; 132.89 mW; slack passes; FAILS clocks (west column 75.3 ps from the port mean) and ir VDD (tool row); flat timing and four-state runs fail
+guntur_crc_gated_chain,block,5_1_grt,0.006,0.000,-0.057,0,,,release 1.2 candidate from the placement of 1d64292 with the chain trunk: 783 hold buffers and hold missed at global route; stopped in detailed routing
+guntur_crc_gated_trunk,block,5_1_grt,0.016,0.000,0.010,0,,,same placement with the balanced trunk (62378d7): 520 hold buffers; tile pins within 10 ps at FF in the tree builder's estimate
+guntur_crc_gated_trunk,block,6_final,0.0796,0.000,0.0003,0,0,3843,release 1.2 candidate second layout (ac2a772): balanced trunk; reset flop at each chain end; ECO swaps to LVT (tile 7 pin buffer; pclk tap over tile 3; pwr_rx_good first stage; iso_q to scan outputs); 516 hold buffers; 132.71 mW; SIGNOFF OPEN 29 (ir VDD tool row); flat hold -3.8 ps at FF on rx_ into tiles 4 and 5; four-state and scan shift pass

@@ -43,28 +43,29 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   (`make gate-equiv`), and the locked bench with its new phases passes at both levels.
 - Tile (signoff/crc_tile_gated.toml, commit d44bdd1): SIGNOFF PASS, 28 passed, 15.67 mW
   against 17.04 mW. Its pin view equals release 1.1's.
-- Block (signoff/guntur_crc_gated.toml, layout of commit 22da7db): 776 hold buffers against
-  1,566 (runs/guntur_crc_hold-buffers.rst). The pin and bump views equal the committed ones.
-  Sign-off: SIGNOFF FAIL, 28 passed. Every slack check (setup +7.8 ps at SS, hold +3.7 ps at
-  FF) and the power goal pass: 132.89 mW on the peak
-  workload against 148.44 mW, 10.5% less, below the goal of 136.5 mW (block's own cells 7.50
-  mW against 12.10). It fails `clocks`: the west edge column's registers, planned 45 ps early
-  to spare hold buffers, sit 75.3 ps from the port registers' mean at SS against 50 ps. `ir`
-  fails on VDD alone (4.04%), the tool row of release 1.1, now pending for this configuration
-  too.
-- Own checks on the candidate: the views and scan shift pass. Flat timing fails (setup
-  -33.9 ps at SS from the sequencer's clamp enable to `scan_out[3]`, hold -16.3 ps at FF on
-  `rx_` into tile 0, and 128 gate enables unconstrained in standby), and the four-state reset
-  and standby runs fail (`scan_out[7]` unknown, since chain 7 now ends at a flop without a
-  reset, and tile 7's `pb_fcs_err` unknown at cycle 1,304 on a frame of a channel not yet written,
-  which the counters take; the cause is not confirmed).
-  Causes and fixes are open in
-  runs/guntur_crc_power-recovery.rst.
-- `make targets` passes on the candidate: over both levels at 1.25 times peak power, VDD
-  1.668%, VDD_RX 1.920% and VSS 2.289% with each rail's own current (release 1.1: 1.693%,
+- Block (signoff/guntur_crc_gated.toml), second layout, working build of commit ac2a772
+  (runs/guntur_crc_power-recovery.rst, section Second block layout). The clock trunk is now an
+  H-tree along the strip, each chain ends on a flop with a reset, and a scripted ECO on the
+  routed database gives 30 cells on clock and timing paths and 85 slew-limited drivers their LVT twins. 516 hold buffers against 1,566 in
+  release 1.1 (the goal was at most 783). The pin and bump views and the tile's pin view equal
+  the committed ones. Sign-off: SIGNOFF OPEN, 29 passed, open `ir` alone. Setup SS / FF: func +79.6 / +225.9 ps, shift +260.6 / +593.0 ps; hold: func +1.2 / +1.3 ps, shift +1.2 / +0.3 ps, TNS 0, standby as func. `clocks` passes with
+  the west edge column, planned 45 ps early for the hold of `pt_in_`, listed as registers
+  clocked apart for pin timing. `ir` stays open on VDD alone (4.04% as sign-off counts it),
+  the tool row of release 1.1, tried again with sign-off 1.6d.
+- Power on the peak workload, as sign-off reads it: 132.71 mW against 148.44 mW in release
+  1.1, below the goal of 136.5 mW. The block's own cells draw 7.31 mW against 12.10 mW.
+- Own checks on the second layout: scan shift and the four four-state runs pass (the runs
+  now start the tiles' channel flops, which have no reset, at random known values, since the
+  synthesized frame check simulates a never-written residue as unknown where every value
+  gives a known result). Flat timing fails on hold at FF by up to 3.8 ps, from `rx_` into
+  tiles 4 and 5, which the block times through the tile's fast view with about 6 ps to spare.
+  Setup passes in every mode (+37.4 ps at SS).
+- `make targets` passes on the second layout: over both levels at 1.25 times peak power, VDD
+  1.665%, VDD_RX 1.920% and VSS 2.288% with each rail's own current (release 1.1: 1.693%,
   2.053%, 2.460%).
-- Not run yet on the candidate: the power table per mode and rail, and a clean-checkout
-  `make signoff` and `make release`.
+- Not run yet: a clean-checkout `make signoff` and `make release`, the tile's scan order by
+  clock gate (its 2,102 hold buffers, 585 more than release 1.1's, sit largely on scan hops
+  between channel gates), and downsizing and threshold recovery after the tree.
 
 Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
 tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
