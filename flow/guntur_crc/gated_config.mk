@@ -12,11 +12,12 @@ export BLOCK_REPAIR_AT_GRT    = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # CLOCK BALANCE
-# The trunk is balanced (an H-tree along the strip), and the tree is balanced at SS and FF,
-# where the delay buffers are about half as slow and the trunk's wires are not. The west edge column and the tiles take their clock early. Their
-# inputs from the pins (pt_in_ and rx_) have a minimum delay of 0 from the mean arrival and took
-# about 1,480 hold buffers in release 1.0, while their setup keeps over 200 ps and 100 ps at
-# SS, and the tiles' outputs keep 50 ps of hold at FF.
+# The trunk is an H-tree along the strip, and the tree is balanced at SS and FF, where the
+# delay buffers are about half as slow and the trunk's wires are not. The west edge column
+# and the tiles take their clock early. Their inputs from the pins (pt_in_ and rx_) have a
+# minimum delay of 0 from the mean arrival and took about 1,480 hold buffers in release 1.0,
+# while their setup keeps over 200 ps and 100 ps at SS, and the tiles' outputs keep 50 ps of
+# hold at FF.
 export BLOCK_BALANCE_FAST  = 1
 export BLOCK_BALANCED_TRUNK = 1
 export BLOCK_CLOCK_ADVANCE = clk_tap_west_buffer/A 45 u_tile*/clk 30
