@@ -230,15 +230,15 @@ four tiles and one at the middle of each pair, which drives the pair's clock pin
 Every tile pin lies three repeaters and the same wire from the port. Releases 1.0 and 1.1 keep
 the chain. From the same placement:
 
-==============================  ===============  ===============
-Global route (5_1_grt)          Chain            H-tree
-==============================  ===============  ===============
-hold buffers                    783              520
-hold WNS, TNS                   -57 ps, -7.55 ns +10 ps, 0
-setup WNS                       +6 ps            +16 ps
-tile pins at FF after balance   152 to 178 ps    180 to 190 ps
-delay buffers at tile pins      25               9
-==============================  ===============  ===============
+==============================  ================  ================
+Global route (5_1_grt)          Chain             H-tree
+==============================  ================  ================
+hold buffers                    783               520
+hold WNS, TNS                   -57 ps, -7.55 ns  +10 ps, 0
+setup WNS                       +6 ps             +16 ps
+tile pins at FF after balance   152 to 178 ps     180 to 190 ps
+delay buffers at tile pins      25                9
+==============================  ================  ================
 
 The chain run was stopped in detailed routing. The routed H-tree layout holds 516 hold buffers
 (384 of them on ``pt_in_`` into the west column, 71 on the counters' scan inputs) and 280 delay
