@@ -315,6 +315,18 @@ hold buffers          0.353           0.133           0.098
 total                 12.103          7.496           7.310
 ====================  ==============  ==============  ==============
 
+By rail on sign-off's workload, from the power table's rail table
+(``build/power/release-1.2/rail.csv``, ``make gated-power-table``), in mW:
+
+==============================  ==============  ==============
+Rail                            Release 1.1     Second layout
+==============================  ==============  ==============
+VDD_RX, 8 tiles                 111.57          99.76
+VDD, block and 8 tiles          36.87           32.95
+a tile's VDD_RX                 13.95           12.47
+a tile's VDD                    3.10            3.21
+==============================  ==============  ==============
+
 Own checks on the second layout
 -------------------------------
 
@@ -372,6 +384,8 @@ Open
 - The tile's 585 extra hold buffers on scan hops between channel gates: the tile's scan order
   does not group the flops of a gate yet.
 - Downsizing and threshold recovery after the tree were not tried.
-- The power table per mode and rail on the gated layout (``make gated-power-table``): @POWERTABLE@
+- The power table per mode on the gated layout: ``make gated-power-table`` wrote its tables
+  by rail and group from sign-off's workload (above), and its simulations of the peak, idle and
+  standby modes had not ended when this record was written.
 - The applied configuration copy's gate without its reset term, and the CLEAR flop reloaded
   while the request is high, pass every bench run (see RTL and function).
