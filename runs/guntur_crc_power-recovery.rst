@@ -327,6 +327,20 @@ a tile's VDD_RX                 13.95           12.47
 a tile's VDD                    3.10            3.21
 ==============================  ==============  ==============
 
+Per mode, from simulations of the final netlists (``make gated-power-table``, 878 s; the same
+windows and workloads as release 1.1's table, runs/power_release-1.1.rst), in mW:
+
+=========  ==================  ==================  ==================  ==================
+Mode       VDD_RX, release 1.1 VDD_RX, gated       VDD, release 1.1    VDD, gated
+=========  ==================  ==================  ==================  ==================
+peak       123.8               111.4               36.6                33.4
+idle       58.5                46.4                34.9                30.8
+standby    off                 off                 34.8                30.7
+=========  ==================  ==================  ==================  ==================
+
+The block's own cells draw 7.70 mW at peak and 5.83 mW idle and in standby (release 1.1: 11.71
+and 10.82).
+
 Own checks on the second layout
 -------------------------------
 
@@ -384,8 +398,5 @@ Open
 - The tile's 585 extra hold buffers on scan hops between channel gates: the tile's scan order
   does not group the flops of a gate yet.
 - Downsizing and threshold recovery after the tree were not tried.
-- The power table per mode on the gated layout: ``make gated-power-table`` wrote its tables
-  by rail and group from sign-off's workload (above), and its simulations of the peak, idle and
-  standby modes had not ended when this record was written.
 - The applied configuration copy's gate without its reset term, and the CLEAR flop reloaded
   while the request is high, pass every bench run (see RTL and function).

@@ -54,7 +54,9 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
   the tool row of release 1.1, tried again with sign-off 1.6d.
 - Power on the peak workload, as sign-off reads it: 132.71 mW against 148.44 mW in release
   1.1, below the goal of 136.5 mW. The block's own cells draw 7.31 mW against 12.10 mW. By
-  rail, VDD_RX draws 99.8 mW and VDD 33.0 mW (release 1.1: 111.6 and 36.9).
+  rail, VDD_RX draws 99.8 mW and VDD 33.0 mW (release 1.1: 111.6 and 36.9). Per mode, from
+  simulations of the final netlists: peak VDD_RX 111.4 / VDD 33.4 mW, idle 46.4 / 30.8 mW,
+  standby off / 30.7 mW (release 1.1: 123.8 / 36.6, 58.5 / 34.9, off / 34.8).
 - Own checks on the second layout: scan shift and the four four-state runs pass (the runs
   now start the tiles' channel flops, which have no reset, at random known values, since the
   synthesized frame check simulates a never-written residue as unknown where every value
@@ -64,8 +66,7 @@ this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
 - `make targets` passes on the second layout: over both levels at 1.25 times peak power, VDD
   1.665%, VDD_RX 1.920% and VSS 2.288% with each rail's own current (release 1.1: 1.693%,
   2.053%, 2.460%).
-- Not run yet: the power table per mode (peak, idle, standby) on the gated layout, a
-  clean-checkout `make signoff` and `make release`, the tile's scan order by
+- Not run yet: a clean-checkout `make signoff` and `make release`, the tile's scan order by
   clock gate (its 2,102 hold buffers, 585 more than release 1.1's, sit largely on scan hops
   between channel gates), and downsizing and threshold recovery after the tree.
 
