@@ -330,13 +330,13 @@ a tile's VDD                    3.10            3.21
 Per mode, from simulations of the final netlists (``make gated-power-table``, 878 s; the same
 windows and workloads as release 1.1's table, runs/power_release-1.1.rst), in mW:
 
-=========  ==================  ==================  ==================  ==================
-Mode       VDD_RX, release 1.1 VDD_RX, gated       VDD, release 1.1    VDD, gated
-=========  ==================  ==================  ==================  ==================
-peak       123.8               111.4               36.6                33.4
-idle       58.5                46.4                34.9                30.8
-standby    off                 off                 34.8                30.7
-=========  ==================  ==================  ==================  ==================
+=========  ====================  ====================  ====================  ====================
+Mode       VDD_RX, release 1.1   VDD_RX, gated         VDD, release 1.1      VDD, gated
+=========  ====================  ====================  ====================  ====================
+peak       123.8                 111.4                 36.6                  33.4
+idle       58.5                  46.4                  34.9                  30.8
+standby    off                   off                   34.8                  30.7
+=========  ====================  ====================  ====================  ====================
 
 The block's own cells draw 7.70 mW at peak and 5.83 mW idle and in standby (release 1.1: 11.71
 and 10.82).
