@@ -856,6 +856,16 @@ tile uses the same driver and load.
      - 4.0
      - as the block
 
+Hold on ``rx_`` needs a margin in the block against the tile's fast view. The view reads the
+tile's hold checks at those pins about 10 ps short of flat timing, since the tile's own clock
+tree takes the on-chip-variation derate only in flat timing (``rx_data[32]`` of tile 5 at FF:
+99.3 ps in the view, 113.7 ps through the tile's netlist, on the second gated layout of
+commit ac2a772). Each line input's port buffer is therefore the kit's HB2xp67, which has the
+BUFx2 footprint and adds about 10 ps at FF. In front of the heavy pins (``rx_valid`` at
+11.8 fF and ``rx_chan`` at 7.0 fF) the BUFx2 stays and the delay cell goes ahead of it. In
+what-if timing of that layout with every port buffer swapped, hold on ``rx_`` keeps 15.6 ps at
+FF in the block and setup keeps 151 ps at SS.
+
 ``rst_n`` and ``presetn`` at both levels, and ``pwr_rx_good`` at the block, are asynchronous and
 bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns to their synchronizers. At the
 block the bound counts from the clock edge at the pin (``set_input_delay -clock clk 0``). An

@@ -231,7 +231,7 @@ def rewrite(text, modules, flops, random_names=()):
     return "`timescale 1ns/1ps\n" + "".join(pieces)
 
 
-def flop_wrappers(cells, flops, random_models, delay_ns):
+def flop_wrappers(cells, flops, delay_ns, random_models=()):
     # Every flop output changes a little after its clock edge. Without this the gated clock
     # and any clock buffers add delta cycles, and a flop would capture its neighbour's new value.
     lines = ["`timescale 1ns/1ps"]
@@ -678,7 +678,7 @@ def build(args, work, checks, mutation=None):
     with open(os.path.join(work, "tile.v"), "w") as netlist:
         netlist.write(rewrite(tile_text, tile, flops, {path[-1] for path, _ in random_flops}))
     with open(os.path.join(work, "fourstate_cells.v"), "w") as wrappers:
-        wrappers.write(flop_wrappers(cells, flops, random_models, args.clock_to_output))
+        wrappers.write(flop_wrappers(cells, flops, args.clock_to_output, random_models))
     with open(os.path.join(work, "fourstate_hooks.vh"), "w") as include:
         include.write(hooks(switched, counters, controls, random_flops, cells, args.seed))
     lengths = write_frames(work, args.seed)

@@ -359,7 +359,7 @@ def build_bench(args, work):
     with open(os.path.join(work, "tile.v"), "w") as handle:
         handle.write(fourstate.rewrite(tile_text, tile, flops))
     with open(os.path.join(work, "power_cells.v"), "w") as handle:
-        handle.write(fourstate.flop_wrappers(models, flops, set(), "0.01"))
+        handle.write(fourstate.flop_wrappers(models, flops, "0.01"))
     with open(os.path.join(work, "power_scopes.vh"), "w") as handle:
         handle.write("$dumpvars(1, dut);\n")
         handle.writelines(f"$dumpvars(1, dut.{tile_name});\n" for tile_name in args.mode_tiles)

@@ -48,6 +48,44 @@ if {[info exists ::env(BLOCK_BALANCE_FAST)]} {
   balance_clock pclk pclk $::env(TILE_SLOW_LIB)
 }
 
+# LINE INPUTS
+# The tile's fast view reads the hold checks at its rx_ pins about 10 ps short of flat timing,
+# where the tile's own clock tree takes the on-chip-variation derate (rx_data[32] of tile 5 at
+# FF: 99.3 ps in the view, 113.7 ps through the tile's netlist). On the second gated layout,
+# 35 line inputs kept under 10 ps of hold in the block and flat timing missed by up to 3.8 ps.
+# Each line input's port buffer takes HB2xp67, which has the BUFx2 footprint and is about
+# 10 ps slower at FF. A port buffer in front of a heavy tile pin (rx_valid, 11.8 fF, and
+# rx_chan, 7.0 fF) keeps its BUFx2, whose slew an HB2xp67 would take to 276 ps at SS, and the
+# delay cell goes in front of it instead.
+set block [ord::get_db_block]
+set line_delay_cell HB2xp67_ASAP7_75t_R
+set swapped 0
+set inserted 0
+foreach port [get_ports rx_*] {
+  set buffers [lmap iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $buffers] != 1 || [[[lindex $buffers 0] getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+    utl::error FLW 794 "Line input [get_full_name $port] has no single BUFx2 port buffer."
+  }
+  set buffer [lindex $buffers 0]
+  set load 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/Y]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set load [expr {$load + [get_property [$pin liberty_port] capacitance]}]
+    }
+  }
+  if {$load <= 2.0} {
+    $buffer swapMaster [[ord::get_db] findMaster $line_delay_cell]
+    incr swapped
+  } else {
+    insert_buffer -buffer_cell $line_delay_cell -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delay_net
+    incr inserted
+  }
+}
+utl::info FLW 795 "$swapped line input buffers swapped to $line_delay_cell, $inserted delay cells inserted."
+
 # REPAIR
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform bars
 # with its *xp* pattern. With buffers alone, the port inputs took 6,442 buffers and still
