@@ -1,6 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
+# LVT TWINS
+# A swap keeps the cell's footprint and its wires, so the routed nets stay as they are.
+proc lvt_twin {inst} {
+  if {![regexp {^(.*)_R$} [[$inst getMaster] getName] -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}_L]
+}
+
+proc swap_to_lvt {pattern master reason} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+    $inst swapMaster [lvt_twin $inst]
+    incr swapped
+  }
+  if {!$swapped} {
+    utl::error FLW 786 "ECO: no $master matches $pattern."
+  }
+  utl::info FLW 787 "ECO: $swapped cells of $reason swapped to LVT."
+}
+
 # EAST COLUMN DELAY CHAIN
 # On the first extracted layout of the gated block, the BUFx2 chain in front of the east
 # column's tap took 29 to 39 ps a stage against the tree builder's 24 ps, since legalization
@@ -8,21 +30,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 # after tile 7's pin at SS, and hold from tile 7's pt_out_ missed by up to 20.5 ps on 90
 # endpoints. The chain takes the LVT twin of each buffer, which keeps the footprint and the
 # wires: in the extracted timing that brings the column 73 ps earlier at SS and 24 ps at FF.
-proc swap_to_lvt {pattern reason} {
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
-    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    incr swapped
-  }
-  if {!$swapped} {
-    utl::error FLW 786 "ECO: no RVT buffer matches $pattern."
-  }
-  utl::info FLW 787 "ECO: $swapped buffers in front of $reason swapped to LVT."
-}
-
-swap_to_lvt clk_tap_east_buffer_A_* "the east column's tap"
+swap_to_lvt clk_tap_east_buffer_A_* BUFx2_ASAP7_75t_R "the east column's tap"
 
 # MIDDLE TAP
 # The tap over tile 3 takes 15 buffers, the longest chain. Its registers took their clock
@@ -31,7 +39,7 @@ swap_to_lvt clk_tap_east_buffer_A_* "the east column's tap"
 # sequencer's reset_n_q by up to 14.1 ps (2 endpoints). The first five buffers of the chain take
 # the LVT twin, about 28 ps earlier at SS; every other mode and corner keeps its worst slack.
 foreach index {0 1 2 3 4} {
-  swap_to_lvt clk_tap_u_tile3_buffer_A_delay${index}???? "the tap over tile 3 (buffer $index)"
+  swap_to_lvt clk_tap_u_tile3_buffer_A_delay${index}???? BUFx2_ASAP7_75t_R "the tap over tile 3 (buffer $index)"
 }
 
 # TILE 7'S CLOCK PIN
@@ -40,7 +48,7 @@ foreach index {0 1 2 3 4} {
 # 10 ps after tile 6. Hold from rx_ into tile 7 then kept 5 ps at FF on only a few bits in the
 # block and missed by 9.6 ps in flat timing. The buffer takes its LVT twin: in the extracted
 # timing every rx_ bit of tile 7 then keeps over 5 ps at FF.
-swap_to_lvt u_tile7_clk_isolation* "tile 7's clock pin"
+swap_to_lvt u_tile7_clk_isolation* BUFx2_ASAP7_75t_R "tile 7's clock pin"
 
 # PCLK RESET SYNCHRONIZER AND PWR_RX_GOOD
 # On the same layout, in shift mode at FF, the removal of presetn at the pclk reset
@@ -49,15 +57,11 @@ swap_to_lvt u_tile7_clk_isolation* "tile 7's clock pin"
 # its isolation buffer and first two delay buffers, which brings it about 11 ps earlier at FF,
 # and the first stage takes the LVT flop, whose hold time is shorter. In the extracted timing
 # the two read +1.5 and +0.3 ps, and no other endpoint falls below +1.1 ps in any mode.
-swap_to_lvt pclk_tap_u_tile3_buffer_A_isolation* "the pclk tap over tile 3"
+swap_to_lvt pclk_tap_u_tile3_buffer_A_isolation* BUFx2_ASAP7_75t_R "the pclk tap over tile 3"
 foreach index {0 1} {
-  swap_to_lvt pclk_tap_u_tile3_buffer_A_delay${index}???? "the pclk tap over tile 3 (buffer $index)"
+  swap_to_lvt pclk_tap_u_tile3_buffer_A_delay${index}???? BUFx2_ASAP7_75t_R "the pclk tap over tile 3 (buffer $index)"
 }
-set first_stage [[ord::get_db_block] findInst {u_power_seq/u_good_sync/meta_q$_DFF_P_}]
-if {$first_stage eq "NULL" || [[$first_stage getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
-  utl::error FLW 793 "ECO: no RVT first stage of the pwr_rx_good synchronizer."
-}
-$first_stage swapMaster [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+swap_to_lvt {u_power_seq/u_good_sync/meta_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R "the pwr_rx_good synchronizer's first stage"
 
 # ISOLATION ENABLE TO THE SCAN OUTPUTS
 # The power sequencer's iso_q sits under the tap over tile 4 and launches about 15 ps after
@@ -79,12 +83,10 @@ foreach path_end [find_timing_paths -from [get_pins {u_power_seq/iso_q*/CLK}] -t
   }
 }
 foreach inst [dict keys $cells] {
-  if {[regexp {^(.*)_R$} [[$inst getMaster] getName] -> stem]} {
-    set twin [[ord::get_db] findMaster ${stem}_L]
-    if {$twin ne "NULL"} {
-      $inst swapMaster $twin
-      incr swapped
-    }
+  set twin [lvt_twin $inst]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr swapped
   }
 }
 if {!$swapped} {
