@@ -245,7 +245,7 @@ designs-check:
 # extracted parasitics and the targets both reports, so they come last.
 SIGNOFF_LOGS       ?= build/logs
 SIGNOFF_TILE_CORES ?= 6
-SIGNOFF_CORES      ?= 8
+SIGNOFF_CORES      ?= 12
 
 signoff:
 	$(MAKE) gated-tile-views
