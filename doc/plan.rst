@@ -863,8 +863,9 @@ tree takes the on-chip-variation derate only in flat timing (``rx_data[32]`` of 
 commit ac2a772). Each line input's port buffer is therefore the kit's HB2xp67, which has the
 BUFx2 footprint and adds about 10 ps at FF. In front of the heavy pins (``rx_valid`` at
 11.8 fF and ``rx_chan`` at 7.0 fF) the BUFx2 stays and the delay cell goes ahead of it. In
-what-if timing of that layout with every port buffer swapped, hold on ``rx_`` keeps 15.6 ps at
-FF in the block and setup keeps 151 ps at SS.
+what-if timing of that layout with every port buffer swapped, hold on ``rx_`` is at least 15 ps
+at FF in the block (``rx_data[352]``, the worst before, from 5.8 to 15.6 ps) and setup on ``rx_``
+keeps 151 ps at SS.
 
 ``rst_n`` and ``presetn`` at both levels, and ``pwr_rx_good`` at the block, are asynchronous and
 bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns to their synchronizers. At the
