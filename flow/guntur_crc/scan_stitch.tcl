@@ -52,32 +52,6 @@ foreach out_bterm [$block getBTerms] {
   dict set chains $chain [dict create kind [lindex $kinds 0] length $length tail $tail]
 }
 
-# CLOCK GROUPS
-# The flops behind one clock gate follow each other in a chain, each group where its first
-# flop falls in the location order, so that only the hops into and out of a group cross
-# between gated clocks, whose skew would otherwise need hold buffers on scan inputs. The
-# largest group, the ungated flops where there are any, keeps the location order.
-proc scan_group_by_clock {insts} {
-  set groups [dict create]
-  foreach inst $insts {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-    [concat {*}[dict map {net members} $groups {llength $members}]]] 0]
-  set order {}
-  set placed [dict create]
-  foreach inst $insts {
-    set net [[[$inst findITerm CLK] getNet] getName]
-    if {$net eq $largest} {
-      lappend order $inst
-    } elseif {![dict exists $placed $net]} {
-      dict set placed $net 1
-      lappend order {*}[dict get $groups $net]
-    }
-  }
-  return $order
-}
-
 # RESET FLOP LAST
 # A chain's last flop drives its scan-out port in every mode, so it must be one that reset
 # sets, or the port stays unknown after reset. The flop nearest the end whose synthesized
