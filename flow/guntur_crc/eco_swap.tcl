@@ -23,6 +23,29 @@ proc swap_to_lvt {pattern master reason} {
   utl::info FLW 787 "ECO: $swapped cells of $reason swapped to LVT."
 }
 
+# RVT TWINS
+# A clock leaf that launches too early for a hold check, and whose captures have slack to
+# spare, takes its RVT twin, which is slower and keeps the footprint and the wires.
+proc rvt_twin {inst} {
+  if {![regexp {^(.*)_L$} [[$inst getMaster] getName] -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}_R]
+}
+
+proc swap_to_rvt {pattern master reason} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+    $inst swapMaster [rvt_twin $inst]
+    incr swapped
+  }
+  if {!$swapped} {
+    utl::error FLW 790 "ECO: no $master matches $pattern."
+  }
+  utl::info FLW 791 "ECO: $swapped cells of $reason swapped to RVT."
+}
+
 # EAST COLUMN DELAY CHAIN
 # On the first extracted layout of the gated block, the BUFx2 chain in front of the east
 # column's tap took 29 to 39 ps a stage against the tree builder's 24 ps, since legalization
@@ -62,6 +85,17 @@ foreach index {0 1} {
   swap_to_lvt pclk_tap_u_tile3_buffer_A_delay${index}???? BUFx2_ASAP7_75t_R "the pclk tap over tile 3 (buffer $index)"
 }
 swap_to_lvt {u_power_seq/u_good_sync/meta_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R "the pwr_rx_good synchronizer's first stage"
+
+# FABRIC WRITE DATA IN THE PCLK CHAIN
+# With the pclk tap over tile 3 brought earlier for the reset synchronizer (above), the scan
+# hop from the fabric's u_fabric/bus_pwdata[25], on that tap's leaf clkbuf_3_5_0, to
+# u_fabric/counter_psel[7], on the tap over tile 4, launched 94 ps before its capture at SS.
+# In the clean build of commit 69bfd29 it missed hold at SS by 1.2 ps in every mode, the
+# block's only miss. The leaf buffer, an LVT BUFx8 that clocks 14 fabric flops, takes its RVT
+# twin. In what-if timing of that extracted layout the hop keeps +8.4 ps at SS and +9.3 ps at
+# FF, no other pclk endpoint changes its place among the worst (at least +35.8 ps at SS and
+# +6.6 ps at FF), and the worst setup and the clk group are unchanged in every mode.
+swap_to_rvt clkbuf_3_5_0_pclk_tap_u_tile3 BUFx8_ASAP7_75t_L "the fabric's pclk leaf over tile 3"
 
 # ISOLATION ENABLE TO THE SCAN OUTPUTS
 # The power sequencer's iso_q sits under the tap over tile 4 and launches about 15 ps after
