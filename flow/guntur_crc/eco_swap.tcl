@@ -48,12 +48,14 @@ proc swap_to_rvt {pattern master reason} {
 
 # EAST COLUMN DELAY CHAIN
 # On the first extracted layout of the gated block, the BUFx2 chain in front of the east
-# column's tap took 29 to 39 ps a stage against the tree builder's 24 ps, since legalization
-# had spread it through the crowded column. The column's registers took their clock 176 ps
-# after tile 7's pin at SS, and hold from tile 7's pt_out_ missed by up to 20.5 ps on 90
-# endpoints. The chain takes the LVT twin of each buffer, which keeps the footprint and the
-# wires: in the extracted timing that brings the column 73 ps earlier at SS and 24 ps at FF.
-swap_to_lvt clk_tap_east_buffer_A_* BUFx2_ASAP7_75t_R "the east column's tap"
+# column's tap took 29 to 39 ps a stage against the tree builder's 24 ps, and hold from tile
+# 7's pt_out_ missed by up to 20.5 ps; the chain then took its LVT twins, 73 ps earlier at SS.
+# With the tile of commit 69bfd29 (scan order by clock gate) the column's registers took their
+# clock 69.5 ps before the mean of the block's registers at SS in that build's sign-off, over
+# the 50 ps that port registers may stray, while hold into the column kept 49 ps at FF. The
+# chain therefore keeps its RVT cells: in what-if timing of that extracted layout the column
+# lies about 17 ps before the mean at SS, hold into it keeps 29 ps at FF, and no mode or
+# corner changes its worst slack.
 
 # MIDDLE TAP
 # The tap over tile 3 takes 15 buffers, the longest chain. Its registers took their clock
@@ -91,7 +93,7 @@ swap_to_lvt {u_power_seq/u_good_sync/meta_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R "the p
 # hop from the fabric's u_fabric/bus_pwdata[25], on that tap's leaf clkbuf_3_5_0, to
 # u_fabric/counter_psel[7], on the tap over tile 4, launched 94 ps before its capture at SS.
 # In the clean build of commit 69bfd29 it missed hold at SS by 1.2 ps in every mode, the
-# block's only miss. The leaf buffer, an LVT BUFx8 that clocks 14 fabric flops, takes its RVT
+# block's only slack miss. The leaf buffer, an LVT BUFx8 that clocks 14 fabric flops, takes its RVT
 # twin. In what-if timing of that extracted layout the hop keeps +8.4 ps at SS and +9.3 ps at
 # FF, no other pclk endpoint changes its place among the worst (at least +35.8 ps at SS and
 # +6.6 ps at FF), and the worst setup and the clk group are unchanged in every mode.
