@@ -382,21 +382,33 @@ Run in the working build beside the block's sign-off:
   VDD_RX 1.920% and VSS 2.288% (first layout: 1.668%, 1.920%, 2.289%; release 1.1: 1.693%,
   2.053%, 2.460%). The SLVT share is 0.3% in the tile and 0% in the block's own cells.
 
+Clean build
+===========
+
+The line inputs' delay cells (commit 56ca703, integration plan, section Port budgets) and the
+tile's scan order by clock gate (commit 69bfd29) went into the first clean build of the
+candidate, which ``make signoff`` ran end to end; the swap ECO then mended its two misses on a
+copy of that build. Figures, stage times and verdicts are in runs/release-1.2.rst.
+
+- Tile: the chains take the flops of one gate in a row. Hold buffers fall from 2,103 to 1,808
+  from the same synthesis and floorplan inputs, setup at SS rises to +50.4 ps, and the tile
+  signs off at 15.60 mW (SIGNOFF PASS, 28 passed).
+- Block: flat timing's ``rx_`` bits now pass at FF (+0.2 ps at worst, into tile 0, against
+  -3.8 ps), while ``scan_in[4]`` into tile 0 misses by 1.4 ps.
+
 Open
 ====
 
-- Flat timing misses hold at FF by up to 3.8 ps on ``rx_`` into tiles 4 and 5. The block's
-  repair reads those bits through the tile's fast view; a hold margin of about 10 ps on
-  ``rx_`` in the block's repair, or an earlier pin buffer for the middle tiles as for tile 7,
-  would cover the view's optimism.
-- The block's hold at FF keeps only 0.3 ps in shift mode (``pwr_rx_good`` into its first
-  synchronizer stage) and 1.3 ps in func; a routed ECO for a 5 ps margin did not converge in
-  the detailed router (above).
-- ``ir`` on VDD stays the tool row (4.04% as counted), tried again with sign-off 1.6d.
-- No clean-checkout ``make signoff`` or ``make release`` of release 1.2 has run; the figures
-  here come from the working build.
-- The tile's 585 extra hold buffers on scan hops between channel gates: the tile's scan order
-  does not group the flops of a gate yet.
+- Flat timing misses hold at FF by 1.4 ps on ``scan_in[4]`` into tile 0 on the clean build of
+  69bfd29, and the ``rx_`` bits into tile 0 keep 0.2 to 0.8 ps (runs/release-1.2.rst, What is
+  open). The block's repair reads those bits through the tile's fast view.
+- The block's hold at FF keeps only 2.3 ps (``u_counters1/word_len_err_q[7]``'s scan input) on
+  the clean build; a routed ECO for a 5 ps margin did not converge in the detailed router
+  (above).
+- ``ir`` on VDD stays the tool row (4.02% as counted on the clean build), tried again with
+  sign-off 1.6d.
+- ``make release`` of release 1.2 has not run.
+- The tile holds 1,808 hold buffers, 291 more than release 1.1's 1,517.
 - Downsizing and threshold recovery after the tree were not tried.
 - The applied configuration copy's gate without its reset term, and the CLEAR flop reloaded
   while the request is high, pass every bench run (see RTL and function).

@@ -31,3 +31,7 @@ guntur_crc_gated,block,6_final,0.0078,0.000,0.0037,0,0,4260,release 1.2 candidat
 guntur_crc_gated_chain,block,5_1_grt,0.006,0.000,-0.057,0,,,release 1.2 candidate from the placement of 1d64292 with the chain trunk: 783 hold buffers and hold missed at global route; stopped in detailed routing
 guntur_crc_gated_trunk,block,5_1_grt,0.016,0.000,0.010,0,,,same placement with the balanced trunk (62378d7): 520 hold buffers; tile pins within 10 ps at FF in the tree builder's estimate
 guntur_crc_gated_trunk,block,6_final,0.0796,0.000,0.0003,0,0,3843,release 1.2 candidate second layout (ac2a772): balanced trunk; reset flop at each chain end; ECO swaps to LVT (tile 7 pin buffer; pclk tap over tile 3; pwr_rx_good first stage; iso_q to scan outputs); 516 hold buffers; 132.71 mW; SIGNOFF OPEN 29 (ir VDD tool row); flat hold -3.8 ps at FF on rx_ into tiles 4 and 5; four-state and scan shift pass
+crc_tile_gated_scan-groups,tile,5_1_grt,0.0469,0.000,,0,,,release 1.2 candidate with the tile's scan order by clock gate (69bfd29): 1808 hold buffers against 2103 from the same inputs at 82da38d (setup +38.9 ps at global route there); 2.6% more wire
+crc_tile_gated_clean-1.2,tile,6_final,0.0504,0.000,0.0086,0,0,6644,clean build of 69bfd29: SIGNOFF PASS 28; 15.60 mW; 1808 hold buffers; IR 0.41% at worst; port skew 13.9 ps
+guntur_crc_gated_clean-1.2,block,6_final,0.1039,0.000,-0.0012,0,0,3850,clean build of 69bfd29 (make signoff end to end in 5 h 8 min): line inputs on HB2xp67; SIGNOFF FAIL 27: hold -1.2 ps at SS on a pclk scan hop and the east column 69.5 ps from the mean; ir VDD tool row; 132.06 mW; 523 hold buffers; flat hold -1.4 ps at FF (scan_in[4] into tile 0); scan shift four-state targets and views pass
+guntur_crc_gated_eco-1.2,block,6_final,0.0703,0.000,0.0023,0,0,3850,swap ECO of 32bd181 by hand on a copy of the clean build of 69bfd29: pclk leaf over tile 3 to RVT; east column chain kept RVT; SIGNOFF OPEN 29 (ir VDD tool row alone); hold +8.4 ps SS +2.3 ps FF; port skew 27.4 ps; flat hold -0.6 ps at FF on scan_in[4] (d06c954 swap not yet built); scan shift and four-state pass

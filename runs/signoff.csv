@@ -22,19 +22,19 @@ crc_tile_gated,bench_latency_cycles,7
 crc_tile_gated,bench_words_per_cycle,1
 crc_tile_gated,bench_workload_from_ns,1898
 crc_tile_gated,bench_workload_to_ns,5898
-crc_tile_gated,cell_area_um2,3401.43
+crc_tile_gated,cell_area_um2,3378.11
 crc_tile_gated,core_area_um2,6296.9
 crc_tile_gated,die_area_um2,6644.37
 crc_tile_gated,excepted_endpoints,426
 crc_tile_gated,exceptions,14
-crc_tile_gated,hold_slack_ns,0.00628
+crc_tile_gated,hold_slack_ns,0.008619
 crc_tile_gated,max_delays_ns,1
 crc_tile_gated,period_ns,1
-crc_tile_gated,power_mw,15.6747
-crc_tile_gated,setup_slack_ns,0.036271
+crc_tile_gated,power_mw,15.5976
+crc_tile_gated,setup_slack_ns,0.050421
 crc_tile_gated,synth_cells,18605
 crc_tile_gated,timed_endpoints,17561
-crc_tile_gated,wire_length_um,137179
+crc_tile_gated,wire_length_um,141461
 guntur_crc,bench_cycles,8833
 guntur_crc,bench_latency_cycles,7
 guntur_crc,bench_words_per_cycle,1
@@ -76,16 +76,16 @@ guntur_crc_gated,bench_latency_cycles,7
 guntur_crc_gated,bench_words_per_cycle,1
 guntur_crc_gated,bench_workload_from_ns,1898
 guntur_crc_gated,bench_workload_to_ns,5898
-guntur_crc_gated,cell_area_um2,3842.62
+guntur_crc_gated,cell_area_um2,3849.5
 guntur_crc_gated,core_area_um2,73898.2
 guntur_crc_gated,die_area_um2,74961.8
 guntur_crc_gated,excepted_endpoints,15882
 guntur_crc_gated,exceptions,19
-guntur_crc_gated,hold_slack_ns,0.000284
+guntur_crc_gated,hold_slack_ns,0.002261
 guntur_crc_gated,max_delays_ns,6
 guntur_crc_gated,period_ns,1
-guntur_crc_gated,power_mw,132.708
-guntur_crc_gated,setup_slack_ns,0.079586
+guntur_crc_gated,power_mw,132.064
+guntur_crc_gated,setup_slack_ns,0.070313
 guntur_crc_gated,synth_cells,18958
 guntur_crc_gated,timed_endpoints,50746
-guntur_crc_gated,wire_length_um,213329
+guntur_crc_gated,wire_length_um,213960

@@ -15,11 +15,12 @@ counters, the APB fabric and the power sequencer.
 
 ![guntur_crc routed](doc/images/guntur_crc.png)
 
-The routed block of release 1.2's candidate (clock gating), drawn by `scripts/layout_png.py`
-from its `6_final.def` at its own aspect ratio. The eight tiles sit in a row, the west and east
+The routed block of release 1.2's candidate (clock gating), from the swap ECO of commit
+32bd181 on the clean build of 69bfd29, drawn by `scripts/layout_png.py` from its `6_final.def`
+at its own aspect ratio (`--mark u_icg`). The eight tiles sit in a row, the west and east
 edge columns are in blue and orange, and the strip of counters, fabric and sequencer runs
 along the north edge, where the counters' clock gates are marked in magenta.
-doc/images/crc_tile.png shows the gated tile, its clock gates in magenta.
+doc/images/crc_tile.png shows the gated tile of the same build, its clock gates in magenta.
 
 ## Status
 
@@ -36,39 +37,45 @@ timing, scan shift, the four-state runs and `make targets` pass on it.
 Release 1.2, power recovery, is in progress and not yet declared. It clocks the registers
 that reload their own value through the kit's clock gate (eco/clock_gating_rtl.patch on
 CLEAR) and lays both levels out again with release 1.1's outlines, pins, pin order, bump
-pattern and grids (runs/guntur_crc_power-recovery.rst). `make signoff` now builds and signs off
-this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`.
+pattern and grids (runs/guntur_crc_power-recovery.rst). `make signoff` builds and signs off
+this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`. The figures below
+come from the first clean build of the candidate, commit 69bfd29, and from the swap ECO that
+mends its two misses (commits a9fe3aa and 32bd181), run by hand on a copy of that build
+(runs/release-1.2.rst).
 
 - The gated RTL is proved equal to release 1.1's with each gate read as an enable
   (`make gate-equiv`), and the locked bench with its new phases passes at both levels.
-- Tile (signoff/crc_tile_gated.toml, commit d44bdd1): SIGNOFF PASS, 28 passed, 15.67 mW
-  against 17.04 mW. Its pin view equals release 1.1's.
-- Block (signoff/guntur_crc_gated.toml), second layout, working build of commit ac2a772
-  (runs/guntur_crc_power-recovery.rst, section Second block layout). The clock trunk is now an
-  H-tree along the strip, each chain ends on a flop with a reset, and a scripted ECO on the
-  routed database gives 30 cells on clock and timing paths and 85 slew-limited drivers their LVT twins. 516 hold buffers against 1,566 in
-  release 1.1 (the goal was at most 783). The pin and bump views and the tile's pin view equal
-  the committed ones. Sign-off: SIGNOFF OPEN, 29 passed, open `ir` alone. Setup SS / FF: func +79.6 / +225.9 ps, shift +260.6 / +593.0 ps; hold: func +1.2 / +1.3 ps, shift +1.2 / +0.3 ps, TNS 0, standby as func. `clocks` passes with
-  the west edge column, planned 45 ps early for the hold of `pt_in_`, listed as registers
-  clocked apart for pin timing. `ir` stays open on VDD alone (4.04% as sign-off counts it),
-  the tool row of release 1.1, tried again with sign-off 1.6d.
-- Power on the peak workload, as sign-off reads it: 132.71 mW against 148.44 mW in release
-  1.1, below the goal of 136.5 mW. The block's own cells draw 7.31 mW against 12.10 mW. By
-  rail, VDD_RX draws 99.8 mW and VDD 33.0 mW (release 1.1: 111.6 and 36.9). Per mode, from
-  simulations of the final netlists: peak VDD_RX 111.4 / VDD 33.4 mW, idle 46.4 / 30.8 mW,
-  standby off / 30.7 mW (release 1.1: 123.8 / 36.6, 58.5 / 34.9, off / 34.8).
-- Own checks on the second layout: scan shift and the four four-state runs pass (the runs
-  now start the tiles' channel flops, which have no reset, at random known values, since the
-  synthesized frame check simulates a never-written residue as unknown where every value
-  gives a known result). Flat timing fails on hold at FF by up to 3.8 ps, from `rx_` into
-  tiles 4 and 5, which the block times through the tile's fast view with about 6 ps to spare.
-  Setup passes in every mode (+37.4 ps at SS).
-- `make targets` passes on the second layout: over both levels at 1.25 times peak power, VDD
-  1.665%, VDD_RX 1.920% and VSS 2.288% with each rail's own current (release 1.1: 1.693%,
-  2.053%, 2.460%).
-- Not run yet: a clean-checkout `make signoff` and `make release`, the tile's scan order by
-  clock gate (its 2,102 hold buffers, 585 more than release 1.1's, sit largely on scan hops
-  between channel gates), and downsizing and threshold recovery after the tree.
+- `make signoff` ran end to end from a clean checkout of 69bfd29 in 5 h 8 min on 15 cores,
+  and ended with an error, since the block's sign-off and flat timing failed (below).
+- Tile (signoff/crc_tile_gated.toml): SIGNOFF PASS, 28 passed, 15.60 mW against 17.04 mW.
+  Its chains now take the flops of one clock gate in a row, which leaves 1,808 hold buffers
+  (2,103 before, 1,517 in release 1.1). Setup SS / FF func +50.4 / +213.3 ps, hold +24.6 /
+  +8.6 ps. Its pin view equals release 1.1's.
+- Block (signoff/guntur_crc_gated.toml), clean build of 69bfd29: SIGNOFF FAIL, 27 passed,
+  failed `slack` (hold -1.2 ps at SS on one pclk scan hop) and `clocks` (the east column
+  69.5 ps from the mean against 50), open `ir` (VDD 4.02% as sign-off counts it, the tool row
+  of signoff/pending, tried again with sign-off 1.6d; VDD_RX 1.51%, VSS 1.46%). Both misses
+  came from swaps of the ECO script chosen on the earlier layout. Power 132.06 mW on the peak
+  workload (goal at most 136.5 mW), 523 hold buffers (goal at most 783).
+- Block after the swap ECO (commits a9fe3aa and 32bd181, by hand on a copy of the clean build):
+  SIGNOFF OPEN, 29 passed, open `ir` alone (the VDD tool row, 4.02%; VDD_RX 1.51%, VSS
+  1.46%). Setup SS / FF, outputs included: func and standby +70.3 / +194.6 ps, shift +257.1 /
+  +592.1 ps, TNS 0; hold +8.4 / +2.3 ps in every mode; port registers within 27.4 ps of the
+  mean at SS. Scan shift and the four four-state runs pass on its netlists. Flat timing passes
+  at SS and misses hold at FF by 0.6 ps on `scan_in[4]` into tile 0; commit d06c954 gives that
+  port buffer the kit's HB2xp67 in the swap ECO, with which flat timing of a copy of the netlist
+  passes at FF (+1.1 ps), not yet run in a build.
+- Own checks on the clean build: scan shift, the four four-state runs, `make targets` (VDD
+  1.627%, VDD_RX 1.978%, VSS 2.285% over both levels at 1.25 times peak, each rail with its own
+  current) and the views pass. Flat timing fails on hold by 1.2 ps at SS (the pclk hop) and
+  1.4 ps at FF (`scan_in[4]` into tile 0); the `rx_` bits now pass at FF (+0.2 ps at worst,
+  against -3.8 ps on the second layout). Setup passes in every mode (+44.1 ps at SS).
+- Power per mode from simulations of the clean build's netlists: peak VDD_RX 110.8 / VDD
+  33.4 mW, idle 45.8 / 30.8 mW, standby off / 30.8 mW (release 1.1: 123.8 / 36.6, 58.5 / 34.9,
+  off / 34.8).
+- The tile's release run on the clean build: SIGNOFF PASS, 29 passed, its figures within the
+  record's tolerance. Not run yet: the block's release run, and downsizing and threshold
+  recovery after the tree (leakage is 0.011 mW of a tile's 15.6 mW at the typical corner).
 
 Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
 tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
@@ -93,7 +100,7 @@ guntur_crc_eco; runs/release-1.1.rst); release 1.0's are in runs/release-1.0.rst
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +51.2 / +201.8 ps, standby +51.2 / +201.8 ps, shift +291.7 / +621.2 ps; flat timing: func +53.9 / +217.8 ps, standby +60.3 / +211.2 ps, shift +278.2 / +605.3 ps | runs/crc_tile_signoff.rst, runs/guntur_crc_eco_clear.rst |
 | hold at SS and FF, 8 ps uncertainty | +30.4 / +7.5 ps in every mode | +12.7 / +3.3 ps in every mode; flat timing +20.4 / +3.3 ps in every mode | as above |
 | clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | port registers within 33.6 ps, slew 48.2 ps; clk at 523 ps at SS; 1,558 + 8 hold buffers (2,350 in the first layout); the ECO left the tree as it was but for the eight CLEAR flops | runs/guntur_crc_block-tree.rst, runs/guntur_crc_eco_clear.rst |
-| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 17.04 mW; release 1.2's candidate 15.67 mW | 148.44 mW; release 1.2's candidate 132.89 mW | runs/power_release-1.1.rst, runs/guntur_crc_power-recovery.rst |
+| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 17.04 mW; release 1.2's candidate 15.60 mW | 148.44 mW; release 1.2's candidate 132.06 mW | runs/power_release-1.1.rst, runs/release-1.2.rst |
 | throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
 | latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | bench `+test=workload` |
 | tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | 24,677 synthesized from the patched RTL, 28,380 placed (release 1.0's 27,924 and the ECO's 456); the plan takes the measured size (guntur-crc specification) | runs/signoff.csv |
