@@ -1,49 +1,42 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
-# LVT TWINS
-# A swap keeps the cell's footprint and its wires, so the routed nets stay as they are.
-proc lvt_twin {inst} {
-  if {![regexp {^(.*)_R$} [[$inst getMaster] getName] -> stem]} {
+# THRESHOLD TWINS
+# A swap keeps the cell's footprint and its wires, so the routed nets stay as they are. A cell
+# on a path short of setup takes its LVT twin; a clock leaf that launches too early for a hold
+# check, and whose captures have slack to spare, takes its RVT twin, which is slower.
+proc vt_twin {inst from to} {
+  if {![regexp "^(.*)_${from}\$" [[$inst getMaster] getName] -> stem]} {
     return NULL
   }
-  return [[ord::get_db] findMaster ${stem}_L]
+  return [[ord::get_db] findMaster ${stem}_$to]
+}
+
+proc lvt_twin {inst} {
+  return [vt_twin $inst R L]
+}
+
+# Each direction keeps its own messages: FLW 786 and 787 to LVT, FLW 790 and 791 to RVT.
+proc swap_to_vt {pattern master to reason} {
+  lassign [dict get {L {R 786 787 LVT} R {L 790 791 RVT}} $to] from error info flavour
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+    $inst swapMaster [vt_twin $inst $from $to]
+    incr swapped
+  }
+  if {!$swapped} {
+    utl::error FLW $error "ECO: no $master matches $pattern."
+  }
+  utl::info FLW $info "ECO: $swapped cells of $reason swapped to $flavour."
 }
 
 proc swap_to_lvt {pattern master reason} {
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
-    $inst swapMaster [lvt_twin $inst]
-    incr swapped
-  }
-  if {!$swapped} {
-    utl::error FLW 786 "ECO: no $master matches $pattern."
-  }
-  utl::info FLW 787 "ECO: $swapped cells of $reason swapped to LVT."
-}
-
-# RVT TWINS
-# A clock leaf that launches too early for a hold check, and whose captures have slack to
-# spare, takes its RVT twin, which is slower and keeps the footprint and the wires.
-proc rvt_twin {inst} {
-  if {![regexp {^(.*)_L$} [[$inst getMaster] getName] -> stem]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster ${stem}_R]
+  swap_to_vt $pattern $master L $reason
 }
 
 proc swap_to_rvt {pattern master reason} {
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
-    $inst swapMaster [rvt_twin $inst]
-    incr swapped
-  }
-  if {!$swapped} {
-    utl::error FLW 790 "ECO: no $master matches $pattern."
-  }
-  utl::info FLW 791 "ECO: $swapped cells of $reason swapped to RVT."
+  swap_to_vt $pattern $master R $reason
 }
 
 # EAST COLUMN DELAY CHAIN
@@ -93,8 +86,8 @@ swap_to_lvt {u_power_seq/u_good_sync/meta_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R "the p
 # hop from the fabric's u_fabric/bus_pwdata[25], on that tap's leaf clkbuf_3_5_0, to
 # u_fabric/counter_psel[7], on the tap over tile 4, launched 94 ps before its capture at SS.
 # In the clean build of commit 69bfd29 it missed hold at SS by 1.2 ps in every mode, the
-# block's only slack miss. The leaf buffer, an LVT BUFx8 that clocks 14 fabric flops, takes its RVT
-# twin. In what-if timing of that extracted layout the hop keeps +8.4 ps at SS and +9.3 ps at
+# block's only slack miss. The leaf buffer, an LVT BUFx8 that clocks 14 fabric flops, takes
+# its RVT twin. In what-if timing of that extracted layout the hop keeps +8.4 ps at SS and +9.3 ps at
 # FF, no other pclk endpoint changes its place among the worst (at least +35.8 ps at SS and
 # +6.6 ps at FF), and the worst setup and the clk group are unchanged in every mode.
 swap_to_rvt clkbuf_3_5_0_pclk_tap_u_tile3 BUFx8_ASAP7_75t_L "the fabric's pclk leaf over tile 3"
