@@ -174,8 +174,9 @@ the repository, which reproduce sign-off's -1.228 ps):
 - 32bd181: the east column's delay chain keeps its RVT cells. The column then lies about 17 ps
   before the mean at SS, and hold into it keeps 29 ps at FF (49 ps with the LVT chain).
 
-Every worst setup and hold slack of the six mode and corner pairs stays as it was otherwise.
-The run of step 4 in Procedure gave:
+In the what-if, every other worst setup and hold slack of the six mode and corner pairs stayed
+as it was. The run of step 4 in Procedure gave the following; against the clean build its worst
+setup at SS, an output, reads 6.3 ps better and shift's 6.4 ps worse:
 
 .. code-block:: text
 
@@ -204,6 +205,7 @@ run (SIGNOFF OPEN on the VDD tool row alone, the per-rail analysis of ``make tar
 in), but that run was made by hand on a copy of the clean build, its release run has not been
 made, and flat timing misses at FF.
 
+Open:
 
 - Flat timing at FF: ``scan_in[4]`` into tile 0's first chain flop misses hold, by 1.4 ps on
   the clean build and by 0.6 ps after the swap ECO, and the ``rx_`` bits into tile 0 keep only
