@@ -57,15 +57,21 @@ to the registers, the tiles' registers included, as ``min_clock_tree_path`` and
 against these figures:
 
 .. table:: Insertion delay from the clock pin to the registers at the rising edge (ps), from
-   the views of the block with the CLEAR ECO (``make views`` on the build of commit e308551)
+   the views of release 1.2 (``make gated-views`` in its release build, commit 4ce1812)
 
    ==================  =======  =======  ========  ========
    Corner              clk min  clk max  pclk min  pclk max
    ==================  =======  =======  ========  ========
-   SS 0.63 V 100 C     396.6    465.6    305.3     364.6
-   TT 0.70 V 25 C      281.3    365.4    225.8     283.7
-   FF 0.77 V 0 C       215.0    308.1    173.1     238.9
+   SS 0.63 V 100 C     465.8    598.2    379.2     455.1
+   TT 0.70 V 25 C      353.9    430.8    290.6     350.7
+   FF 0.77 V 0 C       289.5    338.8    237.3     289.9
    ==================  =======  =======  ========  ========
+
+Release 1.1's views read clk 396.6 / 465.6 ps and pclk 305.3 / 364.6 ps at SS, so a chip
+tree balanced for release 1.1 must be balanced again: release 1.2's clk paths are about 70 ps
+longer at the shortest and 130 ps at the longest. The block's tree and the tiles were both
+built again for the gated layout (runs/guntur_crc_power-recovery.rst,
+runs/guntur_crc_hold-buffers.rst).
 
 ===========  ================================  ===========================
 Reset        Minimum low time                  Clock that must run
@@ -281,7 +287,8 @@ bump to sign-off as four points along each M9 strap of its net under its pad
 
 Static drop from the bumps to the cells is held to 3% at 1.25 times the peak workload's power
 (guntur-crc specification, section Power grid and bumps), and drop in the package and board is
-outside it. The peak workload draws 148.4 mW, 136.3 mW of it in the tiles.
+outside it. In release 1.2 the peak workload draws 132.1 mW, 124.8 mW of it in the tiles
+(release 1.1: 148.4 and 136.3 mW).
 
 
 Power
@@ -290,17 +297,19 @@ Power
 Power is at the typical corner (0.70 V, 25 C) with the extracted parasitics. The peak
 workload is back-to-back minimum-length frames on every channel of every port. Idle has no
 frames, and standby has VDD_RX off and isolation on. The pass-through bus carries random data
-in every cycle in all three, and VDD_RX draws nothing in standby. Release 1.1's figures come
-from simulations of its final netlists (runs/power_release-1.1.rst); sign-off reads 148.4 mW on
-its own workload run, whose bus is valid in 87% of cycles.
+in every cycle in all three, and VDD_RX draws nothing in standby. The figures come from
+simulations of each release's final netlists (``make gated-power-table`` in release 1.2's
+release build, runs/release-1.2.rst; runs/power_release-1.1.rst). Sign-off reads 132.1 mW for
+release 1.2 and 148.4 mW for release 1.1 on its own workload run, whose bus is valid in 87% of
+cycles.
 
-=========  ===============  ===============
-Mode       VDD_RX (mW)      VDD (mW)
-=========  ===============  ===============
-peak       123.8            36.6
-idle       58.5             34.9
-standby    off              34.8
-=========  ===============  ===============
+=========  ===================  ===================  ===================  ===================
+Mode       VDD_RX, 1.2 (mW)     VDD, 1.2 (mW)        VDD_RX, 1.1 (mW)     VDD, 1.1 (mW)
+=========  ===================  ===================  ===================  ===================
+peak       110.8                33.4                 123.8                36.6
+idle       45.8                 30.8                 58.5                 34.9
+standby    off                  30.8                 off                  34.8
+=========  ===================  ===================  ===================  ===================
 
 
 Scan
@@ -391,10 +400,10 @@ Known limits
 ============
 
 The tile is signed off. The block's sign-off passes every check but the VDD drop as sign-off
-counts it. These figures come from the sign-off of the release layout (commit 6d323ba,
-runs/guntur_crc_grid.rst, runs/release-1.0.rst) and stand until a later run replaces them. Flat
-timing across both levels passes in every mode at SS and FF since commit 73e9416, which counts
-the asynchronous inputs' bound from the pin on the same layout.
+counts it. These figures come from release 1.2's release build (commit 4ce1812,
+runs/release-1.2.rst) and its ``make gated-boundary-paths`` (func mode), and stand until a
+later run replaces them. Flat timing across both levels passes in every mode at SS and FF on
+that build.
 
 .. list-table::
    :header-rows: 1
@@ -404,22 +413,26 @@ the asynchronous inputs' bound from the pin on the same layout.
      - Figure
      - State
    * - VDD drop in the block as sign-off counts it
-     - 4.48% at ``u_tile4`` against 1.8%, with each tile's whole 17.04 mW charged to VDD;
-       1.17% with each tile's own 3.10 mW, and 1.69% over both levels at 1.25 times peak
+     - 4.02% at ``u_tile4`` against 1.8%, with each tile's whole 15.60 mW charged to VDD;
+       1.02% with each tile's own 3.21 mW, and 1.63% over both levels at 1.25 times peak
      - open as a limitation of the tool, the per-rail analysis of ``make targets`` stands in
    * - ``rst_n`` into a tile, in the block's own timing and its Liberty views
-     - The tile's timing view folds the tile's clock tree (239.5 ps) into the setup arc of
-       ``rst_n``, so the block reads these pins about 250 ps optimistic (+772.7 ps against
-       +522.6 ps flat at ``u_tile7``, func at SS, ``make boundary-paths`` on commit 11cd750)
+     - The tile's timing view folds the tile's clock tree into the setup arc of ``rst_n``, so
+       the block reads these pins about 280 ps optimistic at SS (+837.4 ps against +554.1 ps
+       flat at ``u_tile0``) and 165 ps at FF
      - flat timing across both levels binds and passes. A top that times the block from its
        views must keep this margin on ``rst_n``
    * - Isolation enable to ``pb_`` in the tile's timing view
-     - the view leaves the path out, so setup to ``pb_`` pins reads up to 129.5 ps optimistic
-       (``u_tile6/pb_fcs_err[5]``, func at SS, same run)
+     - the view leaves the path out, so setup to ``pb_`` pins reads up to 193.7 ps optimistic
+       at SS (``u_tile0/pb_sof[0]``: +256.9 ps against +63.2 ps flat; the flat worst is
+       +48.7 ps at ``u_tile1/pb_data[1]``)
      - flat timing binds and passes
    * - Hold through a tile's arcs in the views
-     - 10 to 33 ps optimistic against flat timing, from the flow's SPEF in the view's
-       clock-to-output (same run, ``pt_in_`` and ``pt_out_`` pins)
+     - optimistic against flat timing by 10 to 33 ps at FF and 19 to 57 ps at SS on the worst
+       ``pt_in_``, ``pt_out_`` and ``rx_`` pins (on release 1.0's layout this was traced to the
+       view being written from the flow's SPEF, runs/crc_tile_timing-views.rst; not traced
+       again on release 1.2's). The worst flat hold across a tile pin is +1.1 ps at FF
+       (``u_tile0/rx_data[41]``, +11.2 ps through the view)
      - flat timing binds and passes
    * - Parasitics of the views
      - one SPEF stands for the slow, fast and typical corners, because the kit's extraction

@@ -396,19 +396,24 @@ copy of that build. Figures, stage times and verdicts are in runs/release-1.2.rs
 - Block: flat timing's ``rx_`` bits now pass at FF (+0.2 ps at worst, into tile 0, against
   -3.8 ps), while ``scan_in[4]`` into tile 0 misses by 1.4 ps.
 
+Release
+=======
+
+Release 1.2 is declared at commit 4ce1812 on the release build of runs/release-1.2.rst: the
+clean build of 69bfd29 with the swap ECO of a9fe3aa, 32bd181 and d06c954, then ``make signoff``
+and ``make release``. With the port buffer of ``scan_in[4]`` on HB2xp67, flat timing passes at
+SS and FF in every mode (worst hold +1.1 ps at FF, ``scan_in[4]`` and ``rx_data[41]`` into
+tile 0).
+
 Open
 ====
 
-- Flat timing misses hold at FF by 1.4 ps on ``scan_in[4]`` into tile 0 on the clean build of
-  69bfd29, and the ``rx_`` bits into tile 0 keep 0.2 to 0.8 ps (runs/release-1.2.rst, What is
-  open). The block's repair reads those bits through the tile's fast view.
-- The block's hold at FF keeps only 2.3 ps (``u_counters1/word_len_err_q[7]``'s scan input) on
-  the clean build; a routed ECO for a 5 ps margin did not converge in the detailed router
-  (above).
-- ``ir`` on VDD stays the tool row (4.02% as counted on the clean build), tried again with
-  sign-off 1.6d.
-- ``make release`` of release 1.2 has not run.
+- The block's hold at FF keeps only 2.3 ps (``u_counters1/word_len_err_q[7]``'s scan input),
+  and flat timing 1.1 ps; a routed ECO for a 5 ps margin did not converge in the detailed
+  router (above).
+- ``ir`` on VDD stays the tool row (4.02% as counted), tried again with sign-off 1.6d.
 - The tile holds 1,808 hold buffers, 291 more than release 1.1's 1,517.
-- Downsizing and threshold recovery after the tree were not tried.
+- Downsizing and threshold recovery after the tree were not made (runs/release-1.2.rst, What
+  is open).
 - The applied configuration copy's gate without its reset term, and the CLEAR flop reloaded
   while the request is high, pass every bench run (see RTL and function).

@@ -35,3 +35,5 @@ crc_tile_gated_scan-groups,tile,5_1_grt,0.0469,0.000,,0,,,release 1.2 candidate 
 crc_tile_gated_clean-1.2,tile,6_final,0.0504,0.000,0.0086,0,0,6644,clean build of 69bfd29: SIGNOFF PASS 28; 15.60 mW; 1808 hold buffers; IR 0.41% at worst; port skew 13.9 ps
 guntur_crc_gated_clean-1.2,block,6_final,0.1039,0.000,-0.0012,0,0,3850,clean build of 69bfd29 (make signoff end to end in 5 h 8 min): line inputs on HB2xp67; SIGNOFF FAIL 27: hold -1.2 ps at SS on a pclk scan hop and the east column 69.5 ps from the mean; ir VDD tool row; 132.06 mW; 523 hold buffers; flat hold -1.4 ps at FF (scan_in[4] into tile 0); scan shift four-state targets and views pass
 guntur_crc_gated_eco-1.2,block,6_final,0.0703,0.000,0.0023,0,0,3850,swap ECO of 32bd181 by hand on a copy of the clean build of 69bfd29: pclk leaf over tile 3 to RVT; east column chain kept RVT; SIGNOFF OPEN 29 (ir VDD tool row alone); hold +8.4 ps SS +2.3 ps FF; port skew 27.4 ps; flat hold -0.6 ps at FF on scan_in[4] (d06c954 swap not yet built); scan shift and four-state pass
+crc_tile_gated_release-1.2,tile,6_final,0.0504,0.000,0.0086,0,0,6644,release 1.2 (4ce1812) release build: SIGNOFF PASS 28 in the record run and PASS 29 at --release (record 20 of 20); 15.60 mW; 1808 hold buffers; same figures as the clean build of 69bfd29
+guntur_crc_gated_release-1.2,block,6_final,0.0703,0.000,0.0023,0,0,3850,release 1.2 (4ce1812) release build with the swap ECO incl. scan_in[4] on HB2xp67: SIGNOFF OPEN 29 (ir VDD tool row alone) and FAIL 30 at --release on that row alone (record 20 of 20); 132.06 mW; 523 hold buffers; flat timing passes (hold +1.1 ps at FF); scan shift four-state targets views pass

@@ -15,67 +15,78 @@ counters, the APB fabric and the power sequencer.
 
 ![guntur_crc routed](doc/images/guntur_crc.png)
 
-The routed block of release 1.2's candidate (clock gating), from the swap ECO of commit
-32bd181 on the clean build of 69bfd29, drawn by `scripts/layout_png.py` from its `6_final.def`
+The routed block of release 1.2 (clock gating), from its release build at commit 4ce1812,
+drawn by `scripts/layout_png.py` from its `6_final.def`
 at its own aspect ratio (`--mark u_icg`). The eight tiles sit in a row, the west and east
 edge columns are in blue and orange, and the strip of counters, fabric and sequencer runs
 along the north edge, where the counters' clock gates are marked in magenta.
 doc/images/crc_tile.png shows the gated tile of the same build, its clock gates in magenta.
+Both pictures drawn again from that build's `6_final.def` (widths 1200 and 400) equal the
+committed files byte for byte.
 
 ## Status
+
+Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
+by clock gating. The registers that reload their own value are clocked through the kit's
+clock gate (eco/clock_gating_rtl.patch on CLEAR), and both levels are laid out again with
+release 1.1's outlines, pins, pin order, bump pattern and grids
+(runs/guntur_crc_power-recovery.rst). Its figures come from the release build recorded in
+runs/release-1.2.rst: `make signoff` from a clean checkout of 69bfd29 on an empty build folder
+(5 h 8 min on 15 cores), then `make signoff` and `make release` at 4ce1812 on a copy of that
+build folder, where by content only the block's final stage and the steps after it ran again
+(the swap ECO script is the one design input that changed).
+
+- Tile (signoff/crc_tile_gated.toml): SIGNOFF PASS (28 passed), and SIGNOFF PASS at the
+  release bars (29 passed, its 20 recorded figures within tolerance).
+- Block (signoff/guntur_crc_gated.toml): SIGNOFF OPEN, 29 passed, `ir` open on the VDD row
+  alone. At the release bars, where an open item counts as failed, SIGNOFF FAIL on that row
+  alone (30 passed, its 20 recorded figures within tolerance). That row is a tool row in
+  signoff/pending:
+  sign-off charges each tile's whole 15.60 mW to VDD, where a tile draws 3.21 mW from it, and
+  reads 4.02% against 1.8%. The per-rail analysis of `make targets` stands in (VDD 1.020% in
+  the block). VDD_RX 1.51% and VSS 1.46% pass. The block is therefore not SIGNOFF PASS.
+- Power on sign-off's peak workload: 132.06 mW against 148.44 mW in release 1.1, 11.0% less
+  (goal at most 136.5 mW: met); a tile 15.60 mW against 17.04 mW.
+- Power per mode and rail from simulations of the final netlists, VDD_RX / VDD in mW: peak
+  110.8 / 33.4, idle 45.8 / 30.8, standby off / 30.8 (release 1.1: 123.8 / 36.6, 58.5 /
+  34.9, off / 34.8).
+- Hold buffers: 523 in the block (release 1.1: 1,566; goal at most 783) and 1,808 in the tile
+  (release 1.1: 1,517).
+- Worst slack, outputs included, SS / FF, TNS 0 everywhere: block setup func and standby +70.3
+  / +194.6 ps, shift +257.1 / +592.1 ps, hold +8.4 / +2.3 ps in every mode; tile setup func
+  +50.4 / +213.3 ps, standby +116.3 / +260.1 ps, shift +797.3 / +905.8 ps, hold +24.6 / +8.6
+  ps (standby +32.7 / +12.5 ps).
+- Own checks on the release netlists pass: flat timing in every mode at SS and FF (setup
+  func +45.4 / +196.8 ps, hold +8.4 / +1.1 ps), scan shift through every chain (4 and 8
+  chains), the four four-state runs, `make targets` (drop over both levels at 1.25 times
+  peak, each rail with its own current: VDD 1.627%, VDD_RX 1.978%, VSS 2.285%; SLVT 0.3% in
+  the tile) and the views (the block's pin and bump views and the tile's pin view equal the
+  committed ones). The gated RTL is proved equal to release 1.1's with each gate read as an
+  enable (`make gate-equiv`).
+- Open: the VDD tool row; thin hold margins at FF (+2.3 ps in the block, +1.1 ps in flat
+  timing); downsizing and threshold recovery after the tree were not made; the build's
+  content stamps hold absolute paths. runs/release-1.2.rst lists each.
+
+Changes since release 1.1: the RTL patch eco/clock_gating_rtl.patch adds 17 clock gates to a
+tile (16 channel gates and one for the applied configuration copy) and 8 a port to the block
+(five counters, the hold register, the open flags and the snapshot copy on pclk), each with
+`scan_en` as its test enable; the function is release 1.1's as the locked bench judges it. Both
+levels are laid out anew from it: the block's clock tree, hold repair and scan order were
+changed at the causes of its hold buffers (runs/guntur_crc_hold-buffers.rst), the tile's
+chains take the flops of one gate in a row, the line inputs' port buffers are delay cells, and
+a scripted swap ECO on the block's router database sets the masters of a few clock and port
+cells (flow/guntur_crc/eco_swap.tcl). The outlines, pins, pin order, bump pattern and grids
+are release 1.1's, and `make views-check` holds the pin and bump views to the committed ones.
+
+`make signoff` builds and signs off release 1.2; release 1.1 has `make signoff-1.1` and `make
+release-1.1`.
 
 Release 1.1 is commit 2146902: release 1.0 with snapshot CLEAR (SNAPSHOT bit 0, guntur-crc
 interface, section Counter registers), built from a clean checkout and recorded in
 runs/release-1.1.rst. Its tile is signed off (SIGNOFF PASS, and PASS at the release bars). Its
 changed block `guntur_crc` (signoff/guntur_crc_eco.toml) passes every check but one, SIGNOFF
-OPEN with `ir` open: the static drop on VDD as sign-off counts it (4.48% against 1.8%), since
-sign-off charges each tile's whole power to VDD where a tile draws about a fifth of it from
-VDD. That is a tool row in signoff/pending, and the per-rail analysis of `make targets` stands
-in for it (1.17% in the block). At the release bars the block fails on that row alone. Flat
-timing, scan shift, the four-state runs and `make targets` pass on it.
-
-Release 1.2, power recovery, is in progress and not yet declared. It clocks the registers
-that reload their own value through the kit's clock gate (eco/clock_gating_rtl.patch on
-CLEAR) and lays both levels out again with release 1.1's outlines, pins, pin order, bump
-pattern and grids (runs/guntur_crc_power-recovery.rst). `make signoff` builds and signs off
-this candidate; release 1.1 has `make signoff-1.1` and `make release-1.1`. The figures below
-come from the first clean build of the candidate, commit 69bfd29, and from the swap ECO that
-mends its two misses (commits a9fe3aa and 32bd181), run by hand on a copy of that build
-(runs/release-1.2.rst).
-
-- The gated RTL is proved equal to release 1.1's with each gate read as an enable
-  (`make gate-equiv`), and the locked bench with its new phases passes at both levels.
-- `make signoff` ran end to end from a clean checkout of 69bfd29 in 5 h 8 min on 15 cores,
-  and ended with an error, since the block's sign-off and flat timing failed (below).
-- Tile (signoff/crc_tile_gated.toml): SIGNOFF PASS, 28 passed, 15.60 mW against 17.04 mW.
-  Its chains now take the flops of one clock gate in a row, which leaves 1,808 hold buffers
-  (2,103 before, 1,517 in release 1.1). Setup SS / FF func +50.4 / +213.3 ps, hold +24.6 /
-  +8.6 ps. Its pin view equals release 1.1's.
-- Block (signoff/guntur_crc_gated.toml), clean build of 69bfd29: SIGNOFF FAIL, 27 passed,
-  failed `slack` (hold -1.2 ps at SS on one pclk scan hop) and `clocks` (the east column
-  69.5 ps from the mean against 50), open `ir` (VDD 4.02% as sign-off counts it, the tool row
-  of signoff/pending, tried again with sign-off 1.6d; VDD_RX 1.51%, VSS 1.46%). Both misses
-  came from swaps of the ECO script chosen on the earlier layout. Power 132.06 mW on the peak
-  workload (goal at most 136.5 mW), 523 hold buffers (goal at most 783).
-- Block after the swap ECO (commits a9fe3aa and 32bd181, by hand on a copy of the clean build):
-  SIGNOFF OPEN, 29 passed, open `ir` alone (the VDD tool row, 4.02%; VDD_RX 1.51%, VSS
-  1.46%). Setup SS / FF, outputs included: func and standby +70.3 / +194.6 ps, shift +257.1 /
-  +592.1 ps, TNS 0; hold +8.4 / +2.3 ps in every mode; port registers within 27.4 ps of the
-  mean at SS. Scan shift and the four four-state runs pass on its netlists. Flat timing passes
-  at SS and misses hold at FF by 0.6 ps on `scan_in[4]` into tile 0; commit d06c954 gives that
-  port buffer the kit's HB2xp67 in the swap ECO, with which flat timing of a copy of the netlist
-  passes at FF (+1.1 ps), not yet run in a build.
-- Own checks on the clean build: scan shift, the four four-state runs, `make targets` (VDD
-  1.627%, VDD_RX 1.978%, VSS 2.285% over both levels at 1.25 times peak, each rail with its own
-  current) and the views pass. Flat timing fails on hold by 1.2 ps at SS (the pclk hop) and
-  1.4 ps at FF (`scan_in[4]` into tile 0); the `rx_` bits now pass at FF (+0.2 ps at worst,
-  against -3.8 ps on the second layout). Setup passes in every mode (+44.1 ps at SS).
-- Power per mode from simulations of the clean build's netlists: peak VDD_RX 110.8 / VDD
-  33.4 mW, idle 45.8 / 30.8 mW, standby off / 30.8 mW (release 1.1: 123.8 / 36.6, 58.5 / 34.9,
-  off / 34.8).
-- The tile's release run on the clean build: SIGNOFF PASS, 29 passed, its figures within the
-  record's tolerance. Not run yet: the block's release run, and downsizing and threshold
-  recovery after the tree (leakage is 0.011 mW of a tile's 15.6 mW at the typical corner).
+OPEN with `ir` open on the same VDD tool row (4.48%), with `make targets` standing in (1.17% in
+the block). Flat timing, scan shift, the four-state runs and `make targets` pass on it.
 
 Changes since release 1.0: CLEAR was added as an ECO on release 1.0's routed block. rtl/ and
 tb/ stay at release 1.0, so `make` still rebuilds that database. The RTL and bench changes are
@@ -84,7 +95,7 @@ beside the counters, moves no release cell and routes again only the nets that i
 the neighbours that the router moved (runs/guntur_crc_eco_clear.rst). The changed block has its
 own sign-off configuration (the same locked limits, a frozen table against release 1.0's
 database and goals on what the ECO may change), and `make views` hands it off; its pin and bump
-views equal release 1.0's. `make gated-views` hands off release 1.2's candidate instead.
+views equal release 1.0's. `make gated-views` hands off release 1.2 instead.
 
 Release 1.0 is commit 6d323ba (runs/release-1.0.rst). Commit 73e9416 then bounded `rst_n`,
 `presetn` and `pwr_rx_good` from the clock edge at the pin in the block's sign-off constraints,
@@ -145,6 +156,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make views-check` | the pin and bump views built again and compared with their committed copies in `views/` |
 | `make eco-tree`, `make eco-synth`, `make eco-final` | release 1.1: the patched copy of rtl/ and tb/, its synthesis, and the CLEAR ECO on release 1.0's routed block to GDS |
 | `make gated-tree`, `make gated-tile-views`, `make gated-block-final`, `make gated-views` | release 1.2: the patched copy with clock gating, the gated tile to GDS and views, the gated block to GDS, and the hand-off views from both |
+| `make gated-scan-shift`, `make gated-fourstate-final`, `make gated-flat-timing`, `make gated-targets`, `make gated-power-table`, `make gated-boundary-paths` | the own scripts on release 1.2's netlists and layouts (`make signoff` runs the first five) |
 | `make gate-equiv`, `make gate-equiv-selftest` | release 1.2's RTL proved equal to release 1.1's with each clock gate read as an enable, and wrong variants that must fail the proof |
 | `make designs`, `make designs-check` | the design files of the patched copies written from their releases' design files, or compared with the committed ones |
 | `make signoff` | release 1.2 from a clean checkout to GDS at both levels, the whole sign-off of the tile and of the block, and the own scripts on them |
