@@ -34,7 +34,7 @@ Changes since the second block layout
   in a row, as the block's do. In the tile's flow hold buffers fall from 1,998 to 1,800 at the
   clock tree and from 105 to 8 at global route (2,103 to 1,808 in all), and setup at global
   route rises from +38.9 to +46.9 ps, for 2.6% more wire; these figures compare the first try
-  of the clean build's session at 82da38d with the clean build, from the same synthesis and floorplan
+  at 82da38d (Procedure, step 1) with the clean build, from the same synthesis and floorplan
   inputs. Release 1.0's tile keeps its order: each of its chains has one clock net
   (``make tile-place`` at 69bfd29: four chains of 1 clock group each).
 - The swap ECO's procedures (commit 22f4a0c) and the block's sign-off on 12 cores (82da38d).
