@@ -414,9 +414,9 @@ Open:
 - Downsizing and threshold recovery after the tree were not made. Leakage is 0.011 mW of a
   tile's 15.60 mW at the typical corner of sign-off's power figure, so threshold recovery has
   almost nothing to take there. One what-if of downsizing on the tile's sign-off layout,
-  OpenROAD's ``repair_timing -recover_power`` with both corners and sign-off's parasitics,
-  stopped with a segmentation fault in its first resize (in the global router's callback on
-  the routed database); it was not tried another way.
+  OpenROAD's ``repair_timing -recover_power`` with the SS, FF and TT libraries and sign-off's
+  parasitics for each, stopped with a segmentation fault in its first resize (in the global
+  router's callback on the routed database); it was not tried another way.
 - The content stamps of the build hold absolute paths, so a build folder copied to another
   clone runs synthesis again; for step 4 three stamps were edited by hand (Procedure).
 - ``make release`` ran with the tile at 6 cores in place of the recipe's 4 (Procedure, step 6),

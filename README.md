@@ -16,8 +16,8 @@ counters, the APB fabric and the power sequencer.
 ![guntur_crc routed](doc/images/guntur_crc.png)
 
 The routed block of release 1.2 (clock gating), from its release build at commit 4ce1812,
-drawn by `scripts/layout_png.py` from its `6_final.def`
-at its own aspect ratio (`--mark u_icg`). The eight tiles sit in a row, the west and east
+drawn by `scripts/layout_png.py` from its `6_final.def` at its own aspect ratio (`--mark
+u_icg`). The eight tiles sit in a row, the west and east
 edge columns are in blue and orange, and the strip of counters, fabric and sequencer runs
 along the north edge, where the counters' clock gates are marked in magenta.
 doc/images/crc_tile.png shows the gated tile of the same build, its clock gates in magenta.
@@ -41,9 +41,8 @@ build folder, where by content only the block's final stage and the steps after 
 - Block (signoff/guntur_crc_gated.toml): SIGNOFF OPEN, 29 passed, `ir` open on the VDD row
   alone. At the release bars, where an open item counts as failed, SIGNOFF FAIL on that row
   alone (30 passed, its 20 recorded figures within tolerance). That row is a tool row in
-  signoff/pending:
-  sign-off charges each tile's whole 15.60 mW to VDD, where a tile draws 3.21 mW from it, and
-  reads 4.02% against 1.8%. The per-rail analysis of `make targets` stands in (VDD 1.020% in
+  signoff/pending: sign-off charges each tile's whole 15.60 mW to VDD, where a tile draws 3.21
+  mW from it, and reads 4.02% against 1.8%. The per-rail analysis of `make targets` stands in (VDD 1.020% in
   the block). VDD_RX 1.51% and VSS 1.46% pass. The block is therefore not SIGNOFF PASS.
 - Power on sign-off's peak workload: 132.06 mW against 148.44 mW in release 1.1, 11.0% less
   (goal at most 136.5 mW: met); a tile 15.60 mW against 17.04 mW.
