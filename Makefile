@@ -18,6 +18,7 @@ include flow/crc_tile/crc_tile.mk
 include flow/guntur_crc/guntur_crc.mk
 include flow/guntur_crc/eco.mk
 include flow/gated.mk
+include flow/grade.mk
 include flow/gate_equiv.mk
 include flow/power.mk
 include flow/fourstate.mk
@@ -55,6 +56,17 @@ func-signoff-eco: eco-tree
 func-signoff-gated: $(addprefix func-signoff-,$(GATED_LEVELS))
 
 $(addprefix func-signoff-,$(GATED_LEVELS)): func-signoff-%: gated-tree
+	$(SIGNOFF) run signoff/$*.toml --only $(ECO_FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*)) \
+	    --out build/signoff-function/$*
+
+# The 1.25 GHz grade's RTL and bench are its own patched copy.
+GRADE_LEVELS = crc_tile_1g25 guntur_crc_1g25
+
+.PHONY: func-signoff-grade $(addprefix func-signoff-,$(GRADE_LEVELS))
+
+func-signoff-grade: $(addprefix func-signoff-,$(GRADE_LEVELS))
+
+$(addprefix func-signoff-,$(GRADE_LEVELS)): func-signoff-%: grade-tree
 	$(SIGNOFF) run signoff/$*.toml --only $(ECO_FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*)) \
 	    --out build/signoff-function/$*
 
@@ -129,7 +141,8 @@ grid-trial:
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads each level's sign-off netlist and parasitics (% stands for the corner). With
 # FLAT_NO_BLOCK_SPEF=1 the block's own nets go without parasitics, for a trial on a netlist
-# that has no layout yet.
+# that has no layout yet. FLAT_SDC_SUFFIX picks a speed grade's SDC at both levels (_1g25 reads
+# func_1g25.sdc and so on).
 
 .PHONY: flat-timing flat-timing-tile
 
@@ -142,6 +155,7 @@ FLAT_BLOCK_SPEF      ?= $(FLAT_BLOCK_DIR)/parasitics/%.spef
 FLAT_NO_BLOCK_SPEF   ?= 0
 FLAT_MODES           ?= func standby shift
 FLAT_TILE_SDC        ?= constraints/crc_tile
+FLAT_SDC_SUFFIX      ?=
 FLAT_MAX_UNANNOTATED ?= 10
 FLAT_THREADS         ?= 4
 FLAT_JOBS            ?= 0
@@ -153,7 +167,7 @@ FLAT_OUT             ?= build/flat_timing
 flat_kit_libs = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(TILE_WORK) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 FLAT_ARGS = --modes $(FLAT_MODES) --max-unannotated $(FLAT_MAX_UNANNOTATED) --threads $(FLAT_THREADS) \
-	--jobs $(FLAT_JOBS) --timeout $(FLAT_TIMEOUT) \
+	--jobs $(FLAT_JOBS) --timeout $(FLAT_TIMEOUT) $(if $(FLAT_SDC_SUFFIX),--sdc-suffix $(FLAT_SDC_SUFFIX)) \
 	--slow-libs "$(call flat_kit_libs,WC)" --fast-libs "$(call flat_kit_libs,BC)"
 
 flat-timing:
@@ -184,6 +198,7 @@ boundary-paths:
 	    --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-liberty $(BOUNDARY_TILE_LIB) \
 	    --block-netlist $(FLAT_BLOCK_NETLIST) --block-spef $(FLAT_BLOCK_SPEF) \
 	    --instances $(addprefix u_tile,0 1 2 3 4 5 6 7) --instance-constraints $(FLAT_TILE_SDC) \
+	    $(if $(FLAT_SDC_SUFFIX),--sdc-suffix $(FLAT_SDC_SUFFIX)) \
 	    --worst $(BOUNDARY_WORST) --out $(BOUNDARY_OUT) $(if $(filter 1,$(BOUNDARY_TABLE_ONLY)),--table-only)
 
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS OF THE FINAL NETLISTS
@@ -215,7 +230,7 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
 # writes them, and make designs-check fails where a committed one differs.
 .PHONY: designs designs-check
 
-DESIGN_VARIANTS    = guntur_crc_eco guntur_crc_gated crc_tile_gated
+DESIGN_VARIANTS    = guntur_crc_eco guntur_crc_gated crc_tile_gated guntur_crc_1g25 crc_tile_1g25
 DESIGN_CLEAR_RUNS  = --extra 7=+clear=traffic --extra 10=+clear=standby --extra 11=+clear=resets
 DESIGN_GATED_RUNS  = --extra 2=+clear=slow --extra 4=+gate=channels --extra 9=+gate=counters
 DESIGN_CHECK_OUT  ?= build/designs
@@ -227,6 +242,11 @@ design_args_guntur_crc_gated = designs/guntur_crc.json --tree $(GATED_TREE) --co
 design_args_crc_tile_gated   = designs/crc_tile.json --tree $(GATED_TREE) --config flow/crc_tile/gated_config.mk \
 	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS)
 
+design_args_guntur_crc_1g25  = designs/guntur_crc.json --tree $(GRADE_TREE) --config flow/guntur_crc/grade_config.mk \
+	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS) --period-ns 0.8 --sdc constraints/guntur_crc/func_1g25.sdc
+design_args_crc_tile_1g25    = designs/crc_tile.json --tree $(GRADE_TREE) --config flow/crc_tile/grade_config.mk \
+	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS) --period-ns 0.8 --sdc constraints/crc_tile/func_1g25.sdc
+
 designs:
 	$(foreach design,$(DESIGN_VARIANTS),$(PYTHON) scripts/design_variant.py $(design_args_$(design)) \
 	    --output designs/$(design).json &&) true
@@ -237,17 +257,37 @@ designs-check:
 	    --output $(DESIGN_CHECK_OUT)/$(design).json && cmp $(DESIGN_CHECK_OUT)/$(design).json designs/$(design).json &&) true
 
 # SIGN-OFF
-# The current release, 1.2, from the committed files to GDS at both levels, the command at
-# each level, then the project's own scripts. Sign-off records each run in runs/signoff.csv.
-# The tile's sign-off runs while the block is built. The block's run reads the tile's run and
-# the pin and bump views that make gated-views builds ([[rebuilt]]), so it starts once both
-# exist, beside the simulations of the final netlists. Flat timing reads both levels'
-# extracted parasitics and the targets both reports, so they come last.
+# The current release, 1.3 (the 1.25 GHz grade), from the committed files to GDS at both
+# levels, the command at each level, then the project's own scripts. Sign-off records each run
+# in runs/signoff.csv. The tile's sign-off runs while the block is built. The block's run reads
+# the tile's run and the pin and bump views that make grade-views builds ([[rebuilt]]), so it
+# starts once both exist, beside the simulations of the final netlists. Flat timing reads both
+# levels' extracted parasitics and the targets both reports, so they come last.
 SIGNOFF_LOGS       ?= build/logs
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_CORES      ?= 12
 
+.PHONY: signoff-1.2 release-1.2
+
 signoff:
+	$(MAKE) grade-tile-views
+	$(MAKE) grade-tile-pins
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/crc_tile_1g25.toml --record -j $(SIGNOFF_TILE_CORES) \
+	    > $(SIGNOFF_LOGS)/signoff_crc_tile_1g25.log 2>&1 & tile=$$!; \
+	$(MAKE) grade-block-final && $(MAKE) grade-views; built=$$?; block=1; sims=1; \
+	wait $$tile; tile=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_crc_tile_1g25.log; \
+	if test $$built -eq 0; then \
+	  $(MAKE) -j 1 -k grade-scan-shift grade-fourstate-final > $(SIGNOFF_LOGS)/simulations_1g25.log 2>&1 & sims=$$!; \
+	  $(SIGNOFF) run signoff/guntur_crc_1g25.toml --record -j $(SIGNOFF_CORES); block=$$?; \
+	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations_1g25.log; \
+	fi; \
+	$(MAKE) -j 1 -k grade-flat-timing grade-targets grade-power-table; own=$$?; \
+	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
+	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
+
+# Release 1.2, clock gating at 1.0 GHz
+signoff-1.2:
 	$(MAKE) gated-tile-views
 	$(MAKE) gated-tile-pins
 	mkdir -p $(SIGNOFF_LOGS)
@@ -261,29 +301,38 @@ signoff:
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
 	$(MAKE) -j 1 -k gated-flat-timing gated-targets gated-power-table; own=$$?; \
-	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
+	echo "make signoff-1.2: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # RELEASE
 # The release bars at each level. A release run compares its figures with the ones that the
 # last make signoff recorded, and sign-off refuses to record and release in one run. Each
-# writes a folder of its own, so that the recorded runs that the block's run reads stay.
+# writes a folder of its own, so that the recorded runs that the block's run reads stay. The
+# core counts are those of release 1.2's recorded release runs.
 RELEASE_OUT        ?= build/signoff-release
-RELEASE_TILE_CORES ?= 4
+RELEASE_TILE_CORES ?= 6
 RELEASE_CORES      ?= 8
 
 .PHONY: release signoff-1.1 release-1.1
 
-release:
+# $(call release_runs,TILE_CONFIGURATION,BLOCK_CONFIGURATION,TARGET)
+define release_runs
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/crc_tile_gated.toml --release -j $(RELEASE_TILE_CORES) --out $(RELEASE_OUT)/crc_tile_gated \
-	    > $(SIGNOFF_LOGS)/release_crc_tile_gated.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/guntur_crc_gated.toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)/guntur_crc_gated \
-	    > $(SIGNOFF_LOGS)/release_guntur_crc_gated.log 2>&1 & block=$$!; \
+	$(SIGNOFF) run signoff/$(1).toml --release -j $(RELEASE_TILE_CORES) --out $(RELEASE_OUT)/$(1) \
+	    > $(SIGNOFF_LOGS)/release_$(1).log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/$(2).toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)/$(2) \
+	    > $(SIGNOFF_LOGS)/release_$(2).log 2>&1 & block=$$!; \
 	wait $$tile; tile=$$?; wait $$block; block=$$?; \
-	tail -n 3 $(SIGNOFF_LOGS)/release_crc_tile_gated.log $(SIGNOFF_LOGS)/release_guntur_crc_gated.log; \
-	echo "make release: tile $$tile, block $$block"; \
+	tail -n 3 $(SIGNOFF_LOGS)/release_$(1).log $(SIGNOFF_LOGS)/release_$(2).log; \
+	echo "make $(3): tile $$tile, block $$block"; \
 	test $$tile -eq 0 -a $$block -eq 0
+endef
+
+release:
+	$(call release_runs,crc_tile_1g25,guntur_crc_1g25,release)
+
+release-1.2:
+	$(call release_runs,crc_tile_gated,guntur_crc_gated,release-1.2)
 
 # RELEASE 1.1
 # Release 1.0's tile and block, the CLEAR ECO on that block, and the command at the tile, at
@@ -323,12 +372,12 @@ release-1.1:
 
 # CI
 # Release 1.2's function sign-off at both levels, the design files' check and the flow's early
-# checks on the gated tile and block. Function sign-off and the flow do not depend on each
-# other, so they run side by side. ORFS must run in a serial make, because a parallel one
+# checks on the gated tile and block. Function sign-off and the flow do not depend on
+# each other, so they run side by side. ORFS must run in a serial make, because a parallel one
 # synthesizes twice (one recipe for two outputs) and can start a stage's steps together. The
 # flow's targets run one after another too, since each sub-make checks the same content stamps
-# and two of them side by side race on a stamp's temporary file. The
-# flow's metric reports are not read in CI and are left out.
+# and two of them side by side race on a stamp's temporary file. The flow's metric reports are
+# not read in CI and are left out.
 CI_JOBS        ?= 5
 CI_TILE_CORES  ?= 4
 CI_BLOCK_CORES ?= 5

@@ -21,6 +21,9 @@ def main():
     parser.add_argument("--seconds", type=int, help="the bench's time-out")
     parser.add_argument("--extra", action="append", default=[], metavar="SEED=ARGS",
                         help="plusargs put in front of +seed=SEED in that run")
+    parser.add_argument("--period-ns", type=float,
+                        help="clk's period: the design's clock and every bench run (+period_ns)")
+    parser.add_argument("--sdc", action="append", help="the flow's SDC files, in place of the release's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -44,6 +47,15 @@ def main():
             sys.exit(f"design_variant: {len(found)} runs end in {marker} in {args.base}")
         index = found[0]
         runs[index] = f"{runs[index][:-len(marker)]}{plusargs} {marker}"
+
+    if args.period_ns:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+        if len(clocks) != 1:
+            sys.exit(f"design_variant: {len(clocks)} clocks on port clk in {args.base}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = args.period_ns
+        bench["plusargs"] = [f"{run} +period_ns={args.period_ns:g}" for run in runs]
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     with open(args.output, "w") as stream:
         json.dump(design, stream, indent=2)

@@ -1,4 +1,5 @@
-include = ["signoff/crc_tile.limits.toml", "signoff/crc_tile_shared.toml"]
+include = ["signoff/crc_tile.limits.toml", "signoff/crc_tile_shared.toml",
+           "signoff/crc_tile_modes.toml"]
 design = "designs/crc_tile.json"
 patience = 3
 

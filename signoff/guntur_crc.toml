@@ -1,4 +1,4 @@
-include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml", "signoff/guntur_crc_shared.toml"]
+include = ["signoff/guntur_crc.limits.toml", "signoff/guntur_crc.bumps.toml", "signoff/guntur_crc_shared.toml", "signoff/guntur_crc_modes.toml"]
 design = "designs/guntur_crc.json"
 patience = 4
 

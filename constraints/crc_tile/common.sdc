@@ -12,30 +12,44 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# PORT BUDGETS
+# In ps from the mean clock arrival, for each functional clk period (guntur-crc specification,
+# sections Port budgets and Speed grade 1.25 GHz): release 1.2 at 1000 and the grade at 800,
+# each derived from the block's budget. The crossings are bounded to one functional period.
+# The mode file sets func_period, and shift mode keeps its own 10 ns clk.
+set tile_budgets {
+  1000 {rx 500 pb 550 pt_in 550 pt_out 550 pwr 600 scan 550 bound 1000}
+  800  {rx 470 pb 450 pt_in 450 pt_out 450 pwr 500 scan 450 bound 800}
+}
+if {![dict exists $tile_budgets $func_period]} {
+  error "crc_tile constraints: no port budgets for a functional clk period of $func_period ps"
+}
+set budget [dict get $tile_budgets $func_period]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 if {$mode ne "shift"} {
   # LINE INPUTS
-  set_input_delay {*}$outside -max 500 [get_ports rx_*]
+  set_input_delay {*}$outside -max [dict get $budget rx] [get_ports rx_*]
   set_input_delay {*}$outside -min 0 [get_ports rx_*]
 
   # PACKET BUFFER OUTPUTS
-  set_output_delay {*}$outside -max 550 [get_ports pb_*]
+  set_output_delay {*}$outside -max [dict get $budget pb] [get_ports pb_*]
   set_output_delay {*}$outside -min 0 [get_ports pb_*]
 
   # PASS-THROUGH BUS
-  set_input_delay {*}$outside -max 550 [get_ports pt_in_*]
+  set_input_delay {*}$outside -max [dict get $budget pt_in] [get_ports pt_in_*]
   # The flow sets tile_hold_margin to repair these inputs' hold further than the budget, since
   # their routed wires came out up to 20 ps faster than global route had them.
   set pt_in_min [expr {[info exists ::tile_hold_margin] ? -$::tile_hold_margin : 0}]
   set_input_delay {*}$outside -min $pt_in_min [get_ports pt_in_*]
-  set_output_delay {*}$outside -max 550 [get_ports pt_out_*]
+  set_output_delay {*}$outside -max [dict get $budget pt_out] [get_ports pt_out_*]
   set_output_delay {*}$outside -min 0 [get_ports pt_out_*]
 
   # SEQUENCER
-  set_input_delay {*}$outside -max 600 [get_ports pwr_*]
+  set_input_delay {*}$outside -max [dict get $budget pwr] [get_ports pwr_*]
   set_input_delay {*}$outside -min 0 [get_ports pwr_*]
 
   # APB
@@ -50,9 +64,9 @@ if {$mode ne "shift"} {
   # Chain 3 holds the pclk flops, so its ports are timed against pclk.
   set clk_scan [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
   set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-  set_input_delay {*}$outside -max 550 $clk_scan
+  set_input_delay {*}$outside -max [dict get $budget scan] $clk_scan
   set_input_delay {*}$outside -min 0 $clk_scan
-  set_output_delay {*}$outside -max 550 $clk_scan_out
+  set_output_delay {*}$outside -max [dict get $budget scan] $clk_scan_out
   set_output_delay {*}$outside -min 0 $clk_scan_out
   set_input_delay {*}$apb_outside -max 3000 [get_ports {scan_in[3]}]
   set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
@@ -64,7 +78,7 @@ if {$mode ne "shift"} {
   # low, so each is bounded to one clk period and has no hold check.
   set_input_delay {*}$outside 0 [get_ports rst_n]
   set_input_delay {*}$apb_outside 0 [get_ports presetn]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_ports {rst_n presetn}]
   set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
   # SHIFT
@@ -88,7 +102,7 @@ if {$mode ne "shift"} {
 # Every path between clk and pclk is a handshake through two-flop synchronizers, or the
 # configuration hold register that the handshake keeps stable. Each is bounded to one clk
 # period, without clock latency, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

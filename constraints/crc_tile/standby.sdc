@@ -1,5 +1,6 @@
 set mode standby
 set clk_period 1000
+set func_period 1000
 
 # MODE
 # Scan is off in standby.

@@ -19,6 +19,21 @@ if {[info exists ::block_flow]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# PORT BUDGETS
+# In ps from the mean clock arrival, for each functional clk period (guntur-crc specification,
+# section Port budgets): release 1.2 at 1000 and the 1.25 GHz grade at 800, where each clk
+# budget keeps its share of the period. The resets, power-good, the off request and the
+# crossings are bounded to one functional period. The mode file sets func_period, and shift
+# mode keeps its own 10 ns clk.
+set block_budgets {
+  1000 {rx 450 pb 500 pt_in 400 pt_out 400 scan 500 bound 1000}
+  800  {rx 360 pb 400 pt_in 320 pt_out 320 scan 400 bound 800}
+}
+if {![dict exists $block_budgets $func_period]} {
+  error "guntur_crc constraints: no port budgets for a functional clk period of $func_period ps"
+}
+set budget [dict get $block_budgets $func_period]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
@@ -34,26 +49,26 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 if {$mode ne "shift"} {
   # LINE INPUTS, SOUTH EDGE
-  set_input_delay {*}$outside -max 450 [get_ports rx_*]
+  set_input_delay {*}$outside -max [dict get $budget rx] [get_ports rx_*]
   set_input_delay {*}$outside -min 0 [get_ports rx_*]
 
   # PACKET BUFFER OUTPUTS, NORTH EDGE
-  set_output_delay {*}$outside -max 500 [get_ports pb_*]
+  set_output_delay {*}$outside -max [dict get $budget pb] [get_ports pb_*]
   set_output_delay {*}$outside -min 0 [get_ports pb_*]
 
   # PASS-THROUGH BUS, WEST IN AND EAST OUT
-  set_input_delay {*}$outside -max 400 [get_ports pt_in_*]
+  set_input_delay {*}$outside -max [dict get $budget pt_in] [get_ports pt_in_*]
   set_input_delay {*}$outside -min 0 [get_ports pt_in_*]
-  set_output_delay {*}$outside -max 400 [get_ports pt_out_*]
+  set_output_delay {*}$outside -max [dict get $budget pt_out] [get_ports pt_out_*]
   set_output_delay {*}$outside -min 0 [get_ports pt_out_*]
 
   # SCAN DATA
   # Chain 7 joins the tiles' pclk chains, so its ports are timed against pclk.
   set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
   set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-  set_input_delay {*}$outside -max 500 $clk_scan_in
+  set_input_delay {*}$outside -max [dict get $budget scan] $clk_scan_in
   set_input_delay {*}$outside -min 0 $clk_scan_in
-  set_output_delay {*}$outside -max 500 $clk_scan_out
+  set_output_delay {*}$outside -max [dict get $budget scan] $clk_scan_out
   set_output_delay {*}$outside -min 0 $clk_scan_out
   set_input_delay {*}$apb_outside -max 4500 [get_ports {scan_in[7]}]
   set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
@@ -77,7 +92,7 @@ if {$mode ne "shift"} {
     set_input_delay -clock clk 0 [get_ports rst_n]
     set_input_delay -clock pclk 0 [get_ports presetn]
   }
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_ports {rst_n presetn}]
   if {![info exists ::block_flow]} {
     set_false_path -hold -from [get_ports {rst_n presetn}]
   }
@@ -94,8 +109,8 @@ if {$mode ne "shift"} {
     set_input_delay -clock clk 0 [get_ports pwr_rx_good]
   }
   set_output_delay {*}$outside 0 [get_ports pwr_rx_off_req]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports pwr_rx_good]
-  set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_rx_off_req]
+  set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_ports pwr_rx_good]
+  set_max_delay [dict get $budget bound] -ignore_clock_latency -to [get_ports pwr_rx_off_req]
   if {![info exists ::block_flow]} {
     set_false_path -hold -from [get_ports pwr_rx_good]
   }
@@ -118,14 +133,14 @@ if {$mode ne "shift"} {
 
   # Power-good still reaches its pclk synchronizer, where the crossing bound of one clk period
   # below would count the tester's 4 ns as well. Here the bound starts after that delay.
-  set_max_delay 5000 -ignore_clock_latency -from [get_ports pwr_rx_good]
+  set_max_delay [expr {4000 + [dict get $budget bound]}] -ignore_clock_latency -from [get_ports pwr_rx_good]
 }
 
 # CROSSINGS
 # Every path between clk and pclk is a handshake through two-flop synchronizers, or a hold
 # register that the handshake keeps stable (counter snapshots, sequencer control). Each is
 # bounded to one clk period, without clock latency, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,5 +1,6 @@
 set mode shift
 set clk_period 10000
+set func_period 1000
 
 # MODE
 # Shift mode: scan flops take SI, the reset synchronizers are bypassed and the sequencer

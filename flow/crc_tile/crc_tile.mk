@@ -126,13 +126,14 @@ tile-synth-counts:
 # Views from the placed tile let the block be synthesized and checked in CI, where the tile
 # is not routed.
 TILE_EARLY_VIEWS = $(TILE_WORK)/early_views
+TILE_FUNC_SDC   ?= constraints/crc_tile/func.sdc
 
 tile-early-views: $(addprefix $(TILE_EARLY_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
 
-$(eval $(call content_stamp,$(TILE_STAMPS)/early_views,flow/crc_tile/early_views.tcl))
+$(eval $(call content_stamp,$(TILE_STAMPS)/early_views,flow/crc_tile/early_views.tcl $(TILE_FUNC_SDC)))
 
 $(TILE_EARLY_VIEWS)/crc_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/early_views
-	TILE_VIEW_CORNER=$* TILE_VIEWS=$(TILE_EARLY_VIEWS) TILE_PLACED_ODB=$< \
+	TILE_VIEW_CORNER=$* TILE_VIEWS=$(TILE_EARLY_VIEWS) TILE_PLACED_ODB=$< TILE_FUNC_SDC=$(TILE_FUNC_SDC) \
 	  openroad -exit -no_init flow/crc_tile/early_views.tcl > $(TILE_WORK)/early_views_$*.log 2>&1
 
 $(TILE_EARLY_VIEWS)/crc_tile.lef: $(TILE_EARLY_VIEWS)/crc_tile_typical.lib

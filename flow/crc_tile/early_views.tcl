@@ -15,7 +15,7 @@ read_db $::env(TILE_PLACED_ODB)
 # CONSTRAINTS
 # Driving cells are left out, since write_timing_model would count them into every arc.
 proc ::set_driving_cell {args} {}
-read_sdc constraints/crc_tile/func.sdc
+read_sdc $::env(TILE_FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]

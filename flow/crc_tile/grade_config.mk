@@ -1,0 +1,8 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))gated_config.mk
+
+# THE 1.25 GHZ GRADE
+# The tile's units come from the grade's patched copy that make grade-tree writes, and clk runs
+# at 0.8 ns.
+export VERILOG_FILES := $(patsubst $(TILE_ROOT)/build/gated/tree/rtl/%,$(TILE_ROOT)/build/1g25/tree/rtl/%,$(VERILOG_FILES))
+export SDC_FILE      = $(TILE_ROOT)/constraints/crc_tile/func_1g25.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 800
