@@ -9,8 +9,10 @@ reviewed again. Rows CR-1 to CR-9 come from the review of snapshot CLEAR, the ch
 release 1.0, against the requirements, the specification and the interface before its patch
 was written. Rows GR-1 to GR-6 come from the review of clock gating and power recovery, the
 change after release 1.1, against the same documents and the plan in the specification's
-sections Clock gating and Power recovery. The fixes are in guntur-crc specification and
-guntur-crc interface. The bench
+sections Clock gating and Power recovery. Rows SG-1 to SG-14 come from the review of the
+1.25 GHz grade against the same documents and the specification's section Speed grade
+1.25 GHz, with the cases that held listed after the table. The fixes are in guntur-crc
+specification and guntur-crc interface. The bench
 runs are named by their plusargs, model tests are under model/tests and layout runs are recorded
 in runs/.
 
@@ -305,3 +307,122 @@ in runs/.
        of slew at SS, and the block's script built trees below its taps only.
      - The block's clock script builds a tree below each gate too.
      - The clock slew check of sign-off and the own clock slew measurement.
+   * - SG-1
+     - high
+     - SETTLE (256) and OFF_MIN (1,024) stand for the regulator's soft-start and its time to
+       drop power-good after the request, and cover only 204.8 ns and 819.2 ns at 0.8 ns. A
+       regulator built to 256 ns and 1,024 ns can dip power-good after the wake has released
+       isolation, or drop it after the wait has started.
+     - The counts stay, since the interface and its testbench are cycle-exact in clk cycles.
+       The specification's table of times outside the chip and the integration notes give
+       the regulator's rules in ns for each grade (819.2 ns and 204.8 ns at 1.25 GHz).
+     - ``test=standby`` runs at ``+period_ns=0.8``, whose regulator model keeps the rules in
+       clk cycles; the integration notes.
+   * - SG-2
+     - medium
+     - At the peak workload 2\ :sup:`32` good ends take 1.72 s at 1.25 GHz, so CLEAR
+       snapshots 2.0 s apart lose 2\ :sup:`32` from the sum of the readings.
+     - The interval is given as 2\ :sup:`31` clk cycles, 2.1 s at 1.0 GHz and 1.7 s at
+       1.25 GHz.
+     - The specification's table of times outside the chip, the integration notes.
+   * - SG-3
+     - medium
+     - The tile's ``rx_`` budget of 0.41 ns reserved nothing for the block's 30 ps early
+       clock at the tiles and the 24 ps derate on its insertion. With every budget used in
+       full the path misses by about 54 ps. The ``pt_`` row gave 0.35 ns a tile and 70 ps of
+       channel, where the tile's SDC leaves 0.32 ns and 130 ps.
+     - The tile's ``rx_`` budget is 0.47 ns, 0.30 ns from pin to register. The ``pt_`` row is
+       corrected and says what the 130 ps covers.
+     - Flat timing of the grade, ``make flat-timing`` on the final netlists, and sign-off's
+       port budgets at both levels.
+   * - SG-4
+     - medium
+     - The tile's drop at the grade's power is 0.50%, not 0.39%, which leaves 0.10% of its
+       0.6% share.
+     - The figure is corrected. The tile's grid is judged by sign-off at the grade's power.
+     - Sign-off's ``ir`` at the tile, ``make targets``.
+   * - SG-5
+     - medium
+     - The S4 arithmetic gave 665 ps of data path and a need of 190 ps, where the 1.0 GHz slack
+       gives 150 ps, and the copies alone would leave about +30 ps.
+     - The plan states 150 ps and closes S4 in steps, each taken only where the placed report
+       still misses (placement with the threshold swap first, then the select copies).
+     - The placed and routed timing reports of the tile, and sign-off's setup at SS.
+   * - SG-6
+     - medium
+     - The clk budgets for the scan ports would bind the shared ``scan_en`` and
+       ``test_mode``, which reach all eight tiles over 320 um or more.
+     - Those two are held at 0 by case analysis in ``func`` and ``standby``. The row names
+       ``scan_in`` and ``scan_out`` only.
+     - Sign-off's ``sdc`` and ``constrained`` checks in both modes.
+   * - SG-7
+     - medium
+     - ``rst_n`` during OFF_REQ restarts the sequencer in WAIT_GOOD, and a regulator that
+       still drops power-good within 1,024 cycles of the old request does so in ACTIVE, which
+       sets PG_LOST against the rule that no reset alone sets it. The window opens 269 ns
+       after the reset at 1.25 GHz, 328 ns at 1.0 GHz.
+     - No change to the function, which the testbench holds cycle-exact. The interface states
+       the outcome under Where requests meet.
+     - The interface, section Where requests meet.
+   * - SG-8
+     - low
+     - The ``rst_n`` minimum of 64 clk cycles is 51.2 ns at 1.25 GHz, not 64 ns and not twice
+       the 30 ns that the pclk side needs.
+     - The specification gives both grades' figures. 51.2 ns still covers 30 ns.
+     - ``test=resets`` at ``+period_ns=0.8``.
+   * - SG-9
+     - low
+     - The power-good path left out the pin's bound to the first synchronizer, up to one more
+       cycle, so the clamps close within 6.1 cycles, not 5.1.
+     - The path table counts it, and the lead of 8 cycles leaves one cycle for skew.
+     - The four-state runs ``rail`` and ``rail_at_fall`` on the grade's final netlists.
+   * - SG-10
+     - low
+     - The tile's ``pwr_`` row said 0.27 ns is left to the block's wire, where it is left to
+       the tile.
+     - Corrected.
+     - Sign-off's port budgets at the tile.
+   * - SG-11
+     - low
+     - PWR_STATUS.RX_ACTIVE can miss an ACTIVE state of one cycle, which a 10 ns pclk samples
+       with a probability of 8% at 1.25 GHz.
+     - No change. The interface says that the status bits show states that last at least two
+       pclk cycles.
+     - The interface, section Power registers.
+   * - SG-12
+     - low
+     - The tile's insertion was given as 250 ps in the grade's section and 228 ps in Clock
+       gating.
+     - The grade's section gives the measured insertion of the grade's tree.
+     - The tile's views, whose insertion delays the block's balance reads.
+   * - SG-13
+     - low
+     - A counter's gate enable is the reset, the restart and an OR of the add bits, not one
+       gate from registers.
+     - Reworded. The path keeps about 430 ps at SS by estimate.
+     - Sign-off's setup at the gates' enable pins at SS.
+   * - SG-14
+     - low
+     - The first choice for the grid, wider M8 and M9 straps, contradicts the grid section,
+       where both layers already fill their pitch.
+     - The width for VDD_RX and VSS comes from VDD's straps, chosen by ``make grid-trial``,
+       with VDD's drop reported.
+     - ``make grid-trial`` and sign-off's ``ir`` at the block.
+
+The cases that held in the review of the grade:
+
+- ``presetn`` (4 pclk cycles), RESET_HOLD (16 against 5 edges), FLUSH (48 against 22) and DRAIN
+  (48 against 23) count steps on their own clocks and need no change.
+- The APB bound of 16 pclk cycles for a snapshot or CLEAR (about 10 used) and for the
+  configuration apply after a reset (about 8).
+- The CLEAR bit's stability (about 620 ps of margin at the counter gates), the configuration
+  hold register (1.6 ns against 0.8 ns) and the counters' hold register (20 ns against 0.8 ns).
+- The select copies in S4 load the same value on the ungated switched clock, so they agree
+  from the first edge of RESET_HOLD, power off together in standby, and differ in scan only
+  until the capture edge. Back-to-back words of one channel read the state written the cycle
+  before.
+- The channel gates' enables (about 130 ps against 546 ps), the switched region's root gate and
+  the configuration copy gate at 0.8 ns.
+- ``pt_in_`` and ``pt_out_`` at the block, and the edge registers to the first and last tiles.
+- The APB tile budgets (1.97 ns inside the tile), the SLVT share and synchronizer settling
+  (MTBF above 10\ :sup:`13` s for a resolution constant of 20 ps or less at SS).

@@ -208,17 +208,21 @@ so at power-up the block asks for the rail and waits for power-good as in a wake
 The regulator must meet these rules:
 
 - ``pwr_rx_good`` is high only while VDD_RX is within its operating range.
-- ``pwr_rx_good`` falls at least 8 clk cycles (8 ns) before VDD_RX leaves its range, for a
-  requested drop and for any other. The block closes its clamps within 6 cycles of the fall,
+- ``pwr_rx_good`` falls at least 8 clk cycles (8 ns at 1.0 GHz, 6.4 ns at 1.25 GHz) before
+  VDD_RX leaves its range, for a requested drop and for any other. The block closes its clamps within 6 cycles of the fall,
   and the other 2 cover skew between the regulator's power-good and its rail. In four-state
   runs of the final netlists (``make fourstate-final``, release 1.0), a rail lost 8 cycles
   after the fall leaves ``pb_`` and the counters defined. A rail lost at the fall itself puts
   unknowns on ``pb_`` at clk edges 1 to 4 after it and leaves every port's counters unknown.
 - After ``pwr_rx_off_req`` rises, the regulator either keeps the rail up or drops
-  ``pwr_rx_good`` within 1,024 clk cycles, which is how long the block holds the request. A
+  ``pwr_rx_good`` within 1,024 clk cycles (1,024 ns at 1.0 GHz, 819.2 ns at 1.25 GHz), which
+  is how long the block holds the request. A
   later drop is still safe, but it cuts short the following wake and sets PWR_EVENT.PG_LOST.
 - After ``pwr_rx_off_req`` falls, the regulator brings the rail back. Any low sample of
-  ``pwr_rx_good`` during the wait restarts its count.
+  ``pwr_rx_good`` during the wait restarts its count, and the wake goes on once it has been
+  high for 256 clk cycles (256 ns at 1.0 GHz, 204.8 ns at 1.25 GHz). A regulator whose
+  power-good can still fall after that, within its soft-start, cuts the wake short and sets
+  PG_LOST.
 
 ``pwr_rx_off_req`` leaves a register and does not glitch. When
 power-good falls at any other time, the sequencer isolates at once, stops the switched clock,
@@ -392,8 +396,8 @@ A SNAPSHOT write with data bit 0 (CLEAR) at 1 restarts the port's counters at th
 the snapshot is taken, so each reading then covers the interval since the last CLEAR snapshot,
 with no frame lost or counted twice (guntur-crc interface, section Counter registers). Release
 1.0 ignored the write data, so a driver written for it must write 0 to keep cumulative readings.
-A reading is exact while the CLEAR snapshots of a port are at most 2.1 s apart at the peak
-workload.
+A reading is exact while the CLEAR snapshots of a port are at most 2\ :sup:`31` clk cycles
+apart at the peak workload (2.1 s at 1.0 GHz, 1.7 s at 1.25 GHz).
 
 
 Known limits

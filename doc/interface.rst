@@ -445,8 +445,8 @@ edge) each of the five counters restarts from the events that it adds at that ed
 words counted before the capture edge are in the copy, and those counted at the capture edge or
 later are in the restarted counters, so over a series of CLEAR snapshots the sum of the readings
 of each counter equals the events counted, modulo 2^32, with none lost or counted twice. A
-reading is exact while the port's CLEAR snapshots are at most 2.1 s apart, since the peak
-workload adds two ends per cycle. The sum holds over any interval without a reset. ``rst_n``
+reading is exact while the port's CLEAR snapshots are at most 2\ :sup:`31` clk cycles apart
+(2.1 s at 1.0 GHz, 1.7 s at 1.25 GHz), since the peak workload adds two ends per cycle. The sum holds over any interval without a reset. ``rst_n``
 loses what the counters held, and ``presetn`` loses the copies and, when it cuts a CLEAR
 snapshot, the events before that snapshot's capture edge (Where requests meet). The open-frame
 view is not restarted, so an abort that closes a frame opened before the capture edge counts in
@@ -470,7 +470,9 @@ Offset  Name        Access  Reset  Bits
                                    RESET. Writing 1 clears it.
 ======  ==========  ======  =====  =========================================================
 
-PWR_STATUS bits pass two-flop synchronizers and lag the sequencer by up to 3 pclk cycles.
+PWR_STATUS bits pass two-flop synchronizers and lag the sequencer by up to 3 pclk cycles. They
+show a state that lasts at least two pclk cycles. A shorter one, such as an ACTIVE of one cycle
+when STANDBY was set during the wake, can be missed.
 
 
 Regulator handshake
@@ -618,7 +620,10 @@ Where requests meet
        ACTIVE. ``presetn`` sets STANDBY to 0, a rail-on request that the sequencer acts on in
        OFF.
    * - A reset against PG_LOST
-     - Neither reset alone sets PG_LOST. ``presetn`` clears it and ``rst_n`` leaves it.
+     - Neither reset alone sets PG_LOST. ``presetn`` clears it and ``rst_n`` leaves it. A
+       ``rst_n`` in OFF_REQ or OFF drops the request and starts a wake, and a regulator that
+       still drops power-good for the old request once the wake has reached CLK_ON sets
+       PG_LOST as for any other loss.
    * - PG_LOST set and cleared in the same pclk cycle
      - Setting wins and the bit reads 1.
    * - Standby against frames in flight

@@ -879,6 +879,162 @@ constraints still count from its reference register, which only tightens the til
 bound.
 
 
+Speed grade 1.25 GHz
+====================
+
+The grade is the same block with clk at 0.8 ns in ``func`` and ``standby``. pclk and scan
+shift stay at 10 ns, and the uncertainties stay at 30 ps for setup and 8 ps for hold. The
+function, the cycle-exact interface (latency 7, pass-through 10 cycles), pins, pin order,
+outlines and bump pattern are release 1.2's, so the grade drops into the same slot on the chip.
+Its files carry the suffix ``_1g25`` (constraints, sign-off configurations and design files),
+and it is built in folders of its own.
+
+Port budgets
+------------
+
+The block's clk budgets keep their share of the period, because the delineator, the packet
+buffer and the egress block move to the same clock. A tile budget is the block's budget plus
+the block's wire (up to 50 ps, not scaled), plus what the block's clock plan takes from the
+tile: its registers are clocked 30 ps ahead of the block's mean arrival, and the 5% derate on
+about 480 ps of block insertion is 24 ps. That reserve counts against the tile's inputs. On
+the outputs the early launch and the derate nearly cancel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Block at 0.8 ns
+     - Tile at 0.8 ns
+     - Reason for the tile's figure
+   * - ``rx_*``
+     - 0.36 in
+     - 0.47 in
+     - 0.36 plus 50 ps of port buffer and wire, 30 ps of early capture and 24 ps of derate,
+       which leaves the tile 0.30 ns from pin to register
+   * - ``pb_*``
+     - 0.40 out
+     - 0.45 out
+     - 0.40 plus 50 ps across the strip, which leaves the tile 0.32 ns
+   * - ``pt_in_*``, ``pt_out_*``
+     - 0.32 each way
+     - 0.45 each way
+     - each tile keeps 0.32 ns inside, so a tile-to-tile path leaves 130 ps of the 0.77 ns
+       for the 10 um channel, 48 ps of derate on two branches and the skew between tiles
+   * - ``pwr_*``
+     -
+     - 0.50 in
+     - 0.50 ns for the block's wire from the sequencer, 0.27 ns inside the tile, where the
+       inputs are registered next to the pins
+   * - ``scan_in``, ``scan_out`` outside shift (clk chains)
+     - 0.40 each way
+     - 0.45 each way
+     - as ``pb_``. ``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func``
+       and ``standby``
+   * - APB, shift
+     - 4.5, 4.0
+     - 3.0 / 5.0, 4.0
+     - unchanged, on pclk and on the 10 ns shift clock
+
+The resets, ``pwr_rx_good``, ``pwr_rx_off_req`` and every crossing between clk and pclk are
+bounded to one clk period, 0.8 ns.
+
+Timing plan
+-----------
+
+At 1.0 GHz the tile kept +50.4 ps at SS on the S4 loop, with every path of the top ten ending
+on ``length_q`` or ``residue_q``, so about 150 ps must be found at 0.8 ns. The worst path spent
+94 ps in the select register, 225 ps in the buffer tree that spreads one bit of
+``prefix_chan_select`` over the 52 read gates and the clock gate enable of its channel, 130 ps
+in the read AND-OR, 215 ps in the saturating add and 57 ps in the 16-load net to the channel
+flops. We close it in this order, and take the next step only where the placed report of the
+step before still misses:
+
+- Placement and repair at the grade's period, with the flow's threshold swap free to use SLVT.
+  Synthesis keeps mapping to RVT and LVT, so that SLVT stays on the paths that need it.
+- S4. ``prefix_chan_select`` registered in copies, one for each group of loads, so that no
+  copy drives more than about 16 gates and the buffer tree shrinks to one level. The copies
+  load the same value on the same clock as the original, without reset, so the interface stays
+  cycle-exact, and the change is proved equal to release 1.2's RTL with the copies matched to
+  the original register. Back-to-back words of one channel still need no bypass, since the
+  state is read and written in the same cycle as before.
+- S5 compares the registered state and Q(e). Its residue bits fan out to eight end-lane
+  matrices, and they get the same treatment if a placed report shows the need.
+- The block's counters (32-bit increments), the edge columns and the sequencer kept 70 to 100
+  ps at 1.0 GHz, most of it lost to skew between a counter's gated clock and its reset
+  register, so the block's tree balances the gates' branches against the other registers.
+- Each clock gate's enable is at most a few gates from registers (a channel's write enable is
+  the S3 accept and select, a counter's the reset, the restart and the add), and its setup is
+  judged at the gate's own clock pin, which is up to about 170 ps ahead of its registers.
+
+SLVT and the clock tree
+-----------------------
+
+At most 28% of each level's cells may be SLVT. The flow swaps thresholds only on cells with
+negative slack against a 30 ps margin, and ``make targets`` reports the share of each level.
+
+The tile's tree stays on LVT buffers. The block's clk reaches its registers 466 to 598 ps after
+the port at SS in release 1.2. The 5% derate on that insertion costs a path between two branches
+up to about 50 ps before reconvergence credit, which is 6% of the grade's period, so the block's
+tree keeps its release 1.2 structure and aims at no more insertion than before.
+
+Power and grid
+--------------
+
+Power scales with the clock, so about 165 mW is expected on the peak workload. At that power
+release 1.2's grids would drop about 1.89% on VDD_RX and 1.83% on VSS in the block against its
+1.8% share, and 0.50% in the tile against its 0.6%. The block's grid may change where the drop
+needs it, and the bump pattern may not. Its M8 and M9 groups already fill their 7.8 um pitch
+(three 1.6 um straps at the deck's 1.0 um spacing), so VDD_RX and VSS can only widen by taking
+width from VDD, whose own drop is about 1.0%. The split is chosen with ``make grid-trial`` on
+the routed block before the layout is rebuilt, and VDD's drop is reported with it.
+
+Times outside the chip
+----------------------
+
+The grade keeps every count in clk cycles, because the interface and its testbench are
+cycle-exact. The counts that stand for a time outside the chip therefore shrink by a fifth,
+and the integration notes give the regulator's rules in ns for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - clk cycles
+     - 1.0 GHz
+     - 1.25 GHz
+     - Need
+   * - ``rst_n`` minimum
+     - 64
+     - 64 ns
+     - 51.2 ns
+     - at least 30 ns, three pclk periods
+   * - SETTLE
+     - 256
+     - 256 ns
+     - 204.8 ns
+     - power-good high this long before the wake goes on. A fall after it sets PG_LOST and
+       restarts the wake.
+   * - OFF_MIN
+     - 1,024
+     - 1,024 ns
+     - 819.2 ns
+     - the regulator drops power-good within this time of the request, or keeps the rail up
+   * - power-good lead
+     - 8
+     - 8 ns
+     - 6.4 ns
+     - the clamps close within 7 cycles of the fall (one for the pin's bound to the
+       synchronizer, 6.1 in all)
+   * - CLEAR interval
+     - 2\ :sup:`31`
+     - 2.1 s
+     - 1.7 s
+     - snapshots with CLEAR at most this far apart keep every reading exact
+
+The counts that cover clk-side steps (RESET_HOLD, FLUSH, DRAIN) and the APB bound of 16 pclk
+cycles need no change, since their steps run on clk and got shorter.
+
+
 Verification
 ============
 
