@@ -23,6 +23,7 @@ include flow/gate_equiv.mk
 include flow/power.mk
 include flow/fourstate.mk
 include flow/views.mk
+include flow/whatif.mk
 
 TILE_PLACED_ODB = $(TILE_RESULTS)/3_place.odb
 BLOCK_SYNTH_V   = $(BLOCK_RESULTS)/1_2_yosys.v

@@ -89,6 +89,10 @@ whole block, SS                           -20.5       +18.5
 whole block, FF                           -8.8        +5.8
 ========================================  ==========  ==========
 
+This timing, and the what-if with five buffers below, ran from scripts outside the repository.
+``make swap-whatif`` (``scripts/eco_whatif.py`` with ``flow/guntur_crc/eco_whatif.tcl``) was
+committed for such timing after release 1.2 and has not been run on this layout.
+
 That layout then missed one more check in sign-off: in shift mode, where the tester drives
 ``rst_n`` from the mean arrival and the reset synchronizers pass it, hold at the sequencer's
 ``reset_n_q`` missed by 14.1 ps at SS (2 endpoints). The tap over tile 3 takes the longest
@@ -278,6 +282,9 @@ FF, func and standby            -0.41        +1.29
 FF, shift                       -9.10        +0.28
 SS, every mode                  +1.15        +1.15
 ==============================  ===========  ===========
+
+``make swap-whatif`` was committed for this timing after release 1.2 and has not been run on
+this layout.
 
 A routed ECO that put a delay cell in front of six endpoints, for 5 ps of margin at FF, was
 tried and withdrawn: after the new cells were legalized and their nets routed again, the

@@ -370,8 +370,17 @@ the repository, which reproduce sign-off's -1.228 ps):
   before the mean at SS, and hold into it keeps 29 ps at FF (49 ps with the LVT chain).
 
 In the what-if, every other worst setup and hold slack of the six mode and corner pairs stayed
-as it was. The run of step 4 in Procedure gave the following; against the clean build its worst
-setup at SS, an output, reads 6.3 ps better and shift's 6.4 ps worse:
+as it was. These what-ifs ran from probe scripts, and ``make swap-whatif``
+(``scripts/eco_whatif.py`` with ``flow/guntur_crc/eco_whatif.tcl``) was committed from them
+after the release. The probe was wrong on that point: it read the parasitics after the
+constraints and timed both states in one session, so the port budgets kept the first state's
+mean arrival. ``make swap-whatif`` constrains each state afresh, as sign-off does, and on the
+kept release build it gives sign-off's worst slacks to the 0.1 ps in both directions
+(release masters: func +70.3 / +194.6 ps, shift +257.1 / +592.1 ps, hold +8.4 / +2.3 ps;
+the clean build's masters: +64.0 / +192.4 ps, +263.4 / +594.3 ps, -1.2 / +2.3 ps). With it
+the worst setup moves by 6.3 ps, func better and shift worse, which is the change between the
+two sign-off runs below. The run of step 4 in Procedure gave the following; against the clean build
+its worst setup at SS, an output, reads 6.3 ps better and shift's 6.4 ps worse:
 
 .. code-block:: text
 
@@ -416,7 +425,9 @@ Open:
   almost nothing to take there. One what-if of downsizing on the tile's sign-off layout,
   OpenROAD's ``repair_timing -recover_power`` with the SS, FF and TT libraries and sign-off's
   parasitics for each, stopped with a segmentation fault in its first resize (in the global
-  router's callback on the routed database); it was not tried another way.
+  router's callback on the routed database); it was not tried another way. It ran from a probe
+  script, and ``make downsize-whatif`` (``scripts/downsize_whatif.tcl``) was committed from it
+  after the release.
 - The content stamps of the build hold absolute paths, so a build folder copied to another
   clone runs synthesis again; for step 4 three stamps were edited by hand (Procedure).
 - ``make release`` ran with the tile at 6 cores in place of the recipe's 4 (Procedure, step 6),

@@ -101,26 +101,29 @@ Release 1.0 is commit 6d323ba (runs/release-1.0.rst). Commit 73e9416 then bounde
 with the same layout (runs/guntur_crc_signoff.rst, section Asynchronous inputs from the pin).
 
 RTL is frozen at commit cb1abe7: from then on an RTL change needs a reason from a report, a
-review finding or a failing test, and since release 1.0 it is made as an ECO. Block figures
-below are the changed block's, from release 1.1's build (runs/signoff.csv, rows
-guntur_crc_eco; runs/release-1.1.rst); release 1.0's are in runs/release-1.0.rst.
+review finding or a failing test, and since release 1.0 it is made as an ECO. The figures below
+are release 1.2's, from its release build (runs/release-1.2.rst, and the rows of the gated
+levels in runs/signoff.csv and runs/runs.csv). Earlier releases' figures are in
+runs/release-1.1.rst and runs/release-1.0.rst, and their clock tree, size and floorplan figures
+in runs/crc_tile_signoff.rst, runs/guntur_crc_signoff.rst, runs/guntur_crc_block-tree.rst and
+runs/guntur_crc_eco_clear.rst.
 
 | target (specification) | tile `crc_tile` | block `guntur_crc` | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +53.9 / +241.7 ps, standby +158.2 / +268.7 ps, shift +766.8 / +890.6 ps | func +51.2 / +201.8 ps, standby +51.2 / +201.8 ps, shift +291.7 / +621.2 ps; flat timing: func +53.9 / +217.8 ps, standby +60.3 / +211.2 ps, shift +278.2 / +605.3 ps | runs/crc_tile_signoff.rst, runs/guntur_crc_eco_clear.rst |
-| hold at SS and FF, 8 ps uncertainty | +30.4 / +7.5 ps in every mode | +12.7 / +3.3 ps in every mode; flat timing +20.4 / +3.3 ps in every mode | as above |
-| clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 10.4 ps, slew 27.2 ps | port registers within 33.6 ps, slew 48.2 ps; clk at 523 ps at SS; 1,558 + 8 hold buffers (2,350 in the first layout); the ECO left the tree as it was but for the eight CLEAR flops | runs/guntur_crc_block-tree.rst, runs/guntur_crc_eco_clear.rst |
-| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 17.04 mW; release 1.2's candidate 15.60 mW | 148.44 mW; release 1.2's candidate 132.06 mW | runs/power_release-1.1.rst, runs/release-1.2.rst |
-| throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` |
-| latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | bench `+test=workload` |
-| tile about 26,000 cells, block about 13,000 of its own | 21,521 synthesized, 24,012 placed | 24,677 synthesized from the patched RTL, 28,380 placed (release 1.0's 27,924 and the ECO's 456); the plan takes the measured size (guntur-crc specification) | runs/signoff.csv |
-| die area at most 6,650 um2 (tile) and 75,000 um2 (block) | 81.486 x 81.540 um, 6,644.4 um2 | 746.334 x 100.44 um, 74,961.8 um2 | sign-off goals |
-| tile near-square, 52% utilization | 52.6% after placement, 56.6% final; VDD_RX region 55.4%, band 37.8% | | `make floorplan-check` |
-| block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | signals on M2 to M6 | channels 9.666 um, signals M2 to M7; DRC 0 markers beyond the stock classes | runs/guntur_crc_grid.rst |
-| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.375% VDD, 0.300% VDD_RX, 0.381% VSS | VDD_RX 1.65% at u_tile0, VSS 1.63% at u_tile6; VDD 4.48% as sign-off counts it, 1.17% with the tiles' own VDD current; over both levels at 1.25 times: VDD 1.69%, VDD_RX 2.05%, VSS 2.46% with each rail's own current (2.43% VDD_RX and 2.51% VSS as sign-off counts them) | runs/guntur_crc_grid.rst, runs/guntur_crc_eco_clear.rst, `make targets` |
-| four-state simulation with the switched logic unknown | run with the block | standby, wake, rail loss and reset pass on the changed block's final netlist; forced at the power-good fall, 4 clk edges of unknown reach pb_ (DR-7) | `make fourstate-final` |
-| scan shift through every chain | 4 chains, 3,721 flops pass | 8 chains, 35,413 flops pass (Verilator) | `make scan-shift` |
-| coverage 90% of lines and branches, mutants | 100% / 100%; mutants pass | lines 99.0%, branches 99.0%; mutants pass; one control mutant of the CLEAR flop survives (runs/guntur_crc_eco_clear.rst) | sign-off |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +50.4 / +213.3 ps, standby +116.3 / +260.1 ps, shift +797.3 / +905.8 ps | func +70.3 / +194.6 ps, standby +70.3 / +194.6 ps, shift +257.1 / +592.1 ps; flat timing: func +45.4 / +196.8 ps, standby +58.6 / +198.0 ps, shift +281.4 / +589.4 ps | record runs and flat timing of the release build (runs/release-1.2.rst, section The release build; runs/runs.csv, rows crc_tile_gated_release-1.2 and guntur_crc_gated_release-1.2) |
+| hold at SS and FF, 8 ps uncertainty | func and shift +24.6 / +8.6 ps, standby +32.7 / +12.5 ps | +8.4 / +2.3 ps in every mode; flat timing: func +8.4 / +1.1 ps, standby +8.4 / +2.3 ps, shift +3.6 / +1.1 ps | as above |
+| clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 13.9 ps, slew 25.2 ps; 1,808 hold buffers | port registers within 27.4 ps (func, SS), slew 34.9 ps; 523 hold buffers (goal at most 783) | tile: record run of the clean build of 69bfd29; block: record run of the swap ECO of 32bd181 (runs/release-1.2.rst, sections Verdicts of the clean build and The swap ECO on a copy of the build); hold buffers: the release build's repair logs |
+| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 15.60 mW | 132.06 mW, 11.0% below release 1.1: goal met | record runs of the release build (runs/release-1.2.rst, section Power, before and after) |
+| throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` in the record runs of the release build (runs/signoff.csv) |
+| latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | as above |
+| tile about 26,000 cells, block about 13,000 of its own | 18,605 synthesized from the gated RTL | 18,958 synthesized from the gated RTL; the plan takes the measured size (guntur-crc specification) | record runs of the release build (runs/signoff.csv, rows crc_tile_gated and guntur_crc_gated) |
+| die area at most 6,650 um2 (tile) and 75,000 um2 (block) | 6,644.4 um2, release 1.1's outline of 81.486 x 81.540 um | 74,961.8 um2, release 1.1's outline of 746.334 x 100.44 um | sign-off goals in the record runs of the release build (runs/signoff.csv) |
+| tile near-square, 52% utilization | release 1.1's outline and floorplan; tile utilization and shape and the region utilization pass | | `make targets` on the release build (runs/release-1.2.rst) |
+| block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | sign-off's routing check passes | release 1.1's tile row and grids; channel widths and the M8 and M9 straps pass in `make targets`; sign-off's drc and routing checks pass | record runs and `make targets` of the release build (runs/release-1.2.rst) |
+| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.399% VDD, 0.389% VDD_RX, 0.407% VSS | VDD_RX 1.508%, VSS 1.455%; VDD 4.017% as sign-off counts it, 1.020% with the tiles' own VDD current; over both levels at 1.25 times: VDD 1.627%, VDD_RX 1.978%, VSS 2.285% with each rail's own current | record runs and `make targets` of the release build (runs/release-1.2.rst) |
+| four-state simulation with the switched logic unknown | run with the block | `reset`, `standby`, `rail` and `rail_at_fall` pass on the release build's final netlists | `make gated-fourstate-final` in the release build (runs/release-1.2.rst) |
+| scan shift through every chain | 4 chains, 3,721 flops pass | 8 chains, 35,413 flops pass (Verilator) | `make gated-scan-shift` in the release build (runs/release-1.2.rst) |
+| coverage 90% of lines and branches, mutants | coverage and mutants pass | coverage and mutants pass; one mutant survives (`u_counters5.abort_count_q[31]` held at 0) | record runs of the release build (runs/release-1.2.rst) |
 
 ## Tools and own checks
 
