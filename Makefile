@@ -19,6 +19,7 @@ include flow/guntur_crc/guntur_crc.mk
 include flow/guntur_crc/eco.mk
 include flow/gated.mk
 include flow/grade.mk
+include flow/grade_own.mk
 include flow/gate_equiv.mk
 include flow/power.mk
 include flow/fourstate.mk
@@ -372,8 +373,8 @@ release-1.1:
 	test $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0
 
 # CI
-# Release 1.2's function sign-off at both levels, the design files' check and the flow's early
-# checks on the gated tile and block. Function sign-off and the flow do not depend on
+# The 1.25 GHz grade's function sign-off at both levels, the design files' check and the flow's
+# early checks on the grade's tile and block. Function sign-off and the flow do not depend on
 # each other, so they run side by side. ORFS must run in a serial make, because a parallel one
 # synthesizes twice (one recipe for two outputs) and can start a stage's steps together. The
 # flow's targets run one after another too, since each sub-make checks the same content stamps
@@ -386,14 +387,14 @@ CI_BLOCK_CORES ?= 5
 .PHONY: ci-flow
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-gated ci-flow \
-	    FUNC_CORES_crc_tile_gated=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_gated=$(CI_BLOCK_CORES) \
+	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-grade ci-flow \
+	    FUNC_CORES_crc_tile_1g25=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_1g25=$(CI_BLOCK_CORES) \
 	    SKIP_REPORT_METRICS=1
 
 ci-flow:
-	$(MAKE) -j 1 gated-tile-place
-	$(MAKE) -j 1 gated-early
-	$(MAKE) -j 1 gated-floorplan-check
+	$(MAKE) -j 1 grade-tile-place
+	$(MAKE) -j 1 grade-early
+	$(MAKE) -j 1 grade-floorplan-check
 
 clean:
 	rm -rf build/*

@@ -11,6 +11,13 @@ VIEWS_TILE_SOURCE  ?= $(TILE_VIEWS)
 VIEWS_BLOCK_SOURCE ?= $(HANDOFF_RESULTS)
 VIEWS_BLOCK_ROUTED ?= $(VIEWS_BLOCK_SOURCE)/6_final.gds
 
+# A speed grade hands off its own mode files (VIEWS_SDC_SUFFIX=_1g25 for func_1g25.sdc and so
+# on), and the block's timing views take its functional SDC.
+VIEWS_SDC_SUFFIX ?=
+VIEWS_MODES       = func standby shift
+views_sdc         = $(addprefix constraints/$(1)/,common.sdc $(addsuffix $(VIEWS_SDC_SUFFIX).sdc,$(VIEWS_MODES)))
+VIEWS_FUNC_SDC   ?= constraints/guntur_crc/func$(VIEWS_SDC_SUFFIX).sdc
+
 .PHONY: tile-handoff block-handoff views-check
 
 views: tile-handoff block-handoff
@@ -37,7 +44,7 @@ $(VIEWS_PLATFORM): $(BLOCK_CONFIG)
 # TILE
 TILE_COPIES = $(addprefix $(TILE_VIEW_DIR)/,crc_tile.lef crc_tile.v crc_tile.gds crc_tile.spef scan_chains.csv \
 	$(foreach corner,$(VIEWS_CORNERS),crc_tile_$(corner).lib))
-TILE_HANDOFF = $(TILE_COPIES) $(addprefix $(TILE_VIEW_DIR)/constraints/crc_tile/,$(notdir $(TILE_SDC))) \
+TILE_HANDOFF = $(TILE_COPIES) $(addprefix $(TILE_VIEW_DIR)/,$(call views_sdc,crc_tile)) \
 	$(TILE_VIEW_DIR)/upf/crc_tile.upf
 TILE_VIEW_CHECKS = $(addprefix $(TILE_VIEW_DIR)/checks/crc_tile_,lef.log $(addsuffix .log,$(VIEWS_CORNERS)))
 
@@ -59,7 +66,7 @@ $(TILE_VIEW_DIR)/upf/%.upf: upf/%.upf
 # The SDC and UPF keep their paths from the repository root, where they find each other.
 BLOCK_HANDOFF = $(addprefix $(BLOCK_VIEW_DIR)/,guntur_crc.lef guntur_crc.v guntur_crc.gds guntur_crc.spef \
 	scan_chains.csv $(foreach corner,$(VIEWS_CORNERS),guntur_crc_$(corner).lib) \
-	$(addprefix constraints/guntur_crc/,$(notdir $(BLOCK_SDC))) upf/guntur_crc.upf upf/crc_tile.upf \
+	$(call views_sdc,guntur_crc) upf/guntur_crc.upf upf/crc_tile.upf \
 	guntur_crc_pins.csv guntur_crc_bumps.csv)
 BLOCK_VIEW_CHECKS = $(addprefix $(BLOCK_VIEW_DIR)/checks/guntur_crc_,lef.log $(addsuffix .log,$(VIEWS_CORNERS)))
 
@@ -78,7 +85,7 @@ $(BLOCK_VIEW_DIR)/guntur_crc_%.lib: $(VIEWS_BLOCK_ROUTED) $(TILE_VIEW_DIR)/crc_t
 	mkdir -p $(BLOCK_VIEW_DIR)/logs
 	VIEW_CORNER=$* VIEW_DIR=$(BLOCK_VIEW_DIR) VIEW_THREADS=$(VIEWS_THREADS) \
 	VIEW_ODB=$(VIEWS_BLOCK_SOURCE)/6_final.odb VIEW_SPEF=$(VIEWS_BLOCK_SOURCE)/6_final.spef \
-	VIEW_SDC=constraints/guntur_crc/func.sdc VIEW_LIBS="$(views_libs_$*) $(TILE_VIEW_DIR)/crc_tile_$*.lib" \
+	VIEW_SDC=$(VIEWS_FUNC_SDC) VIEW_LIBS="$(views_libs_$*) $(TILE_VIEW_DIR)/crc_tile_$*.lib" \
 	  openroad -exit -no_init flow/guntur_crc/views.tcl > $(BLOCK_VIEW_DIR)/logs/views_$*.log 2>&1 || \
 	  { tail -20 $(BLOCK_VIEW_DIR)/logs/views_$*.log; exit 1; }
 	tail -4 $(BLOCK_VIEW_DIR)/logs/views_$*.log
@@ -113,6 +120,9 @@ $(BLOCK_VIEW_DIR)/upf/%.upf: upf/%.upf
 	cp $< $@
 
 # PIN AND BUMP VIEWS
+# pin_view.tcl reads the func and shift files without a suffix, so a speed grade's pin views
+# list its own pins with release 1.2's budgets, and views-check holds those pins to the
+# committed ones.
 $(BLOCK_VIEW_DIR)/guntur_crc_pins.csv: $(VIEWS_BLOCK_ROUTED) $(TILE_VIEW_DIR)/crc_tile_slow.lib $(VIEWS_PLATFORM) \
 		$(VIEWS_STAMPS)/block_pins
 	mkdir -p $(BLOCK_VIEW_DIR)/logs

@@ -165,11 +165,12 @@ def shown(value):
 def analyse(arguments, mode, corner, kit_libs, threads):
     folder = Path(arguments.out) / f"{mode}_{corner}"
     levels = {"block": folder / "block", "flat": folder / "flat"}
+    sdc = f"{mode}{arguments.sdc_suffix}.sdc"
     for path in levels.values():
         path.mkdir(parents=True, exist_ok=True)
     selection = folder / "selection.tsv"
     common = dict(os.environ, FLAT_TOP=arguments.top, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_ROOT=str(ROOT),
-                  FLAT_SDC=f"constraints/{arguments.top}/{mode}.sdc", FLAT_PATHS="", BOUNDARY_TILES=" ".join(arguments.instances),
+                  FLAT_SDC=f"constraints/{arguments.top}/{sdc}", FLAT_PATHS="", BOUNDARY_TILES=" ".join(arguments.instances),
                   BOUNDARY_SELECTION=str(selection.resolve()))
     block = dict(common, FLAT_LIBS=" ".join(kit_libs + [str(Path(arguments.tile_liberty.replace("%", VIEWS[corner])).resolve())]),
                  FLAT_NETLISTS=str(Path(arguments.block_netlist).resolve()),
@@ -184,7 +185,7 @@ def analyse(arguments, mode, corner, kit_libs, threads):
                 FLAT_SPEF=str(Path(arguments.block_spef.replace("%", corner)).resolve()),
                 FLAT_INSTANCES=" ".join(arguments.instances),
                 FLAT_INSTANCE_SPEF=str(Path(arguments.tile_spef.replace("%", corner)).resolve()),
-                FLAT_INSTANCE_SDC=str((Path(arguments.instance_constraints) / f"{mode}.sdc").resolve()),
+                FLAT_INSTANCE_SDC=str((Path(arguments.instance_constraints) / sdc).resolve()),
                 BOUNDARY_CHOOSE=" ".join(choose_command), BOUNDARY_OUT=str(levels["flat"].resolve()))
 
     # The block's pin slacks first, since the choice of paths needs both analyses.
@@ -291,6 +292,7 @@ def main():
     parser.add_argument("--block-spef", required=True, help="%% for the corner")
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--instance-constraints", required=True)
+    parser.add_argument("--sdc-suffix", default="", help="added to each mode's SDC name (_1g25: func_1g25.sdc)")
     parser.add_argument("--worst", type=int, default=5, help="pins a class and side")
     parser.add_argument("--explain", type=int, default=3, help="of those, how many get their path times")
     parser.add_argument("--threads", type=int, default=4)
@@ -313,9 +315,10 @@ def main():
     needed = [Path(arguments.tile_netlist), Path(arguments.block_netlist)]
     for mode, corner in sessions:
         needed += [Path(lib) for lib in libs[corner]]
+        sdc = f"{mode}{arguments.sdc_suffix}.sdc"
         needed += [Path(arguments.tile_spef.replace("%", corner)), Path(arguments.block_spef.replace("%", corner)),
-                   Path(arguments.tile_liberty.replace("%", VIEWS[corner])), ROOT / "constraints" / arguments.top / f"{mode}.sdc",
-                   Path(arguments.instance_constraints) / f"{mode}.sdc"]
+                   Path(arguments.tile_liberty.replace("%", VIEWS[corner])), ROOT / "constraints" / arguments.top / sdc,
+                   Path(arguments.instance_constraints) / sdc]
     missing = sorted({str(path) for path in needed if not path.is_file()})
     if missing:
         fail("missing input " + ", ".join(missing))

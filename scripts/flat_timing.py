@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--instances", nargs="*", default=[])
     parser.add_argument("--instance-spef", default="")
     parser.add_argument("--instance-constraints", default="", help="the instances' own SDC folder, one file a mode")
+    parser.add_argument("--sdc-suffix", default="", help="added to each mode's SDC name (_1g25: func_1g25.sdc)")
     parser.add_argument("--max-unannotated", type=int, default=10)
     parser.add_argument("--threads", type=int, default=4, help="threads for all sessions together")
     parser.add_argument("--jobs", type=int, default=0, help="sessions at once, 0 for as many as the threads allow")
@@ -84,9 +85,9 @@ def main():
 
     # INPUTS
     needed = [Path(name) for name in args.netlists]
-    needed += [ROOT / "constraints" / args.top / f"{mode}.sdc" for mode in args.modes]
+    needed += [ROOT / "constraints" / args.top / f"{mode}{args.sdc_suffix}.sdc" for mode in args.modes]
     if args.instance_constraints:
-        needed += [Path(args.instance_constraints) / f"{mode}.sdc" for mode in args.modes]
+        needed += [Path(args.instance_constraints) / f"{mode}{args.sdc_suffix}.sdc" for mode in args.modes]
     for corner, libs in corners.items():
         if not libs:
             fail(f"no Liberty files for {corner}")
@@ -98,6 +99,9 @@ def main():
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         fail("missing input " + ", ".join(missing))
+    if args.sdc_suffix:
+        print(f"flat timing: constraints constraints/{args.top}/MODE{args.sdc_suffix}.sdc"
+              + (f" and {args.instance_constraints}/MODE{args.sdc_suffix}.sdc" if args.instance_constraints else ""))
     if not args.spef:
         print(f"flat timing: note: no SPEF for {args.top} itself, so its own nets have no parasitics")
     corners = {corner: [str(mended(Path(lib), out / "liberty").resolve()) for lib in libs] for corner, libs in corners.items()}
@@ -105,15 +109,16 @@ def main():
     # ONE SESSION FOR EACH MODE AND CORNER
     def session(mode, corner):
         name = f"{mode}_{corner}"
+        sdc = f"{mode}{args.sdc_suffix}.sdc"
         environment = dict(os.environ,
                            FLAT_TOP=args.top, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_LIBS=" ".join(corners[corner]),
                            FLAT_NETLISTS=" ".join(str(Path(netlist).resolve()) for netlist in args.netlists),
                            FLAT_SPEF=str(Path(args.spef.replace("%", corner)).resolve()) if args.spef else "",
                            FLAT_INSTANCES=" ".join(args.instances),
                            FLAT_INSTANCE_SPEF=str(Path(args.instance_spef.replace("%", corner)).resolve()) if args.instances else "",
-                           FLAT_INSTANCE_SDC=str((Path(args.instance_constraints) / f"{mode}.sdc").resolve())
+                           FLAT_INSTANCE_SDC=str((Path(args.instance_constraints) / sdc).resolve())
                            if args.instance_constraints else "",
-                           FLAT_ROOT=str(ROOT), FLAT_SDC=f"constraints/{args.top}/{mode}.sdc",
+                           FLAT_ROOT=str(ROOT), FLAT_SDC=f"constraints/{args.top}/{sdc}",
                            FLAT_PATHS=str((out / f"{name}_paths.rpt").resolve()))
         log = out / f"{name}.log"
         print(f"flat timing: {args.top} {mode} {corner} on {threads} thread(s) (log {log})", flush=True)

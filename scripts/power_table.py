@@ -150,6 +150,20 @@ def clock_ports(sdc):
     return names
 
 
+def clock_period_ns(sdc):
+    """clk's period in a final SDC, which write_sdc gives in the kit's time unit (ps)."""
+    periods = []
+    for line in open(need_file(sdc, "SDC")):
+        if line.startswith("create_clock") and re.search(r"get_ports\s+\{?clk\}?\]", line):
+            match = re.search(r"-period\s+([0-9.]+)", line)
+            if not match:
+                raise Stop(f"{sdc}: clk period not parsed in {line.strip()}")
+            periods.append(float(match.group(1)) / 1000)
+    if len(periods) != 1:
+        raise Stop(f"{sdc} creates {len(periods)} clocks on port clk")
+    return periods[0]
+
+
 def clock_tree(ports, cells, sources):
     """Cells from the clock ports to the flops' clock pins, clock gates included."""
     sinks = {}
@@ -388,7 +402,8 @@ def simulate(args, work, mode):
     vcd = os.path.join(work, f"{mode}.vcd")
     with open(log_path, "w") as log:
         job = subprocess.Popen(["vvp", "-n", "power.vvp", f"+mode={mode}", f"+settle={args.settle_cycles}",
-                                f"+window_ns={window_of(args, mode)}", f"+dump={mode}.vcd"],
+                                f"+window_ns={window_of(args, mode)}", f"+period_ns={args.period_ns:g}",
+                                f"+dump={mode}.vcd"],
                                cwd=work, stdout=log, stderr=subprocess.STDOUT)
         try:
             job.wait(timeout=args.timeout)
@@ -400,8 +415,17 @@ def simulate(args, work, mode):
     if job.returncode or "FAIL" in text or f"DONE {mode}" not in text:
         failed = [line for line in text.splitlines() if line.startswith("FAIL")]
         raise Stop(f"{mode} simulation failed ({failed[:1]}), see {log_path}")
+    check_period(args, text, log_path)
     notes = [line for line in text.splitlines() if line.startswith("NOTE")]
     return vcd, notes, time.time() - started
+
+
+def check_period(args, text, log_path):
+    # Logs of the bench from before the period became a plusarg state none, and were run at 1 ns.
+    stated = re.search(r"^NOTE clk period ([0-9.]+) ns$", text, re.M)
+    period = float(stated.group(1)) if stated else 1.0
+    if abs(period - args.period_ns) > 1e-6:
+        raise Stop(f"{log_path}: the bench ran clk at {period:g} ns, not at {args.period_ns:g} ns")
 
 
 # ACTIVITY OF A VCD WINDOW
@@ -503,11 +527,12 @@ def write_activity(activity, path):
             handle.write(f"set {{::activity({name})}} {{{density:.6g} {duty:.6g}}}\n")
 
 
-def reused(work, mode):
+def reused(args, work, mode):
     vcd = need_file(os.path.join(work, f"{mode}.vcd"), "VCD of the last run")
     text = open(need_file(os.path.join(work, f"{mode}.log"), "log of the last run")).read()
     if "FAIL" in text or f"{mode} mode reached" not in text:
         raise Stop(f"the last {mode} run did not reach its mode")
+    check_period(args, text, os.path.join(work, f"{mode}.log"))
     return vcd, [line for line in text.splitlines() if line.startswith("NOTE")], 0.0
 
 
@@ -552,7 +577,7 @@ def mode_tables(args, layouts):
     work = os.path.join(args.out, "modes")
     started = time.time()
     if args.reuse_simulations:
-        simulations = {mode: reused(work, mode) for mode in args.modes}
+        simulations = {mode: reused(args, work, mode) for mode in args.modes}
         words = None
     else:
         words = build_bench(args, work)
@@ -622,9 +647,9 @@ def summary(args, static, modes):
               for level, rail, cells, internal, switching, leakage, total in static["rails"]]
     if modes:
         lines.append("")
-        lines.append(f"Modes, from Icarus runs of the final netlists, a window of {args.peak_window_ns} ns (peak) or "
-                     f"{args.window_ns} ns (idle, standby) starting {args.settle_cycles} cycles after the mode was "
-                     "reached, typical corner (mW)")
+        lines.append(f"Modes, from Icarus runs of the final netlists with clk at {args.period_ns:g} ns, a window of "
+                     f"{args.peak_window_ns} ns (peak) or {args.window_ns} ns (idle, standby) starting "
+                     f"{args.settle_cycles} cycles after the mode was reached, typical corner (mW)")
         lines.append(f"  Tile figures are the mean of {', '.join(args.mode_tiles)}, and the block counts eight tiles "
                      "at that mean.")
         lines.append("  In standby VDD_RX is off, so its cells draw nothing and only VDD cells are counted.")
@@ -677,6 +702,7 @@ def main():
     parser.add_argument("--peak-window-ns", type=int, default=250)
     parser.add_argument("--reuse-simulations", action="store_true", help="read the VCDs of the last run")
     parser.add_argument("--settle-cycles", type=int, default=200)
+    parser.add_argument("--period-ns", type=float, default=1.0, help="clk's period in the bench, as in the final SDC")
     parser.add_argument("--max-unannotated", type=float, default=5.0, help="percent of pins")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
@@ -701,6 +727,17 @@ def main():
         bad_tiles = [name for name in args.mode_tiles if name not in TILES]
         if bad_tiles or not args.mode_tiles:
             raise Stop(f"tiles {args.mode_tiles} are not among {TILES}")
+
+        # The bench must run clk at the layout's period, and each window must hold whole cycles.
+        for sdc in (args.tile_sdc, args.block_sdc):
+            period = clock_period_ns(sdc)
+            if abs(period - args.period_ns) > 1e-6:
+                raise Stop(f"{sdc} has clk at {period:g} ns, the bench was given {args.period_ns:g} ns")
+        for window in (args.window_ns, args.peak_window_ns):
+            cycles = window / args.period_ns
+            if abs(cycles - round(cycles)) > 1e-6:
+                raise Stop(f"a window of {window} ns holds {cycles:g} clk cycles of {args.period_ns:g} ns, "
+                           "not a whole number")
         os.makedirs(args.out, exist_ok=True)
         layouts = layouts_of(args)
         static = static_tables(args, layouts)

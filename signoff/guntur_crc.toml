@@ -18,3 +18,13 @@ name = "crc_tile"
 lef = "$tile_views/crc_tile.lef"
 gds = "$tile_views/crc_tile.gds"
 lib = { slow = "$tile_views/crc_tile_slow.lib", fast = "$tile_views/crc_tile_fast.lib", typical = "$tile_views/crc_tile_typical.lib" }
+
+# The pin and bump views that we hand off are generated from the routed database and the
+# floorplan, and must equal their committed copies.
+[[rebuilt]]
+committed = "views/guntur_crc_pins.csv"
+built = "build/views/guntur_crc/guntur_crc_pins.csv"
+
+[[rebuilt]]
+committed = "views/guntur_crc_bumps.csv"
+built = "build/views/guntur_crc/guntur_crc_bumps.csv"

@@ -55,3 +55,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1100
+
+# The pin and bump views that we hand off are generated from the routed database and the
+# floorplan, and must equal their committed copies.
+[[rebuilt]]
+committed = "views/guntur_crc_pins.csv"
+built = "build/views/guntur_crc/guntur_crc_pins.csv"
+
+[[rebuilt]]
+committed = "views/guntur_crc_bumps.csv"
+built = "build/views/guntur_crc/guntur_crc_bumps.csv"

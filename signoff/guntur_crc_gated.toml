@@ -37,3 +37,13 @@ max = 136.5
 [[timing.offset]]
 name = ["u_edge_west/*"]
 reason = "the west edge column takes its clock early by plan, for the hold of pt_in_ from the pins"
+
+# The pin and bump views that we hand off are generated from the routed database and the
+# floorplan, and must equal their committed copies.
+[[rebuilt]]
+committed = "views/guntur_crc_pins.csv"
+built = "build/views/guntur_crc/guntur_crc_pins.csv"
+
+[[rebuilt]]
+committed = "views/guntur_crc_bumps.csv"
+built = "build/views/guntur_crc/guntur_crc_bumps.csv"

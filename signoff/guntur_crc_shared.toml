@@ -49,13 +49,3 @@ reason = "asynchronous assertion, released through the two-flop crc_reset_sync o
 scheme = "reset"
 from = ["presetn"]
 reason = "asynchronous assertion, released through the two-flop crc_reset_sync on pclk"
-
-# The pin and bump views that we hand off are generated from the routed database and the
-# floorplan, and must equal their committed copies.
-[[rebuilt]]
-committed = "views/guntur_crc_pins.csv"
-built = "build/views/guntur_crc/guntur_crc_pins.csv"
-
-[[rebuilt]]
-committed = "views/guntur_crc_bumps.csv"
-built = "build/views/guntur_crc/guntur_crc_bumps.csv"

@@ -64,6 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
 export TILE_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
+export TILE_PT_HOLD_MARGIN   ?= 15
 
 # Repair aims 30 ps past zero, since extracted setup came within 10 ps of it on the clamp
 # enable path (pwr_iso_q to pb_) where global-route estimates left it alone.

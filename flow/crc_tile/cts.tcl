@@ -29,10 +29,10 @@ foreach {synchronizer stages} {u_clk_reset_sync 6 u_pclk_reset_sync 3} {
 # PORT BUDGETS FROM THE TREE
 # The SDC measures the mean clock arrival once the tree exists, so it is read again before
 # repair. ORFS has unset SDC_FILE by now, hence TILE_SDC.
-# The pass-through inputs are repaired 15 ps further, since at 10 ps one of them missed hold by
-# 9.6 ps at FF once routed.
+# The pass-through inputs are repaired TILE_PT_HOLD_MARGIN ps further, since at 10 ps one of them
+# missed hold by 9.6 ps at FF once routed.
 set ::clock_tree_built 1
-set ::tile_hold_margin 15
+set ::tile_hold_margin $::env(TILE_PT_HOLD_MARGIN)
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
 

@@ -57,6 +57,8 @@ def main():
         ("instance list with a line not parsed", replaced(rest, "--tile-instances", broken_list),
          r"line 51 not parsed"),
         ("missing parasitics", replaced(rest, "--tile-spef", os.path.join(out, "none.spef")), r"does not exist"),
+        ("bench period unlike the layout's", rest + ["--period-ns", "0.5"],
+         r"has clk at [0-9.]+ ns, the bench was given 0.5 ns"),
     ]
     failures = 0
     for name, arguments, expected in cases:

@@ -6,8 +6,15 @@ module power_tb;
   reg clk = 1'b0;
   reg pclk = 1'b0;
   reg [31:0] cycle = 0;
+  real       period_ns;
 
-  always #0.5 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    $display("NOTE clk period %0.3f ns", period_ns);
+    forever #(period_ns / 2) clk = ~clk;
+  end
 
   initial begin
     #3.3;
@@ -267,6 +274,11 @@ module power_tb;
       begin
         repeat (4) @(posedge pclk);
         #2 presetn = 1'b1;
+
+        // The first access phase must begin 4 pclk edges after presetn rises (guntur-crc
+        // interface, section Ports after a reset), and the apb task's setup phase gives the
+        // fourth. With clk at 0.8 ns the 64 cycles of rst_n end before the third.
+        repeat (3) @(posedge pclk);
       end
     join
 
