@@ -922,14 +922,17 @@ the outputs the early launch and the derate nearly cancel.
        for the 10 um channel, 48 ps of derate on two branches and the skew between tiles
    * - ``pwr_*``
      -
-     - 0.50 in
-     - 0.50 ns for the block's wire from the sequencer, 0.27 ns inside the tile, where the
-       inputs are registered next to the pins
+     - 0.60 in
+     - 0.60 ns for the block's wire from the sequencer, which runs up to 370 um of strip
+       from registers clocked at the tiles' latest arrival, and 0.17 ns inside the tile,
+       where the inputs are registered next to the pins
    * - ``scan_in``, ``scan_out`` outside shift (clk chains)
-     - 0.40 each way
+     - 0.30 each way
      - 0.45 each way
-     - as ``pb_``. ``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func``
-       and ``standby``
+     - these ports carry nothing at speed. The block's 0.30 ns leaves the chain ends the
+       0.47 ns inside that they had at 1.0 GHz, from the sequencer's clamps across the strip.
+       ``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func`` and
+       ``standby``
    * - APB, shift
      - 4.5, 4.0
      - 3.0 / 5.0, 4.0

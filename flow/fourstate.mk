@@ -13,13 +13,14 @@ FOURSTATE_BLOCK_ODB ?=
 FOURSTATE_RUNS      ?= reset standby rail rail_at_fall
 FOURSTATE_SELFTESTS ?=
 FOURSTATE_JOBS      ?= 4
+FOURSTATE_PERIOD_NS ?= 1.0
 
 FOURSTATE_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FOURSTATE_WRAPPERS = rtl/crc_sync.sv rtl/crc_reset_sync.sv rtl/crc_iso_clamp.sv
 FOURSTATE_RTL   = $(shell python3 -c 'import json; tile = set(json.load(open("designs/crc_tile.json"))["files"]); \
 	print(*[f for f in json.load(open("designs/guntur_crc.json"))["files"] if f not in tile])')
 FOURSTATE_BENCH = $(wildcard tests/fourstate/*.sv) scripts/fourstate.py
-FOURSTATE_ARGS  = --block $(FOURSTATE_BLOCK_V) --tile $(FOURSTATE_TILE_V) --jobs $(FOURSTATE_JOBS) \
+FOURSTATE_ARGS  = --block $(FOURSTATE_BLOCK_V) --tile $(FOURSTATE_TILE_V) --jobs $(FOURSTATE_JOBS) --period-ns $(FOURSTATE_PERIOD_NS) \
 	$(if $(FOURSTATE_TILE_ODB),--tile-odb $(FOURSTATE_TILE_ODB)) \
 	$(if $(FOURSTATE_BLOCK_ODB),--block-odb $(FOURSTATE_BLOCK_ODB))
 

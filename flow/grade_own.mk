@@ -15,7 +15,7 @@ GRADE_HANDOFF_VARS = $(GRADE_BLOCK_VARS) HANDOFF_RESULTS=$(GRADE_BLOCK_WORK)/res
 	POWER_BLOCK_RESULTS=$(GRADE_BLOCK_WORK)/results/asap7/guntur_crc/base \
 	POWER_TILE_SIGNOFF=build/signoff/crc_tile_1g25 POWER_BLOCK_SIGNOFF=build/signoff/guntur_crc_1g25 \
 	POWER_TILE_LIBERTY=$(GRADE_TILE_VIEWS)/crc_tile_typical.lib POWER_OUT=build/power/release-1.3 \
-	POWER_PERIOD_NS=0.8 POWER_PEAK_WINDOW_NS=200 POWER_WINDOW_NS=1600
+	POWER_PERIOD_NS=0.8 POWER_PEAK_WINDOW_NS=200 POWER_WINDOW_NS=1600 FOURSTATE_PERIOD_NS=0.8
 
 GRADE_OWN = views scan-shift fourstate-final flat-timing targets power-table early floorplan-check \
 	boundary-paths

@@ -120,13 +120,12 @@ $(BLOCK_VIEW_DIR)/upf/%.upf: upf/%.upf
 	cp $< $@
 
 # PIN AND BUMP VIEWS
-# pin_view.tcl reads the func and shift files without a suffix, so a speed grade's pin views
-# list its own pins with release 1.2's budgets, and views-check holds those pins to the
-# committed ones.
+# A speed grade's pin views carry its own budgets and are committed under their own names
+# (views/NAME_1g25_pins.csv), and views-check holds their pin columns to release 1.2's views.
 $(BLOCK_VIEW_DIR)/guntur_crc_pins.csv: $(VIEWS_BLOCK_ROUTED) $(TILE_VIEW_DIR)/crc_tile_slow.lib $(VIEWS_PLATFORM) \
 		$(VIEWS_STAMPS)/block_pins
 	mkdir -p $(BLOCK_VIEW_DIR)/logs
-	PIN_VIEW=$@ PIN_VIEW_DESIGN=guntur_crc VIEW_ODB=$(VIEWS_BLOCK_SOURCE)/6_final.odb \
+	PIN_VIEW=$@ PIN_VIEW_DESIGN=guntur_crc PIN_VIEW_SDC_SUFFIX=$(VIEWS_SDC_SUFFIX) VIEW_ODB=$(VIEWS_BLOCK_SOURCE)/6_final.odb \
 	VIEW_LIBS="$(views_libs_slow) $(TILE_VIEW_DIR)/crc_tile_slow.lib" \
 	  openroad -exit -no_init flow/guntur_crc/pin_view.tcl > $(BLOCK_VIEW_DIR)/logs/pin_view.log 2>&1 || \
 	  { tail -20 $(BLOCK_VIEW_DIR)/logs/pin_view.log; exit 1; }
@@ -139,7 +138,7 @@ $(eval $(call content_stamp,$(VIEWS_STAMPS)/tile_pins,flow/guntur_crc/pin_view.t
 
 $(TILE_VIEW_DIR)/crc_tile_pins.csv: $(VIEWS_TILE_SOURCE)/crc_tile.gds $(VIEWS_PLATFORM) $(VIEWS_STAMPS)/tile_pins
 	mkdir -p $(TILE_VIEW_DIR)/logs
-	PIN_VIEW=$@ PIN_VIEW_DESIGN=crc_tile VIEW_ODB=$(VIEWS_TILE_ODB) VIEW_LIBS="$(views_libs_slow)" \
+	PIN_VIEW=$@ PIN_VIEW_DESIGN=crc_tile PIN_VIEW_SDC_SUFFIX=$(VIEWS_SDC_SUFFIX) VIEW_ODB=$(VIEWS_TILE_ODB) VIEW_LIBS="$(views_libs_slow)" \
 	  openroad -exit -no_init flow/guntur_crc/pin_view.tcl > $(TILE_VIEW_DIR)/logs/pin_view.log 2>&1 || \
 	  { tail -20 $(TILE_VIEW_DIR)/logs/pin_view.log; exit 1; }
 	tail -1 $(TILE_VIEW_DIR)/logs/pin_view.log
@@ -200,6 +199,12 @@ $(BLOCK_VIEW_DIR)/checks/guntur_crc_%.log: $(BLOCK_VIEW_DIR)/guntur_crc_%.lib $(
 # The pin and bump views are committed under views/ and must equal fresh ones.
 views-check: $(BLOCK_VIEW_DIR)/guntur_crc_pins.csv $(BLOCK_VIEW_DIR)/guntur_crc_bumps.csv $(TILE_VIEW_DIR)/crc_tile_pins.csv
 	status=0; for view in $^; do \
-	  diff -u views/$$(basename $$view) $$view > $$view.diff || \
-	    { echo "views/$$(basename $$view) differs from the routed block's, see $$view.diff"; status=1; }; \
+	  name=$$(basename $$view); committed=views/$${name%_pins.csv}$(if $(VIEWS_SDC_SUFFIX),$(VIEWS_SDC_SUFFIX)_pins.csv,_pins.csv); \
+	  case $$name in *_pins.csv) ;; *) committed=views/$$name;; esac; \
+	  diff -u $$committed $$view > $$view.diff || \
+	    { echo "$$committed differs from the routed layout's, see $$view.diff"; status=1; }; \
+	  if test -n "$(VIEWS_SDC_SUFFIX)" -a "$$committed" != views/$$name; then \
+	    grep -v '^#' views/$$name | cut -d, -f1-6 > $$view.release; grep -v '^#' $$view | cut -d, -f1-6 > $$view.pins; \
+	    cmp -s $$view.release $$view.pins || { echo "$$view moves a pin of views/$$name"; status=1; }; \
+	  fi; \
 	done; exit $$status

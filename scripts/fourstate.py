@@ -33,6 +33,7 @@ COUNTERS = r"(^|\.)u_counters(?P<port>\d+)\.(good|fcs|length|frame|abort)_count_
 RANDOM_START = r"^u_channel_state\.(g_chan\[\d+\]\.)?(residue|length|error|fcs32)_q\b"
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 KIT_CELL = re.compile(r"^(\w+_ASAP7_75t)_(R|L|SL)$")
+PERIOD_NS = 1.0        # clk in the bench, set by --period-ns
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign",
                 "parameter", "localparam", "defparam", "integer", "genvar", "specify"}
 
@@ -705,7 +706,7 @@ def simulate(work, name, plusargs, time_limit):
     started = time.time()
     log_path = os.path.join(work, f"{name}.log")
     with open(log_path, "w") as log:
-        job = subprocess.Popen(["vvp", "-n", "fourstate.vvp", *plusargs],
+        job = subprocess.Popen(["vvp", "-n", "fourstate.vvp", *plusargs, f"+period_ns={PERIOD_NS:g}"],
                                cwd=work, stdout=log, stderr=subprocess.STDOUT)
         try:
             job.wait(timeout=time_limit)
@@ -805,7 +806,10 @@ def main():
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                          "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--clock-to-output", default="0.01", help="flop output delay in ns")
+    parser.add_argument("--period-ns", type=float, default=1.0, help="clk's period in the bench")
     args = parser.parse_args()
+    global PERIOD_NS
+    PERIOD_NS = args.period_ns
 
     for path in (args.block, args.tile):
         if not os.path.isfile(path):

@@ -12,5 +12,5 @@ gds = "build/crc_tile_1g25/results/asap7/crc_tile/base/6_final.gds"
 
 # The tile keeps release 1.2's outline, pins and pin order.
 [[rebuilt]]
-committed = "views/crc_tile_pins.csv"
+committed = "views/crc_tile_1g25_pins.csv"
 built = "build/views_1g25/crc_tile/crc_tile_pins.csv"

@@ -32,18 +32,10 @@ report = "build/signoff/crc_tile_1g25/report.json"
 name = ["u_edge_west/*"]
 reason = "the west edge column takes its clock early by plan, for the hold of pt_in_ from the pins"
 
-# SEQUENCER CLOCKED EARLY
-# The flow plans the sequencer's registers 100 ps before the others (BLOCK_CLOCK_OWN_TAPS and
-# BLOCK_CLOCK_ADVANCE), so that iso_q reaches the far tiles' pwr_iso pins and the scan clamps
-# within the period.
-[[timing.offset]]
-name = ["u_power_seq/*"]
-reason = "the sequencer takes its clock early by plan, for its outputs across the strip to every tile and to the scan clamps"
-
 # The pin and bump views that we hand off are generated from the routed database and the
 # floorplan, and must equal their committed copies.
 [[rebuilt]]
-committed = "views/guntur_crc_pins.csv"
+committed = "views/guntur_crc_1g25_pins.csv"
 built = "build/views_1g25/guntur_crc/guntur_crc_pins.csv"
 
 [[rebuilt]]

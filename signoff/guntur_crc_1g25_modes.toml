@@ -15,8 +15,9 @@ name = "shift"
 sdc = ["constraints/guntur_crc/shift_1g25.sdc"]
 
 # SCAN PORTS OUTSIDE SHIFT MODE
-# Chain 7 joins the tiles' pclk chains and takes the APB budget; the others take the packet
-# buffer outputs' budget.
+# Chain 7 joins the tiles' pclk chains and takes the APB budget. The others carry nothing at
+# speed, and their budget leaves the block the 0.47 ns inside that release 1.2 had: the chain
+# ends reach the pins through the sequencer's clamps across the strip.
 
 [[timing.port]]
 name = ["scan_in[7]", "scan_out[7]"]
@@ -27,5 +28,5 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "standby"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]

@@ -26,8 +26,8 @@ set_load 5 [all_outputs]
 # crossings are bounded to one functional period. The mode file sets func_period, and shift
 # mode keeps its own 10 ns clk.
 set block_budgets {
-  1000 {rx 450 pb 500 pt_in 400 pt_out 400 scan 500 bound 1000}
-  800  {rx 360 pb 400 pt_in 320 pt_out 320 scan 400 bound 800}
+  1000 {rx 450 pb 500 pt_in 400 pt_out 400 scan 500 bound 1000 flow_bound_from_pin 0}
+  800  {rx 360 pb 400 pt_in 320 pt_out 320 scan 300 bound 800 flow_bound_from_pin 1}
 }
 if {![dict exists $block_budgets $func_period]} {
   error "guntur_crc constraints: no port budgets for a functional clk period of $func_period ps"
@@ -85,14 +85,23 @@ if {$mode ne "shift"} {
   # wires read up to 175 ps later flat than in the block. The flow keeps the reference
   # register, since its hold repair on these ports serves the shift mode's removal checks,
   # where the tester drives the resets against the mean clock arrival (SHIFT below).
+  # At 0.8 ns the reference arrival (about 650 ps at SS) would leave the wires 150 ps in the
+  # flow, so there the bound grows by that arrival and the wires get one period from the pin.
+  set clk_bound [dict get $budget bound]
+  set pclk_bound [dict get $budget bound]
   if {[info exists ::block_flow]} {
     set_input_delay {*}$outside 0 [get_ports rst_n]
     set_input_delay {*}$apb_outside 0 [get_ports presetn]
+    if {[dict get $budget flow_bound_from_pin] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+      set clk_bound [expr {$clk_bound + [mean_clock_arrival clk slow]}]
+      set pclk_bound [expr {$pclk_bound + [mean_clock_arrival pclk slow]}]
+    }
   } else {
     set_input_delay -clock clk 0 [get_ports rst_n]
     set_input_delay -clock pclk 0 [get_ports presetn]
   }
-  set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_max_delay $clk_bound -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $pclk_bound -ignore_clock_latency -from [get_ports presetn]
   if {![info exists ::block_flow]} {
     set_false_path -hold -from [get_ports {rst_n presetn}]
   }
@@ -109,7 +118,7 @@ if {$mode ne "shift"} {
     set_input_delay -clock clk 0 [get_ports pwr_rx_good]
   }
   set_output_delay {*}$outside 0 [get_ports pwr_rx_off_req]
-  set_max_delay [dict get $budget bound] -ignore_clock_latency -from [get_ports pwr_rx_good]
+  set_max_delay $clk_bound -ignore_clock_latency -from [get_ports pwr_rx_good]
   set_max_delay [dict get $budget bound] -ignore_clock_latency -to [get_ports pwr_rx_off_req]
   if {![info exists ::block_flow]} {
     set_false_path -hold -from [get_ports pwr_rx_good]

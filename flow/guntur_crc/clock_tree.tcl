@@ -59,26 +59,8 @@ proc build_clock_taps {clock pin_name} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {[clock_is_gate [$inst getMaster]]} {
       dict lappend gates [clock_sink_group $x $tiles] $iterm
-    } elseif {[set own [clock_own_tap $clock [$inst getName]]] ne ""} {
-      dict lappend owned $own $iterm
     } else {
       dict lappend groups [clock_sink_group $x $tiles] $iterm
-    }
-  }
-
-  # OWN TAPS
-  # A group named in BLOCK_CLOCK_OWN_TAPS gets one tap, on the trunk of the tile nearest its
-  # registers' centroid, so that it can take an advance of its own.
-  if {[info exists owned]} {
-    dict for {own sinks} $owned {
-      set sum 0
-      foreach iterm $sinks {
-        set box [[$iterm getInst] getBBox]
-        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-      set near [clock_sink_group [expr {$sum / [llength $sinks]}] $tiles]
-      dict set groups ${own}_$near $sinks
-      dict set owners ${own}_$near $near
     }
   }
 
@@ -107,7 +89,7 @@ proc build_clock_taps {clock pin_name} {
         set feed $trunk
       }
     }
-    return [clock_taps_on_trunks $clock $tiles $trunks $groups $gates [expr {[info exists owners] ? $owners : {}}]]
+    return [clock_taps_on_trunks $clock $tiles $trunks $groups $gates]
   }
 
   # BALANCED TRUNK
@@ -122,30 +104,14 @@ proc build_clock_taps {clock pin_name} {
   foreach side {west east} {
     set trunks [dict merge $trunks [clock_branch $trunk [set $side] $pin_y $pin_name ${clock}_trunk_$side]]
   }
-  return [clock_taps_on_trunks $clock $tiles $trunks $groups $gates [expr {[info exists owners] ? $owners : {}}]]
-}
-
-# The registers' group of its own in BLOCK_CLOCK_OWN_TAPS (pairs of a clock and group name and
-# an instance pattern), or empty.
-proc clock_own_tap {clock name} {
-  if {[info exists ::env(BLOCK_CLOCK_OWN_TAPS)]} {
-    foreach {group pattern} $::env(BLOCK_CLOCK_OWN_TAPS) {
-      if {[string match ${clock}_* $group] && [string match $pattern $name]} {
-        return [string range $group [string length ${clock}_] end]
-      }
-    }
-  }
-  return ""
+  return [clock_taps_on_trunks $clock $tiles $trunks $groups $gates]
 }
 
 # The gate taps and taps of each group, each on the trunk net of its tile, the edge columns on
-# their end tile's and an own tap on its nearest tile's (owners). Returns the taps' net names.
-proc clock_taps_on_trunks {clock tiles trunks groups gates {owners {}}} {
+# their end tile's. Returns the taps' net names.
+proc clock_taps_on_trunks {clock tiles trunks groups gates} {
   dict set trunks west [dict get $trunks [[lindex $tiles 0 2] getName]]
   dict set trunks east [dict get $trunks [[lindex $tiles end 2] getName]]
-  dict for {group near} $owners {
-    dict set trunks $group [dict get $trunks $near]
-  }
 
   dict for {group sinks} $gates {
     clock_tap $clock gates_$group $sinks [dict get $trunks $group]

@@ -7,7 +7,11 @@ module fourstate_tb;
   reg pclk = 1'b0;
   reg [31:0] cycle = 0;
 
-  always #0.5 clk = ~clk;
+  real period_ns = 1.0;            // +period_ns, clk's period; force_delay counts its cycles
+
+  initial void'($value$plusargs("period_ns=%f", period_ns));
+
+  always #(period_ns / 2.0) clk = ~clk;
 
   initial begin
     #3.3;
@@ -553,7 +557,7 @@ module fourstate_tb;
       #0.2 pwr_rx_good = 1'b0;
       fall_cycle = cycle;
       check_pb_known = 1'b1;
-      #(force_delay * 1.0);
+      #(force_delay * period_ns);
       check_clamped = 1'b1;
       rail_off;
     end
@@ -710,7 +714,7 @@ module fourstate_tb;
       end else begin
         check_pb_known = 1'b1;
       end
-      #(force_delay * 1.0);
+      #(force_delay * period_ns);
       check_clamped = force_delay > 0;
       rail_off;
 
