@@ -380,7 +380,7 @@ in runs/.
      - low
      - The tile's ``pwr_`` row said 0.27 ns is left to the block's wire, where it is left to
        the tile.
-     - Corrected. The budget later became 0.60 ns, 0.17 ns inside the tile, since the
+     - Corrected. The budget later became 0.55 ns, 0.22 ns inside the tile, since the
        block's wire from the sequencer missed at global route.
      - Sign-off's port budgets at the tile.
    * - SG-11

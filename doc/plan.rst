@@ -922,10 +922,11 @@ the outputs the early launch and the derate nearly cancel.
        for the 10 um channel, 48 ps of derate on two branches and the skew between tiles
    * - ``pwr_*``
      -
-     - 0.60 in
-     - 0.60 ns for the block's wire from the sequencer, which runs up to 370 um of strip
-       from registers clocked at the tiles' latest arrival, and 0.17 ns inside the tile,
-       where the inputs are registered next to the pins
+     - 0.55 in
+     - 0.55 ns for the block's wire from the sequencer, which runs up to 370 um of strip
+       from registers clocked at the tiles' latest arrival, and 0.22 ns inside the tile,
+       where the inputs are registered next to the pins. At 0.60 ns the tile's hold repair
+       could not add the 57 ps that ``pwr_clk_en_q`` needs at SS without breaking setup.
    * - ``scan_in``, ``scan_out`` outside shift (clk chains)
      - 0.30 each way
      - 0.45 each way

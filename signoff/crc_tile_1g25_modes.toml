@@ -50,7 +50,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["pwr_*"]
 modes = ["func", "standby"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.55]
 
 # Scan ports outside shift mode: chain 3 is on pclk, the others on clk.
 [[timing.port]]

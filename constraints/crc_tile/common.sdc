@@ -19,7 +19,7 @@ set_load 5 [all_outputs]
 # The mode file sets func_period, and shift mode keeps its own 10 ns clk.
 set tile_budgets {
   1000 {rx 500 pb 550 pt_in 550 pt_out 550 pwr 600 scan 550 bound 1000}
-  800  {rx 470 pb 450 pt_in 450 pt_out 450 pwr 600 scan 450 bound 800}
+  800  {rx 470 pb 450 pt_in 450 pt_out 450 pwr 550 scan 450 bound 800}
 }
 if {![dict exists $tile_budgets $func_period]} {
   error "crc_tile constraints: no port budgets for a functional clk period of $func_period ps"

@@ -150,7 +150,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the design files' check, sign-off of lock, design and bench of release 1.2 at both levels on the patched copy, the gated tile's flow through global placement, early sign-off of both gated levels and the floorplan checks |
+| `make ci` | the test command: model tests, the design files' check, sign-off of lock, design and bench of the 1.25 GHz grade at both levels on its patched copy, the grade's tile flow through global placement, early sign-off of both levels of the grade and the floorplan checks |
 | `make model-test` | the reference model's tests |
 | `make tile-place`, `make block-place` | the flow of one level through placement |
 | `make tile-views`, `make block-final` | the tile to GDS and its Liberty and abstract, the block to GDS; a stage runs again when its inputs' content changes |
@@ -159,11 +159,15 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make eco-tree`, `make eco-synth`, `make eco-final` | release 1.1: the patched copy of rtl/ and tb/, its synthesis, and the CLEAR ECO on release 1.0's routed block to GDS |
 | `make gated-tree`, `make gated-tile-views`, `make gated-block-final`, `make gated-views` | release 1.2: the patched copy with clock gating, the gated tile to GDS and views, the gated block to GDS, and the hand-off views from both |
 | `make gated-scan-shift`, `make gated-fourstate-final`, `make gated-flat-timing`, `make gated-targets`, `make gated-power-table`, `make gated-boundary-paths` | the own scripts on release 1.2's netlists and layouts (`make signoff` runs the first five) |
+| `make grade-tree`, `make grade-tile-views`, `make grade-block-final`, `make grade-views` | the 1.25 GHz grade (release 1.3): its patched copy, the tile to GDS and views, the block to GDS, and the hand-off views from both in `build/views_1g25/` |
+| `make grade-scan-shift`, `make grade-fourstate-final`, `make grade-flat-timing`, `make grade-targets`, `make grade-power-table`, `make grade-boundary-paths` | the own scripts on the grade's netlists and layouts, with its SDC files and clk at 0.8 ns (`make signoff` runs the first five) |
 | `make gate-equiv`, `make gate-equiv-selftest` | release 1.2's RTL proved equal to release 1.1's with each clock gate read as an enable, and wrong variants that must fail the proof |
 | `make designs`, `make designs-check` | the design files of the patched copies written from their releases' design files, or compared with the committed ones |
-| `make signoff` | release 1.2 from a clean checkout to GDS at both levels, the whole sign-off of the tile and of the block, and the own scripts on them |
+| `make signoff` | the 1.25 GHz grade from a clean checkout to GDS at both levels, the whole sign-off of the tile and of the block, and the own scripts on them |
 | `make release` | after `make signoff`, the release bars at both levels, against the figures that it recorded |
+| `make signoff-1.2`, `make release-1.2` | the same for release 1.2 at 1.0 GHz |
 | `make signoff-1.1`, `make release-1.1` | the same for release 1.1: release 1.0's tile and block, the CLEAR ECO and the three sign-off configurations |
+| `make swap-whatif`, `make downsize-whatif` | what-if timing of master swaps on a routed block with sign-off's parasitics per mode and corner, and OpenROAD's power recovery on a routed tile (not part of sign-off) |
 | `make grid-trial` | a block grid and bump pattern (`GRID_TRIAL_PDN`, `GRID_TRIAL_BUMPS`) built on the routed block and its static drop per rail, before the layout is rebuilt |
 
 `.ci/run` installs pytest and calls `make ci`.
