@@ -35,5 +35,5 @@ pclk, sized for 10 clk cycles a pclk cycle. At 0.8 ns there are 12.5.
   capture edge on a word with an abort (64 did on words with ends), so the case that the run
   exists to cover did not occur. The run reports no other mismatch.
 
-The bench may not be changed, so the three runs stay in and stand in tb/pending as misses of
+The bench may not be changed, so the three runs stay in and stand in signoff/pending as misses of
 the grade.
