@@ -1,0 +1,64 @@
+guntur_crc at 0.8 ns
+====================
+
+The grade's block is release 1.2's RTL, floorplan, grids, bump pattern and clock plan with clk
+at 0.8 ns, laid out anew in build/guntur_crc_1g25 (``make grade-block-*``). Before the grade's
+tile was routed, four trials ran the block to global route on release 1.2's tile views, whose
+pins, outline and internal paths to the pins are the grade's, in a folder of their own
+(ORFS's synthesis, floorplan, placement, tree and global route steps with the grade's
+configuration). They decided the budgets and the repair margin below. Figures are the flow's
+report at global route (SS setup) unless a line says otherwise.
+
+Trials on release 1.2's tile views
+----------------------------------
+
+Trial 1, release 1.2's settings at 0.8 ns, missed setup by 66 ps. Every miss left the
+sequencer's ``iso_q`` or a port that is bounded to one period:
+
+- ``iso_q`` to the scan clamps and on to ``scan_out`` in ``func``, against the 0.40 ns budget
+  that the scan ports took from ``pb_``. The path crosses the strip from the sequencer, and
+  ``iso_q`` is clocked at 651 ps, after its tap's chain of ten delay buffers that brings the
+  strip's registers to the tiles' latest arrival.
+- ``iso_q`` to the far tiles' ``pwr_iso`` pins, against the tile's 0.50 ns ``pwr_`` budget
+  (-33 ps at tile 0).
+- ``rst_n``, ``presetn`` and ``pwr_rx_good`` to their synchronizers. In the flow these inputs
+  count from the reference register (about 650 ps at SS) while ``-ignore_clock_latency`` drops
+  the capture clock, so the 0.8 ns bound left the wires about 150 ps. Sign-off counts them from
+  the pin.
+
+Trial 2 gave the sequencer a tap of its own, planned 100 ps early. At global route it came out
+268 ps ahead of the tap over tile 4 (384 against 652 ps at SS), since its chain held one delay
+buffer where the others held ten, and a scan hop from the sequencer into the counters missed
+hold by 132 ps at SS. The early tap was dropped.
+
+Trial 3 took the budgets and the flow's bounds in their place:
+
+- the block's clk scan ports take 0.30 ns in ``func`` and ``standby``, which leaves the chain
+  ends the 0.47 ns inside that they had at 1.0 GHz; they carry nothing at speed;
+- the tile's ``pwr_`` budget rises to 0.55 ns (runs/crc_tile_1g25.rst);
+- in the flow the three asynchronous bounds grow by the reference register's arrival at SS,
+  so that the wires get one period from the pin, as in sign-off.
+
+It missed by 36 ps at a counter's clock gate enable (``reset_n_q`` through the enable logic
+to ``g_count_gate[4]``), which the global-route repair had brought to +0.04 ps before the
+routing that followed the hold buffers.
+
+Trial 4 repaired setup 30 ps past zero, as the tile does (``SETUP_SLACK_MARGIN``), and left
+-6.8 ps at one counter gate enable, TNS -11.8 ps. The flow's hold report at SS showed -39 ps
+on the APB inputs, which it reads against the reference register chosen at the tree. Timed
+afresh with the committed constraints on the same database (placement parasitics), worst
+setup was +28.0 ps and worst hold -1.5 ps::
+
+   FRESH SDC
+   worst slack min -1.46
+   worst slack max 27.95
+
+=====  ===============================================  ========  ==========  =======
+Trial  Change                                           WNS (ps)  TNS (ps)    Hold
+                                                                              buffers
+=====  ===============================================  ========  ==========  =======
+1      release 1.2's settings at 0.8 ns                 -66.1     -394.2      742
+2      sequencer tap 100 ps early                       -23.6     -221.2      742
+3      scan ports 0.30 ns, bounds from the pin          -36.0     -152.4      529
+4      setup repaired 30 ps past zero                   -6.8      -11.8       531
+=====  ===============================================  ========  ==========  =======
