@@ -235,6 +235,7 @@ fourstate-final: $(TILE_VIEWS)/crc_tile.v $(HANDOFF_RESULTS)/6_final.gds
 DESIGN_VARIANTS    = guntur_crc_eco guntur_crc_gated crc_tile_gated guntur_crc_1g25 crc_tile_1g25
 DESIGN_CLEAR_RUNS  = --extra 7=+clear=traffic --extra 10=+clear=standby --extra 11=+clear=resets
 DESIGN_GATED_RUNS  = --extra 2=+clear=slow --extra 4=+gate=channels --extra 9=+gate=counters
+DESIGN_GRADE_RUNS  = --extra 2=+grade=traffic --extra 5=+grade=apply --extra 6=+grade=resets
 DESIGN_CHECK_OUT  ?= build/designs
 
 design_args_guntur_crc_eco   = designs/guntur_crc.json --tree build/eco/tree --config flow/guntur_crc/eco_config.mk \
@@ -245,9 +246,11 @@ design_args_crc_tile_gated   = designs/crc_tile.json --tree $(GATED_TREE) --conf
 	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS)
 
 design_args_guntur_crc_1g25  = designs/guntur_crc.json --tree $(GRADE_TREE) --config flow/guntur_crc/grade_config.mk \
-	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS) --period-ns 0.8 --sdc constraints/guntur_crc/func_1g25.sdc
+	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS) $(DESIGN_GRADE_RUNS) --period-ns 0.8 \
+	--sdc constraints/guntur_crc/func_1g25.sdc
 design_args_crc_tile_1g25    = designs/crc_tile.json --tree $(GRADE_TREE) --config flow/crc_tile/grade_config.mk \
-	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS) --period-ns 0.8 --sdc constraints/crc_tile/func_1g25.sdc
+	--seconds 50 $(DESIGN_CLEAR_RUNS) $(DESIGN_GATED_RUNS) $(DESIGN_GRADE_RUNS) --period-ns 0.8 \
+	--sdc constraints/crc_tile/func_1g25.sdc
 
 designs:
 	$(foreach design,$(DESIGN_VARIANTS),$(PYTHON) scripts/design_variant.py $(design_args_$(design)) \

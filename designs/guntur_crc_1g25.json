@@ -58,11 +58,11 @@
     "seconds": 50,
     "plusargs": [
       "+test=workload +seed=1 +period_ns=0.8",
-      "+test=mixes +clear=slow +seed=2 +period_ns=0.8",
+      "+test=mixes +clear=slow +grade=traffic +seed=2 +period_ns=0.8",
       "+test=mixes +part=long +seed=3 +period_ns=0.8",
       "+test=violations +gate=channels +seed=4 +period_ns=0.8",
-      "+test=violations +part=config +seed=5 +period_ns=0.8",
-      "+test=passthru +seed=6 +period_ns=0.8",
+      "+test=violations +part=config +grade=apply +seed=5 +period_ns=0.8",
+      "+test=passthru +grade=resets +seed=6 +period_ns=0.8",
       "+test=apb +clear=traffic +seed=7 +period_ns=0.8",
       "+test=standby +part=drain +seed=8 +period_ns=0.8",
       "+test=standby +part=settle +gate=counters +seed=9 +period_ns=0.8",

@@ -4,7 +4,7 @@
 # release 1.2's patched copy with the grade's timing changes on top.
 GRADE_TREE        = build/1g25/tree
 GRADE_RTL_PATCHES =
-GRADE_PATCHES     = $(GATED_PATCHES) $(GRADE_RTL_PATCHES)
+GRADE_PATCHES     = $(GATED_PATCHES) $(GRADE_RTL_PATCHES) eco/speed_grade_tb.patch
 GRADE_STAMPS      = build/1g25/stamps
 
 .PHONY: grade-tree
