@@ -24,7 +24,7 @@ GRADE_TILE_VARS  = TILE_WORK=$(GRADE_TILE_WORK) TILE_VIEWS=$(GRADE_TILE_VIEWS) \
 	TILE_CONFIG=$(CURDIR)/flow/crc_tile/grade_config.mk \
 	TILE_EXTRA_CONFIG="flow/crc_tile/gated_config.mk flow/crc_tile/grade_config.mk" \
 	TILE_DESIGN=designs/crc_tile_1g25.json TILE_RTL_SOURCE=designs/crc_tile.json \
-	TILE_FUNC_SDC=constraints/crc_tile/func_1g25.sdc
+	TILE_FUNC_SDC=constraints/crc_tile/func_1g25.sdc TILE_ECO=flow/crc_tile/eco_grade.tcl
 GRADE_BLOCK_VARS = $(GRADE_TILE_VARS) BLOCK_WORK=$(GRADE_BLOCK_WORK) \
 	BLOCK_CONFIG=$(CURDIR)/flow/guntur_crc/grade_config.mk \
 	BLOCK_EXTRA_CONFIG="flow/guntur_crc/gated_config.mk flow/guntur_crc/grade_config.mk" \

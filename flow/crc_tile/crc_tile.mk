@@ -73,7 +73,8 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	cp $@ $(TILE_RESULTS)/5_2_route_router.odb
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_2_route.odb $(TILE_STAMPS)/final
-	$(if $(TILE_ECO),$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TILE_ECO) RUN_LOG_NAME_STEM=5_2_eco)
+	$(if $(TILE_ECO),cp $(TILE_RESULTS)/5_2_route_router.odb $(TILE_RESULTS)/5_2_route.odb)
+	$(if $(TILE_ECO),$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(TILE_ECO) RUN_LOG_NAME_STEM=5_2_eco)
 	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # VIEWS
