@@ -90,3 +90,13 @@ Run    Change                                              WNS (ps)  Worst (ps) 
 =====  ==================================================  ========  ============  =======
 
 Run 3 was stopped in placement when the ``pwr_`` budget changed. Run 5 is the one routed.
+
+Content stamps
+--------------
+
+The stamps now name their files from the repository root. A fresh clone of commit edbdee7 in
+another folder, given a copy of this build's tile folder and patched tree (``cp -a`` of
+build/1g25 and build/crc_tile_1g25's stamps, objects and results), ran
+``make grade-tile-place`` without starting any stage: the only line it printed was the
+sub-make's own command line, and no synthesis or OpenROAD step ran.
+

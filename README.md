@@ -26,6 +26,28 @@ committed files byte for byte.
 
 ## Status
 
+The 1.25 GHz grade (release 1.3, clk at 0.8 ns with release 1.2's function, pins, outlines and
+bump pattern) is laid out but not yet released or signed off. Its constraints, budgets,
+configurations and flow are in place (guntur-crc specification, section Speed grade 1.25 GHz),
+and a working build has taken both levels to GDS (runs/crc_tile_1g25.rst,
+runs/guntur_crc_1g25.rst): the tile from `make grade-tile-views`, the block from the grade's
+flow steps on release 1.2's tile views as stand-ins, re-merged with the grade tile's GDS, and
+both judged by sign-off with the grade tile's views. No RTL change was needed. On that build:
+
+- Setup passes in every mode at SS and FF at both levels: tile func +24.8 / +135.1 ps, block
+  func +44.2 / +202.4 ps (SS / FF), TNS 0.
+- Tile: hold misses by 7.2 ps at FF on ``pwr_stop_q`` (and 5.2 and 4.2 ps on ``pwr_srst_q``
+  and ``pwr_iso_q``), and six scan enable pins are up to 11 ps over the slew limit at SS. The
+  scripted ECO that mends both (flow/crc_tile/eco_grade.tcl) is part of the grade's flow and
+  was not finished on this build.
+- Block: hold misses in shift mode only, on ``rst_n`` and ``pwr_rx_good`` into the sequencer
+  and the reset synchronizer (-26.7 ps at SS, -22.5 ps at FF).
+- Three runs of the locked testbench miss at 0.8 ns on clk-cycle constants that stand for pclk
+  times. They stand in signoff/pending, and the grade's own bench patch checks the same rules
+  at the stated period (runs/speed_grade_bench.rst).
+- The tile's hold buffers fall from 1,807 to 1,383 (runs/crc_tile_1g25.rst, section Hold
+  buffers).
+
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
 clock gate (eco/clock_gating_rtl.patch on CLEAR), and both levels are laid out again with
