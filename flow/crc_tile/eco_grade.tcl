@@ -27,26 +27,27 @@ foreach name {pwr_stop_q pwr_srst_q pwr_iso_q} {
 
 # SLEW ON THE SCAN ENABLE TREE
 # Six pins of the scan enable tree read up to 331 ps at SS against 320 ps. The drivers of
-# their nets take the LVT cell of the same footprint, which needs no new wiring.
+# their nets take the next faster flavour of the same footprint, which needs no new wiring.
 set swapped 0
 foreach pin {fanout2410/A fanout2422/A u_combine_tree/prefix[188]$_DFF_P_/SE u_combine_tree/prefix[329]$_DFF_P_/SE
              u_channel_state/check_prefix[329]$_DFF_P_/SE u_channel_state/check_distance[27]$_DFF_P_/SE} {
-  set driver [[[$block findITerm $pin] getNet] getFirstOutput]
-  set inst [$driver getInst]
+  set net [get_nets -of_objects [get_pins $pin]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
   set master [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
     $inst swapMaster [[ord::get_db] findMaster $faster]
     incr swapped
   }
 }
-utl::info FLW 985 "ECO: [llength $new_cells] hold delay cells, $swapped scan enable drivers swapped to LVT."
+utl::info FLW 985 "ECO: [llength $new_cells] hold delay cells, $swapped scan enable drivers swapped to a faster flavour."
 
 # PLACEMENT
-# Routed cells are locked, so the legalizer moves only the new ones.
+# Routed cells are locked, so the legalizer moves only the new ones, whose names insert_buffer
+# extends with a number.
 global_connect
 set locked {}
 foreach cell [$block getInsts] {
-  if {[$cell getName] ni $new_cells && [$cell getPlacementStatus] eq "PLACED"} {
+  if {![string match eco_hold_* [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
     $cell setPlacementStatus LOCKED
     lappend locked $cell
   }
@@ -65,7 +66,6 @@ foreach name $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_grade.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_grade_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_grade_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -36,11 +36,11 @@ both judged by sign-off with the grade tile's views. No RTL change was needed. O
 
 - Setup passes in every mode at SS and FF at both levels: tile func +24.8 / +135.1 ps, block
   func +44.2 / +202.4 ps (SS / FF), TNS 0.
-- Tile: hold misses by 7.2 ps at FF on ``pwr_stop_q`` (and 5.2 and 4.2 ps on ``pwr_srst_q``
-  and ``pwr_iso_q``), and six scan enable pins are up to 11 ps over the slew limit at SS. The
+- Tile: hold misses by 7.2 ps at FF on `pwr_stop_q` (and 5.2 and 4.2 ps on `pwr_srst_q`
+  and `pwr_iso_q`), and six scan enable pins are up to 11 ps over the slew limit at SS. The
   scripted ECO that mends both (flow/crc_tile/eco_grade.tcl) is part of the grade's flow and
   was not finished on this build.
-- Block: hold misses in shift mode only, on ``rst_n`` and ``pwr_rx_good`` into the sequencer
+- Block: hold misses in shift mode only, on `rst_n` and `pwr_rx_good` into the sequencer
   and the reset synchronizer (-26.7 ps at SS, -22.5 ps at FF).
 - Three runs of the locked testbench miss at 0.8 ns on clk-cycle constants that stand for pclk
   times. They stand in signoff/pending, and the grade's own bench patch checks the same rules
