@@ -91,6 +91,55 @@ Run    Change                                              WNS (ps)  Worst (ps) 
 
 Run 3 was stopped in placement when the ``pwr_`` budget changed. Run 5 is the one routed.
 
+Sign-off of run 5
+-----------------
+
+Run 5 was routed (55 min on 6 threads, 0 violations after the fourth pass) and taken to GDS and
+views by ``make grade-tile-views``. The record run ``signoff run signoff/crc_tile_1g25.toml
+--record -j 6`` on it passed every layout, crossing, clock and power item, and failed on hold
+and slew alone::
+
+   FAIL  slack        54 of 57 items passed
+         fail hold/func/FF: -0.007228 ns (at least 0), pwr_stop to pwr_stop_q$_DFF_P_/D;
+              3 of 7452 endpoints miss, by 0.0166 ns in all
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 6 pins over; worst fanout2410/A 0.3306 ns (at most 0.32)
+   OPEN  bench        13 of 16 items passed
+   ERROR coverage     1 of 2 items passed
+
+The three hold misses (``pwr_stop_q`` -7.2 ps, ``pwr_srst_q`` -5.2 ps, ``pwr_iso_q``
+-4.2 ps) are the power control inputs whose setup window kept the flow's repair from the last
+buffer (section Port budgets). Their leaf of the always-on tree comes 33 ps after the
+reference register. The slew misses are six pins of the scan enable tree, up to 11 ps over
+320 ps. flow/crc_tile/eco_grade.tcl mends both on the router's database (a delay cell
+HB1xp67 in front of each of the three D pins, and a faster flavour for the driver of the scan
+enable nets), and ``make grade-tile-views`` runs it ahead of fill. On this build its placement
+was legal and its routing pass had reached 213 markers after the first iteration when it was
+stopped for time, so its result is not yet known. The bench and coverage items are the locked
+testbench's three misses at 0.8 ns (runs/speed_grade_bench.rst).
+
+================================  ===================================================
+figure                            run 5, SS / FF
+================================  ===================================================
+setup, func                       +24.8 / +135.1 ps, TNS 0
+setup, standby                    +42.9 / +130.0 ps
+setup, shift                      +596.6 / +705.9 ps
+hold, func and shift              +13.5 / -7.2 ps
+hold, standby                     +22.8 / -0.4 ps
+power, peak workload (TT)         19.52 mW (release 1.2: 15.60 mW at 1.0 GHz)
+IR drop, VDD / VDD_RX / VSS       0.524 / 0.451 / 0.599% (at most 0.6%)
+SLVT at global route              319 of 21,590 cells (1.5%)
+hold buffers                      1,383 (release 1.2: 1,807)
+scan shift                        4 chains, 3,721 flops pass
+================================  ===================================================
+
+The worst VDD_RX point is again a leaf buffer of the switched tree
+(``clkbuf_leaf_91_switched_clk_regs``), as in release 1.2 (``clkbuf_leaf_69``, beside three
+more clock drivers in one row). The drop rose with the clock from 0.389% to 0.451%, 16%,
+where power rose 25%. Its cause is the local current of clock drivers placed together on one
+rail segment, and it was not changed in this layout. VSS stands at its share, 0.599% against
+0.6%.
+
 Content stamps
 --------------
 

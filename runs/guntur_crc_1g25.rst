@@ -62,3 +62,53 @@ Trial  Change                                           WNS (ps)  TNS (ps)    Ho
 3      scan ports 0.30 ns, bounds from the pin          -36.0     -152.4      529
 4      setup repaired 30 ps past zero                   -6.8      -11.8       531
 =====  ===============================================  ========  ==========  =======
+
+Layout of trial 4
+-----------------
+
+For time, trial 4 itself was routed (71 min on 8 threads, 0 violations), taken through the
+block's slew ECO (flow/guntur_crc/eco_slew.tcl), fill and GDS with the grade's flow steps,
+and its GDS merged again with the grade tile's GDS. Its tree was balanced against release
+1.2's tile insertion (228.3 ps at SS), 8.4 ps less than the grade tile's view gives (236.7
+ps), and its repair read release 1.2's arcs at the tile pins. The flow's final report gave
+WNS 0 with +44.2 ps of worst setup. ``make signoff`` builds the block on the grade tile's own
+views, so this layout stands for the grade's block only until that build.
+
+Sign-off read it with the grade tile's views, in two runs so that the timing could start
+before the tile's power report existed: ``signoff run signoff/guntur_crc_1g25.toml -D
+grade_results=build/guntur_crc_1g25_trial/results/asap7/guntur_crc/base --only ...`` without
+power, ir, levels and record, and a second run of those. The views (``make grade-views`` with
+``VIEWS_BLOCK_SOURCE`` at the trial's results) pass ``views-check``: the grade's pin views
+carry release 1.2's pins and pin order, and the bump view equals release 1.2's. The first run
+failed only on hold in shift mode::
+
+   FAIL  slack        53 of 57 items passed
+         fail hold/shift/SS: -0.026681 ns (at least 0), rst_n to u_power_seq/reset_n_q$_DFF_P_/D
+         fail removal/shift/FF: -0.005182 ns (at least 0), rst_n to u_clk_reset_sync/sync_q$_DFF_PN0_/RESETN
+         fail hold/shift/FF: -0.022539 ns (at least 0), pwr_rx_good to u_power_seq/u_good_sync/meta_q$_DFF_P_/D
+
+In shift mode ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` reaches
+``reset_n_q`` through one AO21 from the port buffer, against a reference register on a
+counter's gated branch at 525 ps, while the sequencer's registers are clocked after their
+tap's delay chain. The flow repairs hold in ``func``, where ``test_mode`` is 0 and that path
+does not exist, so nothing repaired it. The fix is a delay cell in front of the three pins by
+ECO on the routed block, as in the tile's ECO. It was not made on this build.
+
+================================  ===================================================
+figure                            trial 4 routed, SS / FF
+================================  ===================================================
+setup, func and standby           +44.2 / +202.4 ps, TNS 0
+setup, shift                      +56.0 / +385.7 ps
+hold, func and standby            +24.1 / +2.5 ps
+hold, shift                       -26.7 / -22.5 ps
+electrical, lvs, crossings        pass
+scan shift                        8 chains, 35,413 flops pass
+================================  ===================================================
+
+Flat timing (``make grade-flat-timing``, both netlists and each level's sign-off parasitics)
+passed setup in every mode at SS and FF (func +24.8 / +162.3 ps, standby +32.3 / +210.4 ps,
+shift +70.3 / +376.7 ps) and missed hold on the same shift-mode paths (-36.9 ps at SS) and on
+``scan_in[6]`` into tile 4's ``pt_out_data[381]`` scan input at FF (-3.9 ps in ``func``, -5.3 ps
+in ``standby``), a boundary path that the block's hold repair judged with release 1.2's tile
+arcs.
+
