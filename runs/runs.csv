@@ -37,3 +37,10 @@ guntur_crc_gated_clean-1.2,block,6_final,0.1039,0.000,-0.0012,0,0,3850,clean bui
 guntur_crc_gated_eco-1.2,block,6_final,0.0703,0.000,0.0023,0,0,3850,swap ECO of 32bd181 by hand on a copy of the clean build of 69bfd29: pclk leaf over tile 3 to RVT; east column chain kept RVT; SIGNOFF OPEN 29 (ir VDD tool row alone); hold +8.4 ps SS +2.3 ps FF; port skew 27.4 ps; flat hold -0.6 ps at FF on scan_in[4] (d06c954 swap not yet built); scan shift and four-state pass
 crc_tile_gated_release-1.2,tile,6_final,0.0504,0.000,0.0086,0,0,6644,release 1.2 (4ce1812) release build: SIGNOFF PASS 28 in the record run and PASS 29 at --release (record 20 of 20); 15.60 mW; 1808 hold buffers; same figures as the clean build of 69bfd29
 guntur_crc_gated_release-1.2,block,6_final,0.0703,0.000,0.0023,0,0,3850,release 1.2 (4ce1812) release build with the swap ECO incl. scan_in[4] on HB2xp67: SIGNOFF OPEN 29 (ir VDD tool row alone) and FAIL 30 at --release on that row alone (record 20 of 20); 132.06 mW; 523 hold buffers; flat timing passes (hold +1.1 ps at FF); scan shift four-state targets views pass
+crc_tile_1g25_run1,tile,5_1_grt,0.0000,0.000,,0,,,1.25 GHz grade first run (release 1.2 settings at 0.8 ns; rx_ 0.41 ns; pwr_ 0.50 ns): placed WNS -27.0 ps before repair; after the tree and at global route WNS 0 with +30.6 ps worst; SLVT 1.2%; 1737 hold buffers
+crc_tile_1g25_run4,tile,4_cts,,,-0.0590,,,,grade tile with pwr_ at 0.60 ns and the pass-through margin at 5 ps: repair could not give pwr_clk_en_q 57 ps of hold at SS within setup; stopped
+crc_tile_1g25_run5,tile,6_final,0.0248,0.000,-0.0072,0,0,3415,grade tile routed (pwr_ 0.55 ns; pass-through margin 5 ps; rx_ 0.47 ns): sign-off FAIL on hold at FF (pwr_stop_q -7.2 ps; 3 endpoints) and slew (6 scan enable pins to 331 ps at SS); bench OPEN on the locked runs 7/11/12; 19.52 mW; IR 0.524/0.451/0.599%; 1383 hold buffers; ECO script written and not finished
+guntur_crc_1g25_trial1,block,5_1_grt,-0.0661,-0.394,,0,,,grade block on release 1.2's tile views at release 1.2 settings: iso_q to scan_out and to the far tiles' pwr_iso; rst_n/presetn/pwr_rx_good bounds counted from the reference register in the flow
+guntur_crc_1g25_trial2,block,5_1_grt,-0.0236,-0.221,,0,,,sequencer tap planned 100 ps early came out 268 ps early at global route; 132 ps hold miss at SS into the counters; dropped
+guntur_crc_1g25_trial3,block,5_1_grt,-0.0360,-0.152,,0,,,scan ports 0.30 ns; tile pwr_ 0.55 ns; flow bounds from the pin: counter gate enable -36 ps after the hold buffers' routing
+guntur_crc_1g25_trial4,block,6_final,0.0442,0.000,-0.0267,0,0,,setup repaired 30 ps past zero; routed on release 1.2's tile views and judged with the grade tile's views: setup passes in every mode (func +44.2 / +202.4 ps); hold misses in shift only (rst_n and pwr_rx_good, -26.7 ps SS); flat timing setup passes; scan shift passes
