@@ -46,7 +46,14 @@ both judged by sign-off with the grade tile's views. No RTL change was needed. O
   times. They stand in signoff/pending, and the grade's own bench patch checks the same rules
   at the stated period (runs/speed_grade_bench.rst).
 - The tile's hold buffers fall from 1,807 to 1,383 (runs/crc_tile_1g25.rst, section Hold
-  buffers).
+  buffers). The tile draws 19.52 mW on the peak workload (15.60 mW at 1.0 GHz), its drop is
+  0.524% on VDD, 0.451% on VDD_RX and 0.599% on VSS against 0.6%, and 1.5% of its cells are
+  SLVT.
+- Own checks on that build: scan shift passes through every chain of both levels, the
+  four-state reset run passes at 0.8 ns, and flat timing passes setup in every mode and
+  misses hold on the block's shift-mode paths above and on one scan input into tile 4 (-5.3
+  ps at FF). The block's power and drop, the other four-state runs, `make targets` and the
+  power table did not finish in this session.
 
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
