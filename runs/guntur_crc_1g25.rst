@@ -101,7 +101,7 @@ setup, func and standby           +44.2 / +202.4 ps, TNS 0
 setup, shift                      +56.0 / +385.7 ps
 hold, func and standby            +24.1 / +2.5 ps
 hold, shift                       -26.7 / -22.5 ps
-electrical, lvs, crossings        pass
+electrical, clocks, sdc, lvs      pass (routing, grid, crossings, rtl and equiv as well)
 scan shift                        8 chains, 35,413 flops pass
 ================================  ===================================================
 
