@@ -112,3 +112,22 @@ shift +70.3 / +376.7 ps) and missed hold on the same shift-mode paths (-36.9 ps 
 in ``standby``), a boundary path that the block's hold repair judged with release 1.2's tile
 arcs.
 
+The second run (power, ir and levels, with the tile's finished report)::
+
+   PASS  power        4 of 4 items passed
+   FAIL  ir           0 of 3 items passed
+         fail drop/VDD: 5.0203 % (at most 1.8), 35.1 mV at u_tile4 (418.743, 48.944)
+         fail drop/VDD_RX: 1.8871 % (at most 1.8), 13.2 mV at u_tile0 (54.135, 37.257)
+         fail drop/VSS: 1.82 % (at most 1.8), 12.7 mV at u_tile6 (601.047, 43.041)
+   FAIL  levels       0 of 1 items passed
+         fail crc_tile: build/signoff/crc_tile_1g25/report.json says FAIL
+   figures: power_mw=165.19
+
+Power is 165.19 mW on the peak workload (132.06 mW at 1.0 GHz), 25.1% more, as the clock.
+The drops are release 1.2's grid at the grade's power, as the specification expected (1.89%
+on VDD_RX and 1.83% on VSS). VDD is the tool row of earlier releases, with each tile's whole
+19.52 mW charged to VDD. VDD_RX is over-counted the same way, by the tile's VDD current, while
+VSS carries the whole current and misses its 1.8% share by 0.02 points. The grid's split of
+the M8 and M9 groups between the rails is the planned fix, chosen with ``make grid-trial``,
+and was not tried in this session.
+

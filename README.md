@@ -52,8 +52,11 @@ both judged by sign-off with the grade tile's views. No RTL change was needed. O
 - Own checks on that build: scan shift passes through every chain of both levels, the
   four-state reset run passes at 0.8 ns, and flat timing passes setup in every mode and
   misses hold on the block's shift-mode paths above and on one scan input into tile 4 (-5.3
-  ps at FF). The block's power and drop, the other four-state runs, `make targets` and the
-  power table did not finish in this session.
+  ps at FF). The other four-state runs, `make targets` and the power table did not finish
+  in this session.
+- Block power 165.19 mW on the peak workload (132.06 mW at 1.0 GHz). On release 1.2's grid
+  the drop as sign-off counts it is VDD_RX 1.887% and VSS 1.82% against 1.8%, and VDD 5.02%
+  (the tool row); the grid split for the grade is still to be chosen.
 
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
