@@ -14,15 +14,13 @@ global_route -start_incremental
 # Sign-off at 0.8 ns found pwr_stop_q, pwr_srst_q and pwr_iso_q 4 to 7 ps short of hold at
 # FF: their leaf of the always-on tree comes 33 ps after the reference register, and the
 # flow's repair stopped at the inputs' setup window. A delay cell goes in front of each D pin.
+set hold_registers {pwr_stop_q pwr_srst_q pwr_iso_q}
 set touched {}
-set new_cells {}
-foreach name {pwr_stop_q pwr_srst_q pwr_iso_q} {
+foreach name $hold_registers {
   set pin [get_pins ${name}*/D]
   lappend touched [get_full_name [get_nets -of_objects $pin]]
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$name \
     -net_name eco_hold_${name}_net
-  lappend new_cells eco_hold_$name
-  lappend touched eco_hold_${name}_net
 }
 
 # SLEW ON THE SCAN ENABLE TREE
@@ -39,7 +37,7 @@ foreach pin {fanout2410/A fanout2422/A u_combine_tree/prefix[188]$_DFF_P_/SE u_c
     incr swapped
   }
 }
-utl::info FLW 985 "ECO: [llength $new_cells] hold delay cells, $swapped scan enable drivers swapped to a faster flavour."
+utl::info FLW 985 "ECO: [llength $hold_registers] hold delay cells, $swapped scan enable drivers swapped to a faster flavour."
 
 # PLACEMENT
 # Routed cells are locked, so the legalizer moves only the new ones, whose names insert_buffer
@@ -59,6 +57,7 @@ foreach cell $locked {
 check_placement -verbose
 
 # ROUTING
+# The nets that lost a pin are routed again; the new nets have no wires yet.
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
