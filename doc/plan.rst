@@ -977,8 +977,8 @@ At most 28% of each level's cells may be SLVT. The flow swaps thresholds only on
 negative slack against a 30 ps margin, and ``make targets`` reports the share of each level.
 
 The tile's tree stays on LVT buffers, and the grade's tile view gives its clk pin a mean
-insertion of 236.7 ps at SS and 144.1 ps at FF (release 1.2's: 228.3 and 141.3 ps). The block's clk reaches its registers 466 to 598 ps after
-the port at SS in release 1.2. The 5% derate on that insertion costs a path between two branches
+insertion of 236.7 ps at SS and 144.1 ps at FF (release 1.2's: 228.3 and 141.3 ps). The
+block's clk reaches its registers 466 to 598 ps after the port at SS in release 1.2. The 5% derate on that insertion costs a path between two branches
 up to about 50 ps before reconvergence credit, which is 6% of the grade's period, so the block's
 tree keeps its release 1.2 structure and aims at no more insertion than before.
 

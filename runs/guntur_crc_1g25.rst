@@ -80,7 +80,8 @@ grade_results=build/guntur_crc_1g25_trial/results/asap7/guntur_crc/base --only .
 power, ir, levels and record, and a second run of those. The views (``make grade-views`` with
 ``VIEWS_BLOCK_SOURCE`` at the trial's results) pass ``views-check``: the grade's pin views
 carry release 1.2's pins and pin order, and the bump view equals release 1.2's. The first run
-failed only on hold in shift mode::
+ended SIGNOFF FAIL on hold in shift mode, with bench and gatesim open on the locked runs and
+coverage and mutants unjudged (an error, since those runs fail with no mutant on)::
 
    FAIL  slack        53 of 57 items passed
          fail hold/shift/SS: -0.026681 ns (at least 0), rst_n to u_power_seq/reset_n_q$_DFF_P_/D
@@ -101,7 +102,7 @@ setup, func and standby           +44.2 / +202.4 ps, TNS 0
 setup, shift                      +56.0 / +385.7 ps
 hold, func and standby            +24.1 / +2.5 ps
 hold, shift                       -26.7 / -22.5 ps
-electrical, clocks, sdc, lvs      pass (routing, grid, crossings, rtl and equiv as well)
+electrical, clocks, sdc, lvs      pass (routing, grid, crossings, rtl, equiv, drc, goals too)
 scan shift                        8 chains, 35,413 flops pass
 ================================  ===================================================
 

@@ -40,7 +40,7 @@ both judged by sign-off with the grade tile's views. No RTL change was needed. O
   and `pwr_iso_q`), and six scan enable pins are up to 11 ps over the slew limit at SS. The
   scripted ECO that mends both (flow/crc_tile/eco_grade.tcl) is part of the grade's flow and
   was not finished on this build.
-- Block: hold misses in shift mode only, on `rst_n` and `pwr_rx_good` into the sequencer
+- Block (SIGNOFF FAIL in two sign-off runs): hold misses in shift mode only, on `rst_n` and `pwr_rx_good` into the sequencer
   and the reset synchronizer (-26.7 ps at SS, -22.5 ps at FF).
 - Three runs of the locked testbench miss at 0.8 ns on clk-cycle constants that stand for pclk
   times. They stand in signoff/pending, and the grade's own bench patch checks the same rules
