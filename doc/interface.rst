@@ -258,7 +258,7 @@ Tile ports
      - 12
      - north
      - pclk
-     - byte offset in the tile's 4 KiB window
+     - byte offset in the tile's 4 KiB window, bits [1:0] ignored
    * - ``pwdata``
      - in
      - 32
@@ -303,9 +303,12 @@ Tile ports
      - chains 0 and 1 VDD_RX on ``clk``, 2 VDD on ``clk``, 3 VDD on ``pclk``. The RTL ties
        ``scan_out`` to 0.
 
-The tile's ``pwr_`` inputs act inside the tile one cycle after they change at its pins. With
-``pwr_iso`` at 1 every ``pb_`` output is 0. With ``pwr_clk_en`` at 0 the switched region's clock
-is stopped, and with ``pwr_srst`` at 1 the switched region is held in synchronous reset.
+``pwr_stop``, ``pwr_iso`` and ``pwr_clk_en`` act one cycle after they change at the pins.
+``pwr_srst`` passes one more register in each switched unit, so after it falls the flush's
+first abort-only word is on ``pb_`` at the fifth clk edge after the first edge that samples it
+at 0. With ``pwr_iso`` at 1 every ``pb_`` output is 0. With ``pwr_clk_en`` at 0 the switched
+region's clock is stopped, and with ``pwr_srst`` at 1 the switched region is held in
+synchronous reset.
 ``pwr_stop`` at 1 drops all line words at S0.
 
 
@@ -351,7 +354,10 @@ read 0 and ignore writes.
 - The fabric registers each access phase, passes it to its target and answers in a later cycle
   from registers, so each access has at least one wait state. Each access completes within
   16 pclk cycles of its first access-phase cycle.
-- ``prdata`` is valid in the cycle where ``pready`` is 1 in a read, and 0 otherwise.
+- A write to a tile or power register takes effect at the pclk edge before the one that
+  completes it (``pready`` sampled at 1).
+- ``prdata`` is valid in the cycle where ``pready`` is 1 in a read, and 0 otherwise, also in a
+  read answered with ``pslverr``.
 - While the fabric's synchronized ``presetn`` is asserted it answers every access phase at once
   with ``pready`` and ``pslverr`` at 1, from a register that resets to that state. The access
   has no effect.
@@ -403,12 +409,13 @@ The datapath uses an applied copy of the four configuration registers, held on V
 configuration is dirty or the copy is not valid, and the handshake is idle, the tile loads all
 four registers into a hold register and sends it to the ``clk`` side, which captures it into the
 copy at one clk edge, all fields at once. When the handshake is idle at a write, the load is at
-the pclk edge after the one where the write takes effect, which at the block is the edge that
-completes the write (``pready`` sampled at 1). The capture is at the third clk edge after the
-load, or at the fourth when the request's synchronizer resolves late. APPLY_BUSY is 1 while the
-handshake is not idle.
+the pclk edge after the one where the write takes effect, so at the block the load is at the
+edge that completes the write. The capture is at the third clk edge after the load, or at the
+fourth when the request's synchronizer resolves late. APPLY_BUSY is 1 while the handshake is
+not idle.
 APPLIED is 1 when the configuration is not dirty, the handshake is idle and the copy is valid,
-which means the copy equals the registers.
+which means the copy equals the registers. After a write that no other write follows,
+APPLY_BUSY reads 0 and APPLIED reads 1 within 16 pclk cycles of the write.
 
 Counter registers
 -----------------
@@ -467,7 +474,8 @@ Offset  Name        Access  Reset  Bits
                                    (sequencer in OFF), bit 2 RX_GOOD (``pwr_rx_good``
                                    synchronized)
 0x08    PWR_EVENT   RW1C    0x0    bit 0 PG_LOST: power-good fell in a state from CLK_ON to
-                                   RESET. Writing 1 clears it.
+                                   RESET. Writing 1 clears it. It is set within 4 pclk
+                                   cycles of the sequencer's move to WAIT_GOOD.
 ======  ==========  ======  =====  =========================================================
 
 PWR_STATUS bits pass two-flop synchronizers and lag the sequencer by up to 3 pclk cycles. They
@@ -527,7 +535,8 @@ No port accepts a transfer while the logic behind it is in reset.
 Outside test mode a pulse on ``rst_n`` shorter than its minimum length still resets the ``clk``
 domain, because the synchronizers hold their outputs low for at least two clk edges, and the
 configuration is sent again after it. Only the ``pclk`` side can miss such a pulse, so a snapshot
-in progress may then complete normally.
+in progress may then complete normally. Each counter may keep or lose the events counted at
+``pb_`` from the fall of such a pulse to 4 clk edges after its rise.
 
 
 Where requests meet
@@ -555,11 +564,13 @@ Where requests meet
      - The copy changes at one clk edge X, all fields at once, timed as in Tile registers and
        always before APPLIED reads 1. A word sampled from ``rx_`` at X or later is accepted or
        dropped with the new enables and starts its frames with the new FCS type. A slot sampled
-       at X-3 or later judges its need for an abort-only word with the new enables, and an end
-       sampled at X-4 or later is checked against the new length limits. A frame keeps the FCS
-       type of the word that holds its SOF. A channel disabled in frame gets an abort-only
-       word, and a word of that channel accepted before the change that is still in S1 to S3
-       when the abort passes S4 finds the channel out of frame.
+       at X-3 or later judges its need for an abort-only word with the new enables. A dropped
+       word's own channel in frame is aborted in its slot whatever the enables. An end sampled
+       at X-4 or later is checked against the new length limits. A frame keeps the FCS type of
+       the word that holds its SOF. A channel disabled in frame gets an abort-only word while it
+       stays disabled, or in the slot of one of its own dropped words, and a word of that
+       channel accepted before the change that is still in S1 to S3 when the abort passes S4
+       finds the channel out of frame.
    * - A configuration write during an apply
      - The apply in progress carries the values loaded at its start. A write in the cycle of
        the load is not among them. The write marks the configuration dirty, a second apply
@@ -632,10 +643,11 @@ Where requests meet
        the channel out of frame, so its lanes are dropped and its end is stray. Later words are
        dropped. Each channel still in frame gets an abort-only word before the clamps close.
    * - Abort-only words against line words for S4 slots
-     - An accepted word always has its slot. An abort-only word takes a slot without one, for
-       the dropped word's own channel if that channel needs an abort, else for the
-       lowest-numbered channel that needs one. One abort per slot. The need is judged with
-       the registered ``pwr_stop`` and the applied enables as they are when the slot reaches S4.
+     - An accepted word always has its slot. An abort-only word takes a slot without one. The
+       slot goes to the dropped word's own channel if that channel is in frame or
+       flush-pending, and otherwise to the lowest-numbered channel that needs one. One abort
+       per slot. The need is judged with the registered ``pwr_stop`` and the applied enables as
+       they are when the slot reaches S4.
    * - A write to PWR_CTRL during a sequence
      - The register takes the value at once. The sequencer reads STANDBY only in ACTIVE and
        OFF, so a wake or a standby entry in progress completes first. A value written and

@@ -114,7 +114,8 @@ identical Q(e) for all lanes and all patterns of SOF flags, so they give identic
 status. The width is chosen at the first synthesis to come nearest the planned tile size and is
 not changed after RTL freeze.
 
-Lengths are counted in bytes, FCS included, and saturate at 65535.
+Lengths count every lane inside the frame, invalid lanes and the FCS included, and saturate at
+65535.
 
 
 Pipeline
@@ -242,8 +243,8 @@ Aborts come from four causes:
 The last three send an abort-only word (``pb_valid`` 1, ``pb_abort`` 1, ``pb_chan`` the channel,
 all lane flags and status bits 0) unless an accepted word carries the flush abort. Abort-only
 words use S4 slots that have no accepted word. The slot goes to the dropped word's own channel
-if that channel needs an abort, and otherwise to the lowest-numbered channel that needs one. An
-abort clears the channel's in-frame and flush-pending flags.
+if that channel is in frame or flush-pending, and otherwise to the lowest-numbered channel that
+needs one. An abort clears the channel's in-frame and flush-pending flags.
 
 S4 judges the need for an abort with the tile's registered ``pwr_stop`` and the applied enables
 as they are when the slot reaches S4, not as they were when its word was sampled. A slot can
@@ -324,8 +325,9 @@ are registered once more.
 =========  ====  ===  ======  ====  ========  ======================================================
 State      stop  iso  clk_en  srst  off_req   Leaves
 =========  ====  ===  ======  ====  ========  ======================================================
-WAIT_GOOD  1     1    0       1     0         to CLK_ON when power-good has been high for SETTLE
-                                              consecutive cycles. Reset state.
+WAIT_GOOD  1     1    0       1     0         to CLK_ON at the edge of the SETTLE-th consecutive
+                                              high sample of synchronized power-good. Reset
+                                              state.
 CLK_ON     1     1    1       1     0         to ISO_OFF after RESET_HOLD cycles
 ISO_OFF    1     0    1       1     0         to FLUSH after one cycle
 FLUSH      1     0    1       0     0         to ACTIVE after FLUSH cycles

@@ -334,7 +334,9 @@ class Tile:
         return status
 
     def _abort_target(self, slot, config, stop):
-        """The channel of an abort-only slot, with pwr_stop and the enables as they are now."""
+        """The channel of an abort-only slot: a dropped word's own channel if it is in frame or
+        flush-pending, otherwise the lowest-numbered channel that needs an abort, judged with
+        pwr_stop and the enables as they are now."""
         if slot.dropped:
             channel = self.channels[slot.chan]
             if channel.in_frame or channel.flush:
