@@ -257,11 +257,14 @@ isolate step until isolation is released in the wake, and after any loss of powe
    * - ``pwr_rx_off_req``
      - 1 while the sequencer requests or holds the rail off
 
-The line inputs are ignored in standby. The UPF describes the clamps (``iso_rx_out`` in the
-tile, ``iso_rx_scan`` in the block), and no tool may add isolation cells. Its two power states
-are both rails on, and VDD_RX off with VDD on. There is no power switch (the regulator drops
-the rail), no retention and no level shifter, since both rails are at the same voltage at every
-corner. The chip's UPF loads ``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each
+The line inputs are ignored in standby. The UPF describes the clamps, and no tool may add
+isolation cells. In the tile, ``iso_rx_out`` is ``u_iso_clamp`` on every output of the switched
+units but ``scan_out[1:0]``, which scan stitching drives from the switched chains 0 and 1 after
+synthesis and which leave the tile unclamped with VDD_RX as their driver supply. In the block,
+``iso_rx_scan`` isolates each tile's ``scan_out[1:0]`` in the parent, by ``u_scan_clamp`` on
+``pwr_iso``. The UPF's two power states are both rails on, and VDD_RX off with VDD on. There is
+no power switch (the regulator drops the rail), no retention and no level shifter, since both
+rails are at the same voltage at every corner. The chip's UPF loads ``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each
 tile, and connects VDD, VDD_RX and VSS.
 
 

@@ -41,14 +41,22 @@ add_power_state PD_RX \
 # The clamps already exist in the RTL (u_iso_clamp, kit AND gates driven by pwr_iso_q),
 # and this strategy describes them. A tool that implements isolation must map it onto
 # those cells and insert no others.
+# scan_out[0] and scan_out[1] are left out. The RTL ties them to 0, and scan stitching,
+# after synthesis, drives them from the last flops of scan chains 0 and 1, which are
+# switched flops, through a buffer on VDD_RX. They leave the tile unclamped with SS_RX as
+# their driver supply, and the block isolates them (iso_rx_scan in the block's power
+# intent). Scan chains 2 and 3 end on always-on flops.
 set_isolation iso_rx_out \
   -domain PD_RX \
   -applies_to outputs \
+  -exclude_elements {scan_out[0] scan_out[1]} \
   -clamp_value 0 \
   -isolation_supply SS_AON \
   -isolation_signal pwr_iso_q \
   -isolation_sense high \
   -location parent
+
+set_port_attributes -ports {scan_out[0] scan_out[1]} -driver_supply SS_RX
 
 # LEVEL SHIFTERS
 # Both rails run at the same voltage.

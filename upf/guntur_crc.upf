@@ -43,13 +43,19 @@ add_power_state PD_AON \
   -state STANDBY {-logic_expr {SS_AON == ON && SS_RX == OFF}}
 
 # SCAN CHAIN CLAMPS
-# The tiles' switched chains leave through u_scan_clamp, AND gates in the always-on domain
-# driven by the sequencer's pwr_iso, so the block's own wiring never floats in standby. The
-# clamps are in the RTL, so no tool inserts more.
-set_isolation iso_rx_scan \
-  -domain PD_AON \
-  -elements {u_scan_clamp} \
-  -clamp_value 0 \
-  -isolation_supply SS_AON \
-  -isolation_signal pwr_iso \
-  -isolation_sense high
+# Scan stitching drives each tile's scan_out[0] and scan_out[1] from its switched scan chains,
+# and the tile's iso_rx_out leaves them out. They are isolated in the block, the tiles'
+# parent, by u_scan_clamp: kit AND gates in the always-on domain, written in the RTL and
+# driven by the sequencer's pwr_iso, so that the block's own wiring never floats in standby.
+# A tool that implements isolation must map this strategy onto those cells and insert no
+# others.
+foreach tile {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} {
+  set_isolation iso_rx_scan \
+    -domain $tile/PD_RX \
+    -elements [list $tile/scan_out\[0\] $tile/scan_out\[1\]] \
+    -clamp_value 0 \
+    -isolation_supply SS_AON \
+    -isolation_signal pwr_iso \
+    -isolation_sense high \
+    -location parent
+}
