@@ -47,8 +47,11 @@ $(addprefix func-signoff-,$(LEVELS)): func-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*))
 
 # The changed block's RTL and bench are the patched copy, and so are release 1.2's at both levels.
-ECO_FUNC_CHECKS ?= lock,design,bench
-GATED_LEVELS     = crc_tile_gated guntur_crc_gated
+# Release 1.2 is the delivered release, and its function sign-off judges every function check
+# that needs no netlist.
+ECO_FUNC_CHECKS   ?= lock,design,bench
+GATED_FUNC_CHECKS ?= $(FUNC_CHECKS)
+GATED_LEVELS       = crc_tile_gated guntur_crc_gated
 
 .PHONY: func-signoff-eco func-signoff-gated $(addprefix func-signoff-,$(GATED_LEVELS))
 
@@ -58,7 +61,7 @@ func-signoff-eco: eco-tree
 func-signoff-gated: $(addprefix func-signoff-,$(GATED_LEVELS))
 
 $(addprefix func-signoff-,$(GATED_LEVELS)): func-signoff-%: gated-tree
-	$(SIGNOFF) run signoff/$*.toml --only $(ECO_FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*)) \
+	$(SIGNOFF) run signoff/$*.toml --only $(GATED_FUNC_CHECKS) $(if $(FUNC_CORES_$*),-j $(FUNC_CORES_$*)) \
 	    --out build/signoff-function/$*
 
 # The 1.25 GHz grade's RTL and bench are its own patched copy.
@@ -376,25 +379,38 @@ release-1.1:
 	test $$tile -eq 0 -a $$block -eq 0 -a $$eco -eq 0
 
 # CI
-# The 1.25 GHz grade's function sign-off at both levels, the design files' check and the flow's
-# early checks on the grade's tile and block. Function sign-off and the flow do not depend on
-# each other, so they run side by side. ORFS must run in a serial make, because a parallel one
-# synthesizes twice (one recipe for two outputs) and can start a stage's steps together. The
-# flow's targets run one after another too, since each sub-make checks the same content stamps
-# and two of them side by side race on a stamp's temporary file. The flow's metric reports are
-# not read in CI and are left out.
-CI_JOBS        ?= 5
-CI_TILE_CORES  ?= 4
-CI_BLOCK_CORES ?= 5
+# The delivered release 1.2: function sign-off of its patched copy at both levels (lock,
+# design, bench, mutants and coverage at 1.0 GHz), the reference model's tests and the design
+# files' check. Each level's sign-off builds the block's bench three times (runs, coverage and
+# mutants), so the two levels share the cores.
+CI_JOBS        ?= 4
+CI_TILE_CORES  ?= 7
+CI_BLOCK_CORES ?= 7
 
-.PHONY: ci-flow
+.PHONY: ci-grade ci-grade-flow
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-grade ci-flow \
-	    FUNC_CORES_crc_tile_1g25=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_1g25=$(CI_BLOCK_CORES) \
+	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-gated \
+	    FUNC_CORES_crc_tile_gated=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_gated=$(CI_BLOCK_CORES)
+
+# The 1.25 GHz grade, outside CI while it is not released: its function sign-off of lock,
+# design and bench at both levels, its tile through placement, both levels' early checks and
+# the floorplan checks. Function sign-off and the flow do not depend on each other, so they run
+# side by side. ORFS must run in a serial make, because a parallel one synthesizes twice (one
+# recipe for two outputs) and can start a stage's steps together. The flow's targets run one
+# after another too, since each sub-make checks the same content stamps and two of them side by
+# side race on a stamp's temporary file. The flow's metric reports are not read here and are
+# left out.
+CI_GRADE_JOBS        ?= 5
+CI_GRADE_TILE_CORES  ?= 4
+CI_GRADE_BLOCK_CORES ?= 5
+
+ci-grade:
+	$(MAKE) -j $(CI_GRADE_JOBS) --output-sync=target func-signoff-grade ci-grade-flow \
+	    FUNC_CORES_crc_tile_1g25=$(CI_GRADE_TILE_CORES) FUNC_CORES_guntur_crc_1g25=$(CI_GRADE_BLOCK_CORES) \
 	    SKIP_REPORT_METRICS=1
 
-ci-flow:
+ci-grade-flow:
 	$(MAKE) -j 1 grade-tile-place
 	$(MAKE) -j 1 grade-early
 	$(MAKE) -j 1 grade-floorplan-check

@@ -182,7 +182,8 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the design files' check, sign-off of lock, design and bench of the 1.25 GHz grade at both levels on its patched copy, the grade's tile flow through global placement, early sign-off of both levels of the grade and the floorplan checks |
+| `make ci` | the test command: the reference model's tests, the design files' check, and function sign-off of the delivered release 1.2 at both levels on its patched copy at 1.0 GHz (lock, design, bench, mutants and coverage); its measured time is in runs/ci.rst |
+| `make ci-grade` | the 1.25 GHz grade's items, outside CI while the grade is not released: sign-off of its lock, design and bench at both levels, its tile through global placement, early sign-off of both levels and the floorplan checks |
 | `make model-test` | the reference model's tests |
 | `make tile-place`, `make block-place` | the flow of one level through placement |
 | `make tile-views`, `make block-final` | the tile to GDS and its Liberty and abstract, the block to GDS; a stage runs again when its inputs' content changes |
