@@ -262,10 +262,14 @@ isolation cells. In the tile, ``iso_rx_out`` is ``u_iso_clamp`` on every output 
 units but ``scan_out[1:0]``, which scan stitching drives from the switched chains 0 and 1 after
 synthesis and which leave the tile unclamped with VDD_RX as their driver supply. In the block,
 ``iso_rx_scan`` isolates each tile's ``scan_out[1:0]`` in the parent, by ``u_scan_clamp`` on
-``pwr_iso``. The UPF's two power states are both rails on, and VDD_RX off with VDD on. There is
-no power switch (the regulator drops the rail), no retention and no level shifter, since both
-rails are at the same voltage at every corner. The chip's UPF loads ``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each
-tile, and connects VDD, VDD_RX and VSS.
+``pwr_iso``. In release 1.2's block an always-on repair buffer stands ahead of the clamp on
+three of these sixteen pins (``scan_out[1]`` of ``u_tile0``, ``u_tile4`` and ``u_tile6``), whose
+input is undefined in standby; the clamps after them still hold the chains at 0
+(runs/power_intent_scan.rst). The UPF's two power states are both rails on, and VDD_RX off with
+VDD on. There is no power switch (the regulator drops the rail), no retention and no level
+shifter, since both rails are at the same voltage at every corner. The chip's UPF loads
+``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each tile, and connects VDD, VDD_RX
+and VSS.
 
 
 Bumps
