@@ -1,0 +1,39 @@
+CI
+==
+
+``make ci`` runs the reference model's tests, the design files' check and the function sign-off
+of the delivered release 1.2 at both levels on its patched copy at 1.0 GHz::
+
+   signoff run signoff/crc_tile_gated.toml   --only lock,design,bench,mutants,coverage -j 7
+   signoff run signoff/guntur_crc_gated.toml --only lock,design,bench,mutants,coverage -j 7
+
+Run at commit 680c791
+---------------------
+
+``.ci/run`` on a fresh clone of commit 680c791, with an empty HOME and an empty build folder,
+on this machine (15 cores) with nothing else running: exit 0 after 1,926 s (32 min 6 s). The
+clone lay where no ``../shared`` exists, so ``lock`` was not applicable there and compared
+nothing; every other check ran.
+
+=============  ==========================================  ==========================================
+Check          ``crc_tile_gated``                          ``guntur_crc_gated``
+=============  ==========================================  ==========================================
+design         PASS, 14 items                              PASS, 14 items
+bench          PASS, 16 runs                               PASS, 16 runs
+coverage       PASS: 100.0% of lines and branches by the   PASS
+               design's own bench
+mutants        PASS: 96.7% of all, 95.0% in control logic  PASS; one survivor,
+                                                           ``u_counters5.abort_count_q[31]`` stuck at
+                                                           0
+=============  ==========================================  ==========================================
+
+The aim of 20 minutes is missed by 12 minutes (signoff/pending, row ``ci:time``). The time
+goes to C++ compilation. The tile is tested through the block's bench, so each level's
+sign-off builds the whole block bench in Verilator three times, for the runs, for coverage and
+for the mutants, six builds in all, and in each build gcc spends over 11 minutes on one core
+on single translation units of the block bench (two such compilations were seen at 11 and 12
+minutes of CPU time). The runs themselves take about 40 s. More cores do not shorten those
+compilations: the load average read 4.0 and 2.0 at two points of the run.
+
+The 1.25 GHz grade's items left CI at that commit and are ``make ci-grade``; the last CI run
+with them took 18 min 41 s at commit 2db243c with lock, design and bench only.
