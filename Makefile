@@ -380,18 +380,31 @@ release-1.1:
 
 # CI
 # The delivered release 1.2: function sign-off of its patched copy at both levels (lock,
-# design, bench, mutants and coverage at 1.0 GHz), the reference model's tests and the design
-# files' check. Each level's sign-off builds the block's bench three times (runs, coverage and
-# mutants), so the two levels share the cores.
-CI_JOBS        ?= 4
-CI_TILE_CORES  ?= 7
-CI_BLOCK_CORES ?= 7
+# design, bench, mutants and coverage at 1.0 GHz), the reference model's tests, the design
+# files' check, and its tile through placement with both levels' early checks and the floorplan
+# checks. Each level's function sign-off builds the block's bench three times (runs, coverage
+# and mutants), and most of that time goes to single compilations on one core each, so the flow
+# runs beside it on cores that would otherwise stay idle. ORFS must run in a serial make,
+# because a parallel one synthesizes twice (one recipe for two outputs) and can start a stage's
+# steps together. The flow's targets run one after another too, since each sub-make checks the
+# same content stamps and two of them side by side race on a stamp's temporary file. The flow's
+# metric reports are not read in CI and are left out.
+CI_JOBS         ?= 5
+CI_TILE_CORES   ?= 5
+CI_BLOCK_CORES  ?= 5
+CI_FLOW_THREADS ?= 4
 
-.PHONY: ci-grade ci-grade-flow
+.PHONY: ci-flow ci-grade ci-grade-flow
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-gated \
-	    FUNC_CORES_crc_tile_gated=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_gated=$(CI_BLOCK_CORES)
+	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-gated ci-flow \
+	    FUNC_CORES_crc_tile_gated=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_gated=$(CI_BLOCK_CORES) \
+	    TILE_THREADS=$(CI_FLOW_THREADS) BLOCK_THREADS=$(CI_FLOW_THREADS) SKIP_REPORT_METRICS=1
+
+ci-flow:
+	$(MAKE) -j 1 gated-tile-place
+	$(MAKE) -j 1 gated-early
+	$(MAKE) -j 1 gated-floorplan-check
 
 # The 1.25 GHz grade, outside CI while it is not released: its function sign-off of lock,
 # design and bench at both levels, its tile through placement, both levels' early checks and

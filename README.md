@@ -186,7 +186,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, the design files' check, and function sign-off of the delivered release 1.2 at both levels on its patched copy at 1.0 GHz (lock, design, bench, mutants and coverage); its measured time is in runs/ci.rst |
+| `make ci` | the test command: the reference model's tests, the design files' check, and function sign-off of the delivered release 1.2 at both levels on its patched copy at 1.0 GHz (lock, design, bench, mutants and coverage), and release 1.2's tile flow through global placement with early sign-off of both levels and the floorplan checks; its measured time is in runs/ci.rst |
 | `make ci-grade` | the 1.25 GHz grade's items, outside CI while the grade is not released: sign-off of its lock, design and bench at both levels, its tile through global placement, early sign-off of both levels and the floorplan checks |
 | `make model-test` | the reference model's tests |
 | `make tile-place`, `make block-place` | the flow of one level through placement |
