@@ -44,3 +44,5 @@ guntur_crc_1g25_trial1,block,5_1_grt,-0.0661,-0.394,,0,,,grade block on release 
 guntur_crc_1g25_trial2,block,5_1_grt,-0.0236,-0.221,,0,,,sequencer tap planned 100 ps early came out 268 ps early at global route; 132 ps hold miss at SS into the counters; dropped
 guntur_crc_1g25_trial3,block,5_1_grt,-0.0360,-0.152,,0,,,scan ports 0.30 ns; tile pwr_ 0.55 ns; flow bounds from the pin: counter gate enable -36 ps after the hold buffers' routing
 guntur_crc_1g25_trial4,block,6_final,0.0442,0.000,-0.0267,0,0,,setup repaired 30 ps past zero; routed on release 1.2's tile views and judged with the grade tile's views: setup passes in every mode (func +44.2 / +202.4 ps); hold misses in shift only (rst_n and pwr_rx_good, -26.7 ps SS); flat timing setup passes; scan shift passes
+crc_tile_gated_rebuild,tile,6_final,0.0504,0.000,0.0086,0,0,3378,release 1.2's tile rebuilt from an empty build folder at bf7fa32 (make gated-tile-views): sign-off PASS with its 20 recorded figures within tolerance; 15.60 mW; UPF read against the stitched netlist (runs/power_intent_scan.rst)
+guntur_crc_gated_rebuild,block,6_final,0.0703,0.000,0.0023,0,0,3849,release 1.2's block rebuilt on that tile (make gated-block-final): setup and hold equal release 1.2's; sign-off FAIL on record alone (20 exceptions against 19: split reset bound; one command again at a77b5ca) with ir open on the VDD tool row (4.0166%); views-check equal; 3 of 16 switched tile scan pins reach their clamp through an always-on repair buffer (runs/power_intent_scan.rst)
