@@ -23,22 +23,21 @@ UPF files were sourced in tclsh with each UPF command stubbed, which shows that 
 Tcl and that the loop of the block's strategy expands to the sixteen tile pins; that is no
 check of their meaning.
 
-The netlists are release 1.2's layout rebuilt on this machine from an empty build folder
-(``make gated-tile-views``, ``gated-tile-pins``, ``gated-block-final`` and ``gated-views`` at
-commit bf7fa32, whose flow inputs are those of 4ce1812): the tile in 42 minutes, the block in
-59. The rebuild is release 1.2's by these checks: the tile's sign-off
+The netlists are release 1.2's layout rebuilt on this machine from an empty build folder (``make
+gated-tile-views``, ``gated-tile-pins``, ``gated-block-final`` and ``gated-views`` at commit
+bf7fa32): the tile in 42 minutes, the block in 59, and the hand-off views in ``build/views/``,
+the UPF copies among them. The rebuild is release 1.2's by these checks: the tile's sign-off
 (``signoff run signoff/crc_tile_gated.toml``) gave SIGNOFF PASS with its 20 recorded figures
 within tolerance of release 1.2's rows in runs/signoff.csv, and ``make views-check`` found the
 block's pin and bump views and the tile's pin view equal to the committed ones. The block's
 sign-off (``signoff run signoff/guntur_crc_gated.toml``, 47 minutes at ``-j 10``) gave release
 1.2's slack in every mode and corner (setup +70.3 / +194.6 ps, hold +8.4 / +2.3 ps at SS / FF)
-and 132.06 mW, with 29 checks passed, ``ir`` open on the VDD tool row alone (4.0166%, the
-same count as the release build's), and SIGNOFF FAIL on one figure of ``record``: 20
-exceptions against the 19 recorded. The grade's budget table had split the bound on ``rst_n``
-and ``presetn`` into two commands with the same value; commit a77b5ca makes them one again
-where the bounds are equal, and ``signoff run signoff/guntur_crc_gated.toml --only exceptions``
-then counted 19, with 15,882 excepted endpoints as before. The hand-off
-views in ``build/views/`` were built again in that run, the UPF copies among them.
+and 132.06 mW, with 29 checks passed, ``ir`` open on the VDD tool row alone (4.0166%, the same
+count as the release build's), and SIGNOFF FAIL on one figure of ``record``: 20 exceptions
+against the 19 recorded. The grade's budget table had split the bound on ``rst_n`` and
+``presetn`` into two commands with the same value; commit a77b5ca makes them one again where the
+bounds are equal, and ``signoff run signoff/guntur_crc_gated.toml --only exceptions`` then
+counted 19, with 15,882 excepted endpoints as before.
 
 Tile outputs (541)
 ------------------
