@@ -208,7 +208,7 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make grid-trial` | a block grid and bump pattern (`GRID_TRIAL_PDN`, `GRID_TRIAL_BUMPS`) built on the routed block and its static drop per rail, before the layout is rebuilt |
 
 `.ci/run` installs pytest and calls `make ci`. CI misses its aim of 20 minutes: it took 32 min
-6 s from a fresh clone of commit 680c791 on this machine's 15 cores (row `ci:time` in
+35 s from a fresh clone of commit 220a501 on this machine's 15 cores (row `ci:time` in
 signoff/pending). The time goes to compiling the block bench in Verilator six times, three
 builds for each level, since the tile is tested through the block's bench (runs/ci.rst).
 
