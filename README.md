@@ -101,6 +101,11 @@ build folder, where by content only the block's final stage and the steps after 
   installed); the VDD tool row; thin hold margins at FF (+2.3 ps in the block, +1.1 ps in flat
   timing); downsizing and threshold recovery after the tree were not made; the build's
   content stamps hold absolute paths. runs/release-1.2.rst lists each.
+- Since 4ce1812, with the same layout: the power intent of both levels states the stitched
+  scan outputs (the tile's `iso_rx_out` leaves out `scan_out[1:0]`, and the block's
+  `iso_rx_scan` isolates them by `u_scan_clamp`), and `make gated-views` hands it off with
+  release 1.2's layout, rebuilt and signed off again from an empty build folder
+  (runs/power_intent_scan.rst).
 
 Changes since release 1.1: the RTL patch eco/clock_gating_rtl.patch adds 17 clock gates to a
 tile (16 channel gates and one for the applied configuration copy) and 8 a port to the block
