@@ -384,11 +384,8 @@ release-1.1:
 # files' check, and its tile through placement with both levels' early checks and the floorplan
 # checks. Each level's function sign-off builds the block's bench three times (runs, coverage
 # and mutants), and most of that time goes to single compilations on one core each, so the flow
-# runs beside it on cores that would otherwise stay idle. ORFS must run in a serial make,
-# because a parallel one synthesizes twice (one recipe for two outputs) and can start a stage's
-# steps together. The flow's targets run one after another too, since each sub-make checks the
-# same content stamps and two of them side by side race on a stamp's temporary file. The flow's
-# metric reports are not read in CI and are left out.
+# runs beside it on cores that would otherwise stay idle. The flow's metric reports are not read
+# in CI and are left out.
 CI_JOBS         ?= 5
 CI_TILE_CORES   ?= 5
 CI_BLOCK_CORES  ?= 5
@@ -396,24 +393,27 @@ CI_FLOW_THREADS ?= 4
 
 .PHONY: ci-flow ci-grade ci-grade-flow
 
+# $(call ci_flow_steps,PREFIX): a release's tile through placement, both levels' early checks
+# and the floorplan checks. ORFS must run in a serial make, because a parallel one synthesizes
+# twice (one recipe for two outputs) and can start a stage's steps together. The steps run one
+# after another too, since each sub-make checks the same content stamps and two of them side by
+# side race on a stamp's temporary file.
+define ci_flow_steps
+	$(MAKE) -j 1 $(1)-tile-place
+	$(MAKE) -j 1 $(1)-early
+	$(MAKE) -j 1 $(1)-floorplan-check
+endef
+
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target model-test designs-check func-signoff-gated ci-flow \
 	    FUNC_CORES_crc_tile_gated=$(CI_TILE_CORES) FUNC_CORES_guntur_crc_gated=$(CI_BLOCK_CORES) \
 	    TILE_THREADS=$(CI_FLOW_THREADS) BLOCK_THREADS=$(CI_FLOW_THREADS) SKIP_REPORT_METRICS=1
 
 ci-flow:
-	$(MAKE) -j 1 gated-tile-place
-	$(MAKE) -j 1 gated-early
-	$(MAKE) -j 1 gated-floorplan-check
+	$(call ci_flow_steps,gated)
 
 # The 1.25 GHz grade, outside CI while it is not released: its function sign-off of lock,
-# design and bench at both levels, its tile through placement, both levels' early checks and
-# the floorplan checks. Function sign-off and the flow do not depend on each other, so they run
-# side by side. ORFS must run in a serial make, because a parallel one synthesizes twice (one
-# recipe for two outputs) and can start a stage's steps together. The flow's targets run one
-# after another too, since each sub-make checks the same content stamps and two of them side by
-# side race on a stamp's temporary file. The flow's metric reports are not read here and are
-# left out.
+# design and bench at both levels beside the same flow steps on its own copy.
 CI_GRADE_JOBS        ?= 5
 CI_GRADE_TILE_CORES  ?= 4
 CI_GRADE_BLOCK_CORES ?= 5
@@ -424,9 +424,7 @@ ci-grade:
 	    SKIP_REPORT_METRICS=1
 
 ci-grade-flow:
-	$(MAKE) -j 1 grade-tile-place
-	$(MAKE) -j 1 grade-early
-	$(MAKE) -j 1 grade-floorplan-check
+	$(call ci_flow_steps,grade)
 
 clean:
 	rm -rf build/*
