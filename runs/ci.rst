@@ -12,8 +12,8 @@ Runs
 ----
 
 Each run is ``.ci/run`` on a fresh clone, with an empty HOME and an empty build folder, on this
-machine (15 cores). Each exited 0. The clones lay where no ``../shared`` exists, so ``lock``
-was not applicable there and compared nothing; every other check ran.
+machine (15 cores). Each exited 0. The clones lay outside the project's own checkout, where sign-off finds no lock
+folder, so ``lock`` was not applicable there and compared nothing; every other check ran.
 
 =======  ============================================================  ==================
 Commit   What ran                                                      Time

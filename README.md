@@ -94,13 +94,13 @@ build folder, where by content only the block's final stage and the steps after 
   the tile) and the views (the block's pin and bump views and the tile's pin view equal the
   committed ones). The gated RTL is proved equal to release 1.1's with each gate read as an
   enable (`make gate-equiv`).
-- Open: three of the sixteen switched tile scan outputs reach their clamp in the block
-  through an always-on repair buffer, against the block's power intent (`scan_out[1]` of
-  tiles 0, 4 and 6; the mend needs a new block layout; runs/power_intent_scan.rst, where the
-  UPF of both levels was read against the stitched netlists, no power-aware checker being
-  installed); the VDD tool row; thin hold margins at FF (+2.3 ps in the block, +1.1 ps in flat
+- Open: the VDD tool row; thin hold margins at FF (+2.3 ps in the block, +1.1 ps in flat
   timing); downsizing and threshold recovery after the tree were not made; the build's
-  content stamps hold absolute paths. runs/release-1.2.rst lists each.
+  content stamps hold absolute paths (runs/release-1.2.rst lists each). Three of the sixteen
+  switched tile scan outputs reach their clamp in the block through an always-on repair
+  buffer, against the block's power intent (`scan_out[1]` of tiles 0, 4 and 6); the mend needs
+  a new block layout (runs/power_intent_scan.rst, where the UPF of both levels was read against
+  the stitched netlists, no power-aware checker being installed).
 - Since 4ce1812, with the same layout: the power intent of both levels states the stitched
   scan outputs (the tile's `iso_rx_out` leaves out `scan_out[1:0]`, and the block's
   `iso_rx_scan` isolates them by `u_scan_clamp`), and `make gated-views` hands it off with
