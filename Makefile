@@ -128,6 +128,20 @@ targets:
 	    --threads $(TARGETS_THREADS) --out $(TARGETS_OUT)/ir_block_rails; rails=$$?; \
 	test $$checks -eq 0 -a $$rails -eq 0
 
+# ISOLATION INPUTS
+# Nothing stands between a switched output and its clamp: every clamp of the tile takes its data
+# from a cell of the switched region, and each switched tile pin of the block drives its scan
+# clamp alone, within 5 um, on a dont_touch net, both after placement and in the routed block.
+ISOLATION_ODBS = tile:$(TILE_FINAL_ODB) block:$(HANDOFF_RESULTS)/3_place.odb block:$(BLOCK_FINAL_ODB)
+
+.PHONY: isolation-check
+
+isolation-check:
+	failed=0; for item in $(ISOLATION_ODBS); do \
+	  echo "$${item#*:}"; \
+	  openroad -python -exit -no_init scripts/check_isolation.py $${item%%:*} $${item#*:} || failed=1; \
+	done; test $$failed -eq 0
+
 # GRID TRIALS
 # A grid and bump pattern tried on a placed or routed block, with the currents of the last
 # per-rail analysis (make targets). Not part of sign-off.
@@ -290,8 +304,8 @@ signoff:
 	  $(SIGNOFF) run signoff/guntur_crc_1g25.toml --record -j $(SIGNOFF_CORES); block=$$?; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations_1g25.log; \
 	fi; \
-	$(MAKE) -j 1 -k grade-flat-timing grade-targets grade-power-table; own=$$?; \
-	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
+	$(MAKE) -j 1 -k grade-flat-timing grade-targets grade-power-table grade-isolation-check; own=$$?; \
+	echo "make signoff: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets, power and isolation $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # Release 1.2, clock gating at 1.0 GHz
@@ -308,8 +322,8 @@ signoff-1.2:
 	  $(SIGNOFF) run signoff/guntur_crc_gated.toml --record -j $(SIGNOFF_CORES); block=$$?; \
 	  wait $$sims; sims=$$?; tail -5 $(SIGNOFF_LOGS)/simulations.log; \
 	fi; \
-	$(MAKE) -j 1 -k gated-flat-timing gated-targets gated-power-table; own=$$?; \
-	echo "make signoff-1.2: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets and power $$own"; \
+	$(MAKE) -j 1 -k gated-flat-timing gated-targets gated-power-table gated-isolation-check; own=$$?; \
+	echo "make signoff-1.2: tile $$tile, block build $$built, block $$block, simulations $$sims, flat timing, targets, power and isolation $$own"; \
 	test $$built -eq 0 -a $$tile -eq 0 -a $$block -eq 0 -a $$sims -eq 0 -a $$own -eq 0
 
 # RELEASE

@@ -4,6 +4,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # the tile is the one laid out from the same copy.
 export VERILOG_FILES := $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/build/gated/tree/rtl/%,$(VERILOG_FILES))
 
+# SCAN CHAIN CLAMPS
+# Each u_scan_clamp gate is fixed beside the switched tile pin that drives it before global
+# placement, and the net from the pin to the gate is dont_touch (clamps.tcl), so that no
+# always-on cell stands between a switched tile output and its isolation.
+export BLOCK_ISOLATION_CLAMPS = 1
+
 # TIMING REPAIR
 # Setup is repaired after the clock tree, and setup and hold again after global routing, on its
 # parasitics, in flow/guntur_crc/global_route.tcl. The flow's own repair at that stage is

@@ -20,8 +20,8 @@ BLOCK_RTL   = $(BLOCK_RTL_SOURCE) $(shell python3 -c 'import json, sys; print(*j
 BLOCK_SDC   = $(wildcard constraints/guntur_crc/*.sdc)
 BLOCK_TILE  = $(addprefix $(TILE_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
 BLOCK_FP    = $(addprefix flow/guntur_crc/,floorplan.tcl pdn.tcl bumps.tcl)
-BLOCK_PL    = $(addprefix flow/guntur_crc/,place.tcl scan_stitch.tcl) flow/lib/scan_stitch.tcl flow/lib/scan.tcl \
-	$(TILE_VIEWS)/scan_chains.csv
+BLOCK_PL    = $(addprefix flow/guntur_crc/,place.tcl clamps.tcl scan_stitch.tcl) flow/lib/scan_stitch.tcl flow/lib/scan.tcl \
+	upf/crc_tile.upf $(TILE_VIEWS)/scan_chains.csv
 BLOCK_CTS   = $(addprefix flow/guntur_crc/,clock.tcl cts.tcl clock_tree.tcl global_route.tcl)
 
 .PHONY: block-synth block-floorplan block-place block-groute block-route block-final block-check

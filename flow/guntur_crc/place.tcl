@@ -107,3 +107,10 @@ if {[info commands ::stock_detailed_placement] eq ""} {
 # resistance. The long trunk along the strip then looks far slower than it will be routed,
 # and the tree builder left the edge columns 130 ps behind the mean of the registers.
 set_wire_rc -clock -layer M5
+
+# SCAN CHAIN CLAMPS
+# Where BLOCK_ISOLATION_CLAMPS is 1, each scan clamp is fixed beside the switched tile pin that
+# drives it, and the net between them is kept from repair (clamps.tcl).
+if {[info exists ::env(BLOCK_ISOLATION_CLAMPS)] && $::env(BLOCK_ISOLATION_CLAMPS)} {
+  source [file join [file dirname [info script]] clamps.tcl]
+}
