@@ -134,13 +134,19 @@ targets:
 # clamp alone, within 5 um, on a dont_touch net, both after placement and in the routed block.
 ISOLATION_ODBS = tile:$(TILE_FINAL_ODB) block:$(HANDOFF_RESULTS)/3_place.odb block:$(BLOCK_FINAL_ODB)
 
-.PHONY: isolation-check
+.PHONY: isolation-check isolation-check-selftest
 
 isolation-check:
 	failed=0; for item in $(ISOLATION_ODBS); do \
 	  echo "$${item#*:}"; \
 	  openroad -python -exit -no_init scripts/check_isolation.py $${item%%:*} $${item#*:} || failed=1; \
 	done; test $$failed -eq 0
+
+# Wrong copies of the routed tile and block (a switched driver in the always-on group, a buffer
+# ahead of a scan clamp, a clamp 50 um away, a clamp net open to repair) that the check must fail
+isolation-check-selftest:
+	openroad -python -exit -no_init tests/isolation/isolation_selftest.py $(TILE_FINAL_ODB) $(BLOCK_FINAL_ODB) \
+	    build/isolation/selftest
 
 # GRID TRIALS
 # A grid and bump pattern tried on a placed or routed block, with the currents of the last

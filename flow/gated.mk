@@ -49,7 +49,7 @@ GATED_HANDOFF_VARS = $(GATED_BLOCK_VARS) HANDOFF_RESULTS=$(GATED_BLOCK_WORK)/res
 	POWER_TILE_LIBERTY=$(GATED_TILE_VIEWS)/crc_tile_typical.lib POWER_OUT=build/power/release-1.2
 
 GATED_OWN = views scan-shift fourstate-final flat-timing targets power-table early floorplan-check \
-	boundary-paths isolation-check
+	boundary-paths isolation-check isolation-check-selftest
 
 .PHONY: $(addprefix gated-,$(GATED_OWN))
 

@@ -18,7 +18,7 @@ GRADE_HANDOFF_VARS = $(GRADE_BLOCK_VARS) HANDOFF_RESULTS=$(GRADE_BLOCK_WORK)/res
 	POWER_PERIOD_NS=0.8 POWER_PEAK_WINDOW_NS=200 POWER_WINDOW_NS=1600 FOURSTATE_PERIOD_NS=0.8
 
 GRADE_OWN = views scan-shift fourstate-final flat-timing targets power-table early floorplan-check \
-	boundary-paths isolation-check
+	boundary-paths isolation-check isolation-check-selftest
 
 .PHONY: $(addprefix grade-,$(GRADE_OWN)) grade-tile-pins
 

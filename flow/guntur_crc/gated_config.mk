@@ -9,6 +9,10 @@ export VERILOG_FILES := $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/build/g
 # placement, and the net from the pin to the gate is dont_touch (clamps.tcl), so that no
 # always-on cell stands between a switched tile output and its isolation.
 export BLOCK_ISOLATION_CLAMPS = 1
+# OpenROAD's pin swapping in repair_timing reconnects a dont_touch net to the gate's other
+# input and stops with ODB-0373 (on switched_scan_out[14] at the clock tree stage), so timing
+# repair swaps no pins in this flow.
+export SKIP_PIN_SWAP = 1
 
 # TIMING REPAIR
 # Setup is repaired after the clock tree, and setup and hold again after global routing, on its

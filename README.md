@@ -176,6 +176,7 @@ measure, and each was seen to fail on a bad input:
 | `scripts/check_floorplan.py`, `scripts/check_block_floorplan.py` | placed tile and block against the floorplan targets (utilization, regions, pins, straps, layers, channels) |
 | `scripts/check_targets.py` (`make targets`) | SLVT share, tile utilization and shape, region utilization, channel widths, M8/M9 straps, and the per-tile IR table: each tile's drop plus the block's at 1.25 times peak against 3% (VDD_RX and VSS as sign-off counts them, VDD printed only) |
 | `scripts/ir_block_rails.py` (`make targets`) | the block's static drop with each tile's VDD and VDD_RX charged with its own current, where sign-off charges the tile's whole power to every rail; it must agree with sign-off within 0.1 points where both count the same currents, and it stands in for sign-off's VDD item |
+| `scripts/check_isolation.py` (`make isolation-check`) | nothing stands between a switched output and its clamp: each clamp gate of the tile takes its data from a cell of the switched region, and each switched tile pin of the block drives its scan clamp alone, within 5 um, on a dont_touch net, after placement and in the routed block; `make isolation-check-selftest` runs it on wrong copies of the routed databases |
 | `scripts/flat_timing.py` (`make flat-timing`) | setup and hold across both levels in sta, both netlists and each tile's SPEF by instance, every mode at SS and FF |
 | `scripts/ir_grid_trial.py` (`make grid-trial`) | not a check: a trial grid's drop per rail on a routed block, with sign-off's and each rail's own currents |
 | `scripts/boundary_paths.py` (`make boundary-paths`) | the worst paths across the tile pins, flat against the block through the tile's view (not part of sign-off) |
@@ -200,9 +201,9 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with pytest.
 | `make views-check` | the pin and bump views built again and compared with their committed copies in `views/` |
 | `make eco-tree`, `make eco-synth`, `make eco-final` | release 1.1: the patched copy of rtl/ and tb/, its synthesis, and the CLEAR ECO on release 1.0's routed block to GDS |
 | `make gated-tree`, `make gated-tile-views`, `make gated-block-final`, `make gated-views` | release 1.2: the patched copy with clock gating, the gated tile to GDS and views, the gated block to GDS, and the hand-off views from both |
-| `make gated-scan-shift`, `make gated-fourstate-final`, `make gated-flat-timing`, `make gated-targets`, `make gated-power-table`, `make gated-boundary-paths` | the own scripts on release 1.2's netlists and layouts (`make signoff` runs the first five) |
+| `make gated-scan-shift`, `make gated-fourstate-final`, `make gated-flat-timing`, `make gated-targets`, `make gated-power-table`, `make gated-isolation-check`, `make gated-boundary-paths` | the own scripts on release 1.2's netlists and layouts (`make signoff-1.2` runs the first six) |
 | `make grade-tree`, `make grade-tile-views`, `make grade-block-final`, `make grade-views` | the 1.25 GHz grade (release 1.3): its patched copy, the tile to GDS and views, the block to GDS, and the hand-off views from both in `build/views_1g25/` |
-| `make grade-scan-shift`, `make grade-fourstate-final`, `make grade-flat-timing`, `make grade-targets`, `make grade-power-table`, `make grade-boundary-paths` | the own scripts on the grade's netlists and layouts, with its SDC files and clk at 0.8 ns (`make signoff` runs the first five) |
+| `make grade-scan-shift`, `make grade-fourstate-final`, `make grade-flat-timing`, `make grade-targets`, `make grade-power-table`, `make grade-isolation-check`, `make grade-boundary-paths` | the own scripts on the grade's netlists and layouts, with its SDC files and clk at 0.8 ns (`make signoff` runs the first six) |
 | `make gate-equiv`, `make gate-equiv-selftest` | release 1.2's RTL proved equal to release 1.1's with each clock gate read as an enable, and wrong variants that must fail the proof |
 | `make designs`, `make designs-check` | the design files of the patched copies written from their releases' design files, or compared with the committed ones |
 | `make signoff` | the 1.25 GHz grade from a clean checkout to GDS at both levels, the whole sign-off of the tile and of the block, and the own scripts on them |
