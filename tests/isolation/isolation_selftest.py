@@ -79,6 +79,7 @@ def block_clamp_far(path, out):
     _, net = switched_net(block)
     clamp = next(term.getInst() for term in net.getITerms() if term.getInst().getName() != "u_tile0")
     x, y = clamp.getLocation()
+    clamp.setPlacementStatus("PLACED")
     clamp.setLocation(x + 50 * block.getDbUnitsPerMicron(), y)
     odb.write_db(db, str(out))
     return "u_tile0/scan_out[1] lies"
