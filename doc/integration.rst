@@ -57,19 +57,20 @@ to the registers, the tiles' registers included, as ``min_clock_tree_path`` and
 against these figures:
 
 .. table:: Insertion delay from the clock pin to the registers at the rising edge (ps), from
-   the views of release 1.2 (``make gated-views`` in its release build, commit 4ce1812)
+   the views of release 1.2 (``make gated-views`` on its block with the scan clamps beside
+   their pins, runs/scan_clamps.rst)
 
    ==================  =======  =======  ========  ========
    Corner              clk min  clk max  pclk min  pclk max
    ==================  =======  =======  ========  ========
-   SS 0.63 V 100 C     465.8    598.2    379.2     455.1
-   TT 0.70 V 25 C      353.9    430.8    290.6     350.7
-   FF 0.77 V 0 C       289.5    338.8    237.3     289.9
+   SS 0.63 V 100 C     465.9    591.8    359.9     431.6
+   TT 0.70 V 25 C      348.6    425.1    280.1     329.6
+   FF 0.77 V 0 C       279.6    334.8    228.5     270.7
    ==================  =======  =======  ========  ========
 
 Release 1.1's views read clk 396.6 / 465.6 ps and pclk 305.3 / 364.6 ps at SS, so a chip
 tree balanced for release 1.1 must be balanced again: release 1.2's clk paths are about 70 ps
-longer at the shortest and 130 ps at the longest. The block's tree and the tiles were both
+longer at the shortest and 125 ps at the longest. The block's tree and the tiles were both
 built again for the gated layout (runs/guntur_crc_power-recovery.rst,
 runs/guntur_crc_hold-buffers.rst).
 
@@ -262,14 +263,12 @@ isolation cells. In the tile, ``iso_rx_out`` is ``u_iso_clamp`` on every output 
 units but ``scan_out[1:0]``, which scan stitching drives from the switched chains 0 and 1 after
 synthesis and which leave the tile unclamped with VDD_RX as their driver supply. In the block,
 ``iso_rx_scan`` isolates each tile's ``scan_out[1:0]`` in the parent, by ``u_scan_clamp`` on
-``pwr_iso``. In release 1.2's block an always-on repair buffer stands ahead of the clamp on
-three of these sixteen pins (``scan_out[1]`` of ``u_tile0``, ``u_tile4`` and ``u_tile6``), whose
-input is undefined in standby; the clamps after them still hold the chains at 0
-(runs/power_intent_scan.rst). The UPF's two power states are both rails on, and VDD_RX off with
-VDD on. There is no power switch (the regulator drops the rail), no retention and no level
-shifter, since both rails are at the same voltage at every corner. The chip's UPF loads
-``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each tile, and connects VDD, VDD_RX
-and VSS.
+``pwr_iso``: each of these sixteen pins drives its clamp gate alone, which the block's flow
+fixes beside the pin, on a net that no repair may buffer. The UPF's two power states are both
+rails on, and VDD_RX off with VDD on. There is no power switch (the regulator drops the rail),
+no retention and no level shifter, since both rails are at the same voltage at every corner. The
+chip's UPF loads ``upf/guntur_crc.upf``, which loads ``upf/crc_tile.upf`` for each tile, and
+connects VDD, VDD_RX and VSS.
 
 
 Bumps
@@ -298,28 +297,28 @@ bump to sign-off as four points along each M9 strap of its net under its pad
 
 Static drop from the bumps to the cells is held to 3% at 1.25 times the peak workload's power
 (guntur-crc specification, section Power grid and bumps), and drop in the package and board is
-outside it. In release 1.2 the peak workload draws 132.1 mW, 124.8 mW of it in the tiles
+outside it. In release 1.2 the peak workload draws 132.0 mW, 124.8 mW of it in the tiles
 (release 1.1: 148.4 and 136.3 mW).
 
 
 Power
 =====
 
-Power is at the typical corner (0.70 V, 25 C) with the extracted parasitics. The peak
-workload is back-to-back minimum-length frames on every channel of every port. Idle has no
-frames, and standby has VDD_RX off and isolation on. The pass-through bus carries random data
-in every cycle in all three, and VDD_RX draws nothing in standby. The figures come from
-simulations of each release's final netlists (``make gated-power-table`` in release 1.2's
-release build, runs/release-1.2.rst; runs/power_release-1.1.rst). Sign-off reads 132.1 mW for
-release 1.2 and 148.4 mW for release 1.1 on its own workload run, whose bus is valid in 87% of
-cycles.
+Power is at the typical corner (0.70 V, 25 C) with the extracted parasitics. The peak workload
+is back-to-back minimum-length frames on every channel of every port. Idle has no frames, and
+standby has VDD_RX off and isolation on. The pass-through bus carries random data in every cycle
+in all three, and VDD_RX draws nothing in standby. The figures come from simulations of each
+release's final netlists (``make gated-power-table`` on release 1.2's block with the scan clamps
+beside their pins, runs/scan_clamps.rst; runs/power_release-1.1.rst). Sign-off reads 132.0 mW
+for release 1.2 and 148.4 mW for release 1.1 on its own workload run, whose bus is valid in 87%
+of cycles.
 
 =========  ===================  ===================  ===================  ===================
 Mode       VDD_RX, 1.2 (mW)     VDD, 1.2 (mW)        VDD_RX, 1.1 (mW)     VDD, 1.1 (mW)
 =========  ===================  ===================  ===================  ===================
 peak       110.8                33.4                 123.8                36.6
 idle       45.8                 30.8                 58.5                 34.9
-standby    off                  30.8                 off                  34.8
+standby    off                  30.7                 off                  34.8
 =========  ===================  ===================  ===================  ===================
 
 
@@ -411,8 +410,8 @@ Known limits
 ============
 
 The tile is signed off. The block's sign-off passes every check but the VDD drop as sign-off
-counts it. These figures come from release 1.2's release build (commit 4ce1812,
-runs/release-1.2.rst) and its ``make gated-boundary-paths`` (func mode), and stand until a
+counts it. These figures come from release 1.2's block with the scan clamps beside their pins
+(runs/scan_clamps.rst) and its ``make gated-boundary-paths`` (func mode), and stand until a
 later run replaces them. Flat timing across both levels passes in every mode at SS and FF on
 that build.
 
@@ -424,26 +423,27 @@ that build.
      - Figure
      - State
    * - VDD drop in the block as sign-off counts it
-     - 4.02% at ``u_tile4`` against 1.8%, with each tile's whole 15.60 mW charged to VDD;
-       1.02% with each tile's own 3.21 mW, and 1.63% over both levels at 1.25 times peak
+     - 4.01% at ``u_tile4`` against 1.8%, with each tile's whole 15.60 mW charged to VDD;
+       1.03% with each tile's own 3.21 mW, and 1.62% over both levels at 1.25 times peak
      - open as a limitation of the tool, the per-rail analysis of ``make targets`` stands in
    * - ``rst_n`` into a tile, in the block's own timing and its Liberty views
      - The tile's timing view folds the tile's clock tree into the setup arc of ``rst_n``, so
-       the block reads these pins about 280 ps optimistic at SS (+837.4 ps against +554.1 ps
+       the block reads these pins about 290 ps optimistic at SS (+814.1 ps against +525.5 ps
        flat at ``u_tile0``) and 165 ps at FF
      - flat timing across both levels binds and passes. A top that times the block from its
        views must keep this margin on ``rst_n``
    * - Isolation enable to ``pb_`` in the tile's timing view
-     - the view leaves the path out, so setup to ``pb_`` pins reads up to 193.7 ps optimistic
-       at SS (``u_tile0/pb_sof[0]``: +256.9 ps against +63.2 ps flat; the flat worst is
-       +48.7 ps at ``u_tile1/pb_data[1]``)
+     - the view leaves the path out, so setup to ``pb_`` pins reads up to 189.6 ps optimistic
+       at SS (``u_tile0/pb_sof[0]``: +276.0 ps against +86.4 ps flat; the flat worst is
+       +58.8 ps at ``u_tile4/pb_eof[0]``)
      - flat timing binds and passes
    * - Hold through a tile's arcs in the views
-     - optimistic against flat timing by 10 to 33 ps at FF and 19 to 57 ps at SS on the worst
+     - optimistic against flat timing by 8 to 33 ps at FF and 19 to 57 ps at SS on the worst
        ``pt_in_``, ``pt_out_`` and ``rx_`` pins (on release 1.0's layout this was traced to the
        view being written from the flow's SPEF, runs/crc_tile_timing-views.rst; not traced
-       again on release 1.2's). The worst flat hold across a tile pin is +1.1 ps at FF
-       (``u_tile0/rx_data[41]``, +11.2 ps through the view)
+       again on release 1.2's). The worst flat hold across a tile pin is +4.2 ps at FF
+       (``u_tile0/scan_in[3]``, +1.9 ps through the view); the worst line input is
+       ``u_tile4/rx_data[41]`` at +8.3 ps (+17.3 ps through the view)
      - flat timing binds and passes
    * - Parasitics of the views
      - one SPEF stands for the slow, fast and typical corners, because the kit's extraction

@@ -509,7 +509,10 @@ The channels are plain, at most 10 um, and carry only the bus between neighbouri
 pin spans, straight across.
 
 The north strip holds each port's counters above its tile, the APB fabric and the sequencer in
-the middle, and the ``pb_`` pins above each tile. Over the tiles the block has only M7, which
+the middle, and the ``pb_`` pins above each tile. The sixteen scan clamps of ``u_scan_clamp``
+sit in its first row beside the switched tile pins that drive them, fixed there before
+placement, and the nets from those pins to the clamps are kept from repair, so that no
+always-on cell takes a switched signal ahead of its clamp. Over the tiles the block has only M7, which
 runs north to south, so the strip is the only east-west corridor. Its height comes from the
 wires that cross the cut beside the fabric:
 

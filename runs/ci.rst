@@ -24,6 +24,8 @@ a77b5ca  function sign-off at ``-j 5`` and the flow; a sign-off run    2,203 s (
          of 3 cores beside it for its first 26 minutes
 220a501  function sign-off at ``-j 5`` and the flow; nothing else on   1,955 s (32 min 35 s)
          the machine
+5cb437f  function sign-off at ``-j 5`` and the flow; a block release   1,951 s (32 min 31 s)
+         run at ``-j 8`` and the power table beside it throughout
 =======  ============================================================  ==================
 
 The function checks of the run at 220a501:

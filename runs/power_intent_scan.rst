@@ -80,7 +80,37 @@ only outputs driven from VDD_RX, the two that ``iso_rx_out`` now leaves out and 
 Block outputs (1,372)
 ---------------------
 
-==================.. list-table::
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Outputs
+     - First cell back from the port, through the port buffer
+     - Supply
+   * - ``pb_*`` (944 bits)
+     - the tile's ``pb_`` pin, clamped in the tile by ``u_iso_clamp``
+     - VDD
+   * - ``prdata``, ``pready``, ``pslverr`` (34)
+     - ``u_fabric`` flops
+     - VDD
+   * - ``pt_out_data``, ``pt_out_valid`` (385)
+     - ``u_edge_east`` flops
+     - VDD
+   * - ``pwr_rx_off_req``
+     - a ``u_power_seq`` flop
+     - VDD
+   * - ``scan_out[4:0]``
+     - ``u_scan_clamp`` AND gates (bits 3, 7, 11, 15 and 14)
+     - VDD
+   * - ``scan_out[7:5]``
+     - the last flop of chains in ``u_power_seq``, ``u_edge_east`` and ``u_counters``
+     - VDD
+
+Every block output is driven on VDD. The sixteen switched tile pins (each tile's
+``scan_out[1:0]``) reach the block's logic only through ``u_scan_clamp``; thirteen of them
+drive their clamp gate alone, and three drive an always-on buffer first:
+
+.. list-table::
    :header-rows: 1
    :widths: 25 50 25
 
@@ -110,5 +140,5 @@ unbuffered.
 
 The mend needs a new block layout: each ``u_scan_clamp`` bit placed beside its driving tile
 pin, with the net from the pin to the clamp kept from repair, or an ECO on the routed block
-that puts each of the three clamps ahead of its buffer. Neither was made, since release 1.2
-is handed off with its layout unchanged; the three crossings stay open.
+that puts each of the three clamps ahead of its buffer. Neither was made in this run. The block
+was then laid out again with every clamp fixed beside its pin (runs/scan_clamps.rst).

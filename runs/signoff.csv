@@ -94,16 +94,16 @@ guntur_crc_gated,bench_latency_cycles,7
 guntur_crc_gated,bench_words_per_cycle,1
 guntur_crc_gated,bench_workload_from_ns,1898
 guntur_crc_gated,bench_workload_to_ns,5898
-guntur_crc_gated,cell_area_um2,3849.5
+guntur_crc_gated,cell_area_um2,3855.62
 guntur_crc_gated,core_area_um2,73898.2
 guntur_crc_gated,die_area_um2,74961.8
 guntur_crc_gated,excepted_endpoints,15882
 guntur_crc_gated,exceptions,19
-guntur_crc_gated,hold_slack_ns,0.002261
+guntur_crc_gated,hold_slack_ns,0.0013
 guntur_crc_gated,max_delays_ns,6
 guntur_crc_gated,period_ns,1
-guntur_crc_gated,power_mw,132.064
-guntur_crc_gated,setup_slack_ns,0.070313
+guntur_crc_gated,power_mw,132.045
+guntur_crc_gated,setup_slack_ns,0.079022
 guntur_crc_gated,synth_cells,18958
 guntur_crc_gated,timed_endpoints,50746
-guntur_crc_gated,wire_length_um,213960
+guntur_crc_gated,wire_length_um,214918

@@ -15,11 +15,12 @@ counters, the APB fabric and the power sequencer.
 
 ![guntur_crc routed](doc/images/guntur_crc.png)
 
-The routed block of release 1.2 (clock gating), from its release build at commit 4ce1812,
-drawn by `scripts/layout_png.py` from its `6_final.def` at its own aspect ratio (`--mark
-u_icg`). The eight tiles sit in a row, the west and east
-edge columns are in blue and orange, and the strip of counters, fabric and sequencer runs
-along the north edge, where the counters' clock gates are marked in magenta.
+The routed block of release 1.2 (clock gating) with its scan clamps beside their tile pins, from
+the build recorded in runs/scan_clamps.rst (flow of commit 5cb437f), drawn by
+`scripts/layout_png.py` from its `6_final.def` at its own aspect ratio (`--mark u_icg`). The
+eight tiles sit in a row, the west and east edge columns are in blue and orange, and the strip
+of counters, fabric and sequencer runs along the north edge, where the counters' clock gates are
+marked in magenta.
 doc/images/crc_tile.png shows the gated tile of the same build, its clock gates in magenta.
 Both pictures drawn again from that build's `6_final.def` (widths 1200 and 400) equal the
 committed files byte for byte.
@@ -57,6 +58,9 @@ both judged by sign-off with the grade tile's views. No RTL change was needed. O
 - Block power 165.19 mW on the peak workload (132.06 mW at 1.0 GHz). On release 1.2's grid
   the drop as sign-off counts it is VDD_RX 1.887% and VSS 1.82% against 1.8%, and VDD 5.02%
   (the tool row); the grid split for the grade is still to be chosen.
+- The grade's block flow now fixes each scan clamp beside its tile pin and swaps no pins in
+  timing repair, as release 1.2's does (runs/scan_clamps.rst); the grade's block has not been
+  laid out with that flow.
 
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
@@ -68,55 +72,65 @@ runs/release-1.2.rst: `make signoff` from a clean checkout of 69bfd29 on an empt
 build folder, where by content only the block's final stage and the steps after it ran again
 (the swap ECO script is the one design input that changed).
 
+Release 1.2's block was then laid out again with each of its sixteen scan clamps fixed beside
+the switched tile pin that drives it, on a net that no repair may buffer
+(runs/scan_clamps.rst), so that no always-on cell stands between a switched tile output and
+its isolation. The tile, its layout and its figures are the release build's; the block's
+figures below are those of the new layout, built with the flow of commit 5cb437f on the kept
+build folder and signed off there (record and release runs). Its pins, outline, bump pattern
+and grids are unchanged.
+
 - Tile (signoff/crc_tile_gated.toml): SIGNOFF PASS (28 passed), and SIGNOFF PASS at the
   release bars (29 passed, its 20 recorded figures within tolerance).
 - Block (signoff/guntur_crc_gated.toml): SIGNOFF OPEN, 29 passed, `ir` open on the VDD row
   alone. At the release bars, where an open item counts as failed, SIGNOFF FAIL on that row
   alone (30 passed, its 20 recorded figures within tolerance). That row is a tool row in
   signoff/pending: sign-off charges each tile's whole 15.60 mW to VDD, where a tile draws 3.21
-  mW from it, and reads 4.02% against 1.8%. The per-rail analysis of `make targets` stands in (VDD 1.020% in
-  the block). VDD_RX 1.51% and VSS 1.46% pass. The block is therefore not SIGNOFF PASS.
-- Power on sign-off's peak workload: 132.06 mW against 148.44 mW in release 1.1, 11.0% less
+  mW from it, and reads 4.01% against 1.8%. The per-rail analysis of `make targets` stands in
+  (VDD 1.026% in the block). VDD_RX 1.51% and VSS 1.46% pass. The block is therefore not
+  SIGNOFF PASS.
+- Power on sign-off's peak workload: 132.05 mW against 148.44 mW in release 1.1, 11.0% less
   (goal at most 136.5 mW: met); a tile 15.60 mW against 17.04 mW.
 - Power per mode and rail from simulations of the final netlists, VDD_RX / VDD in mW: peak
-  110.8 / 33.4, idle 45.8 / 30.8, standby off / 30.8 (release 1.1: 123.8 / 36.6, 58.5 /
+  110.8 / 33.4, idle 45.8 / 30.8, standby off / 30.7 (release 1.1: 123.8 / 36.6, 58.5 /
   34.9, off / 34.8).
-- Hold buffers: 523 in the block (release 1.1: 1,566; goal at most 783) and 1,808 in the tile
+- Hold buffers: 513 in the block (release 1.1: 1,566; goal at most 783) and 1,808 in the tile
   (release 1.1: 1,517).
-- Worst slack, outputs included, SS / FF, TNS 0 everywhere: block setup func and standby +70.3
-  / +194.6 ps, shift +257.1 / +592.1 ps, hold +8.4 / +2.3 ps in every mode; tile setup func
+- Worst slack, outputs included, SS / FF, TNS 0 everywhere: block setup func and standby +79.0
+  / +208.1 ps, shift +252.5 / +587.4 ps, hold +16.4 / +1.3 ps in every mode; tile setup func
   +50.4 / +213.3 ps, standby +116.3 / +260.1 ps, shift +797.3 / +905.8 ps, hold +24.6 / +8.6
   ps (standby +32.7 / +12.5 ps).
-- Own checks on the release netlists pass: flat timing in every mode at SS and FF (setup
-  func +45.4 / +196.8 ps, hold +8.4 / +1.1 ps), scan shift through every chain (4 and 8
-  chains), the four four-state runs, `make targets` (drop over both levels at 1.25 times
-  peak, each rail with its own current: VDD 1.627%, VDD_RX 1.978%, VSS 2.285%; SLVT 0.3% in
-  the tile) and the views (the block's pin and bump views and the tile's pin view equal the
-  committed ones). The gated RTL is proved equal to release 1.1's with each gate read as an
-  enable (`make gate-equiv`).
-- Open: the VDD tool row; thin hold margins at FF (+2.3 ps in the block, +1.1 ps in flat
+- Own checks on the final netlists and layouts pass: flat timing in every mode at SS and FF
+  (setup func +50.4 / +212.0 ps, hold +16.4 / +1.8 ps), scan shift through every chain (4 and
+  8 chains), the four four-state runs, `make targets` (drop over both levels at 1.25 times
+  peak, each rail with its own current: VDD 1.624%, VDD_RX 1.978%, VSS 2.285%; SLVT 0.3% in
+  the tile), the isolation check (each of the sixteen switched tile pins drives its clamp
+  alone, 1.58 to 1.69 um away) and the views (the block's pin and bump views and the tile's
+  pin view equal the committed ones). The gated RTL is proved equal to release 1.1's with each
+  gate read as an enable (`make gate-equiv`).
+- Open: the VDD tool row; thin hold margins at FF (+1.3 ps in the block, +1.8 ps in flat
   timing); downsizing and threshold recovery after the tree were not made; the build's
-  content stamps hold absolute paths (runs/release-1.2.rst lists each). Three of the sixteen
-  switched tile scan outputs reach their clamp in the block through an always-on repair
-  buffer, against the block's power intent (`scan_out[1]` of tiles 0, 4 and 6); the mend needs
-  a new block layout (runs/power_intent_scan.rst, where the UPF of both levels was read against
-  the stitched netlists, no power-aware checker being installed).
-- Since 4ce1812, with the same layout: the power intent of both levels states the stitched
-  scan outputs (the tile's `iso_rx_out` leaves out `scan_out[1:0]`, and the block's
-  `iso_rx_scan` isolates them by `u_scan_clamp`), and `make gated-views` hands it off with
-  release 1.2's layout, rebuilt and signed off again from an empty build folder
-  (runs/power_intent_scan.rst).
+  content stamps hold absolute paths (runs/release-1.2.rst lists each). The block's new layout
+  was built on the kept build folder, not from a clean checkout. No power-aware checker is
+  installed, so the UPF of both levels was read against the stitched netlists by a probe
+  (runs/power_intent_scan.rst), and `make isolation-check` holds the clamps' inputs.
+- Since 4ce1812: the power intent of both levels states the stitched scan outputs (the tile's
+  `iso_rx_out` leaves out `scan_out[1:0]`, and the block's `iso_rx_scan` isolates them by
+  `u_scan_clamp`), and `make gated-views` hands it off with the block's new layout.
 
 Changes since release 1.1: the RTL patch eco/clock_gating_rtl.patch adds 17 clock gates to a
 tile (16 channel gates and one for the applied configuration copy) and 8 a port to the block
 (five counters, the hold register, the open flags and the snapshot copy on pclk), each with
 `scan_en` as its test enable; the function is release 1.1's as the locked bench judges it. Both
 levels are laid out anew from it: the block's clock tree, hold repair and scan order were
-changed at the causes of its hold buffers (runs/guntur_crc_hold-buffers.rst), the tile's
-chains take the flops of one gate in a row, the line inputs' port buffers are delay cells, and
-a scripted swap ECO on the block's router database sets the masters of a few clock and port
-cells (flow/guntur_crc/eco_swap.tcl). The outlines, pins, pin order, bump pattern and grids
-are release 1.1's, and `make views-check` holds the pin and bump views to the committed ones.
+changed at the causes of its hold buffers (runs/guntur_crc_hold-buffers.rst), the tile's chains
+take the flops of one gate in a row, the line inputs' port buffers are delay cells, and a
+scripted swap ECO on the block's router database sets the masters of a few clock and port cells
+(flow/guntur_crc/eco_swap_clamps.tcl on the layout with the clamps beside their pins;
+flow/guntur_crc/eco_swap.tcl, which also swaps the port buffer of `scan_in[4]`, is the first
+layout's and runs at commit 988e80c, outside the build since). The outlines, pins, pin order,
+bump pattern and grids are release 1.1's, and `make views-check` holds the pin and bump views to
+the committed ones.
 
 `make signoff` builds and signs off release 1.2; release 1.1 has `make signoff-1.1` and `make
 release-1.1`.
@@ -151,20 +165,20 @@ runs/guntur_crc_eco_clear.rst.
 
 | target (specification) | tile `crc_tile` | block `guntur_crc` | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +50.4 / +213.3 ps, standby +116.3 / +260.1 ps, shift +797.3 / +905.8 ps | func +70.3 / +194.6 ps, standby +70.3 / +194.6 ps, shift +257.1 / +592.1 ps; flat timing: func +45.4 / +196.8 ps, standby +58.6 / +198.0 ps, shift +281.4 / +589.4 ps | record runs and flat timing of the release build (runs/release-1.2.rst, section The release build; runs/runs.csv, rows crc_tile_gated_release-1.2 and guntur_crc_gated_release-1.2) |
-| hold at SS and FF, 8 ps uncertainty | func and shift +24.6 / +8.6 ps, standby +32.7 / +12.5 ps | +8.4 / +2.3 ps in every mode; flat timing: func +8.4 / +1.1 ps, standby +8.4 / +2.3 ps, shift +3.6 / +1.1 ps | as above |
-| clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 13.9 ps, slew 25.2 ps; 1,808 hold buffers | port registers within 27.4 ps (func, SS), slew 34.9 ps; 523 hold buffers (goal at most 783) | tile: record run of the clean build of 69bfd29; block: record run of the swap ECO of 32bd181 (runs/release-1.2.rst, sections Verdicts of the clean build and The swap ECO on a copy of the build); hold buffers: the release build's repair logs |
-| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 15.60 mW | 132.06 mW, 11.0% below release 1.1: goal met | record runs of the release build (runs/release-1.2.rst, section Power, before and after) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (setup WNS at SS / FF, TNS 0 where met) | func +50.4 / +213.3 ps, standby +116.3 / +260.1 ps, shift +797.3 / +905.8 ps | func +79.0 / +208.1 ps, standby +79.0 / +208.1 ps, shift +252.5 / +587.4 ps; flat timing: func +50.4 / +212.0 ps, standby +79.0 / +212.3 ps, shift +272.5 / +583.4 ps | tile: record run and flat timing of the release build (runs/release-1.2.rst, section The release build; runs/runs.csv, row crc_tile_gated_release-1.2); block: record run and flat timing of the layout with the clamps beside their pins (runs/scan_clamps.rst; runs/runs.csv, row guntur_crc_gated_clamps) |
+| hold at SS and FF, 8 ps uncertainty | func and shift +24.6 / +8.6 ps, standby +32.7 / +12.5 ps | +16.4 / +1.3 ps in every mode; flat timing: func +16.4 / +1.8 ps, standby +16.4 / +1.8 ps, shift +8.4 / +1.8 ps | as above |
+| clock tree at sign-off's bars (port registers within 50 ps of the mean, clock slew at most 60 ps at typical) | port registers within 13.9 ps, slew 25.2 ps; 1,808 hold buffers | port registers within 24.4 ps (func, SS), slew 39.5 ps; 513 hold buffers (goal at most 783) | tile: record run of the clean build of 69bfd29 (runs/release-1.2.rst, section Verdicts of the clean build); block: record run of the layout with the clamps beside their pins (runs/scan_clamps.rst); hold buffers: each build's repair logs |
+| power on the peak workload at the typical corner (release 1.2's goal at most 136.5 mW) | 15.60 mW | 132.05 mW, 11.0% below release 1.1: goal met | tile: record run of the release build (runs/release-1.2.rst, section Power, before and after); block: record run of runs/scan_clamps.rst |
 | throughput, words per cycle per port (goal at least 1.0) | 1.0 | 1.0 | bench `+test=workload` in the record runs of the release build (runs/signoff.csv) |
 | latency rx_ to pb_ (goal at most 9 cycles) | 7 cycles | 7 cycles | as above |
 | tile about 26,000 cells, block about 13,000 of its own | 18,605 synthesized from the gated RTL | 18,958 synthesized from the gated RTL; the plan takes the measured size (guntur-crc specification) | record runs of the release build (runs/signoff.csv, rows crc_tile_gated and guntur_crc_gated) |
 | die area at most 6,650 um2 (tile) and 75,000 um2 (block) | 6,644.4 um2, release 1.1's outline of 81.486 x 81.540 um | 74,961.8 um2, release 1.1's outline of 746.334 x 100.44 um | sign-off goals in the record runs of the release build (runs/signoff.csv) |
 | tile near-square, 52% utilization | release 1.1's outline and floorplan; tile utilization and shape and the region utilization pass | | `make targets` on the release build (runs/release-1.2.rst) |
 | block: eight tiles in a row, channels at most 10 um, signals to M7, power on M8 and M9 | sign-off's routing check passes | release 1.1's tile row and grids; channel widths and the M8 and M9 straps pass in `make targets`; sign-off's drc and routing checks pass | record runs and `make targets` of the release build (runs/release-1.2.rst) |
-| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.399% VDD, 0.389% VDD_RX, 0.407% VSS | VDD_RX 1.508%, VSS 1.455%; VDD 4.017% as sign-off counts it, 1.020% with the tiles' own VDD current; over both levels at 1.25 times: VDD 1.627%, VDD_RX 1.978%, VSS 2.285% with each rail's own current | record runs and `make targets` of the release build (runs/release-1.2.rst) |
-| four-state simulation with the switched logic unknown | run with the block | `reset`, `standby`, `rail` and `rail_at_fall` pass on the release build's final netlists | `make gated-fourstate-final` in the release build (runs/release-1.2.rst) |
-| scan shift through every chain | 4 chains, 3,721 flops pass | 8 chains, 35,413 flops pass (Verilator) | `make gated-scan-shift` in the release build (runs/release-1.2.rst) |
-| coverage 90% of lines and branches, mutants | coverage and mutants pass | coverage and mutants pass; one mutant survives (`u_counters5.abort_count_q[31]` held at 0) | record runs of the release build (runs/release-1.2.rst) |
+| static IR drop within 3% at 1.25 times peak power, both rails (0.6% tile, 1.8% block at measured power) | 0.399% VDD, 0.389% VDD_RX, 0.407% VSS | VDD_RX 1.508%, VSS 1.455%; VDD 4.015% as sign-off counts it, 1.026% with the tiles' own VDD current; over both levels at 1.25 times: VDD 1.624%, VDD_RX 1.978%, VSS 2.285% with each rail's own current | tile: record run of the release build (runs/release-1.2.rst); block: record run and `make targets` of runs/scan_clamps.rst |
+| four-state simulation with the switched logic unknown | run with the block | `reset`, `standby`, `rail` and `rail_at_fall` pass on the final netlists of the block with the clamps beside their pins | `make gated-fourstate-final` (runs/scan_clamps.rst) |
+| scan shift through every chain | 4 chains, 3,721 flops pass | 8 chains, 35,413 flops pass (Verilator) | `make gated-scan-shift` (tile: runs/release-1.2.rst; block: runs/scan_clamps.rst) |
+| coverage 90% of lines and branches, mutants | coverage and mutants pass | coverage and mutants pass; one mutant survives (`u_counters5.abort_count_q[31]` held at 0) | record runs of the release build (runs/release-1.2.rst) and of runs/scan_clamps.rst |
 
 ## Tools and own checks
 
