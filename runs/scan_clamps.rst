@@ -46,8 +46,10 @@ The mend
   less than +4.2 ps. ``eco_swap.tcl`` stays in the tree, outside the build; it runs at commit
   988e80c on the first layout.
 
-Releases 1.0 and 1.1 keep their flow: ``BLOCK_ISOLATION_CLAMPS`` is unset there, and their
-blocks were not read for this, since neither is built on this machine.
+Releases 1.0 and 1.1 keep their flow: ``BLOCK_ISOLATION_CLAMPS`` is unset there. Their
+placement stage now runs again by content, since ``place.tcl`` changed, and with the switch
+unset it sources nothing new; that rerun was not made, and their blocks were not read for
+this, since neither is built on this machine.
 
 The check
 ---------
