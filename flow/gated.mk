@@ -25,7 +25,7 @@ GATED_TILE_VARS  = TILE_WORK=$(GATED_TILE_WORK) TILE_VIEWS=$(GATED_TILE_VIEWS) \
 GATED_BLOCK_VARS = $(GATED_TILE_VARS) BLOCK_WORK=$(GATED_BLOCK_WORK) \
 	BLOCK_CONFIG=$(CURDIR)/flow/guntur_crc/gated_config.mk BLOCK_EXTRA_CONFIG=flow/guntur_crc/gated_config.mk \
 	BLOCK_DESIGN=designs/guntur_crc_gated.json BLOCK_RTL_SOURCE="designs/guntur_crc.json designs/crc_tile.json" \
-	BLOCK_SWAP_ECO=flow/guntur_crc/eco_swap_clamps.tcl
+	BLOCK_SWAP_ECO=flow/guntur_crc/eco_swap.tcl
 
 GATED_TILE_STAGES  = synth floorplan place groute route final views report early-views
 GATED_BLOCK_STAGES = synth floorplan place groute route final check

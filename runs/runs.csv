@@ -48,4 +48,4 @@ crc_tile_gated_rebuild,tile,6_final,0.0504,0.000,0.0086,0,0,3378,release 1.2's t
 guntur_crc_gated_rebuild,block,6_final,0.0703,0.000,0.0023,0,0,3849,release 1.2's block rebuilt on that tile (make gated-block-final): setup and hold equal release 1.2's; sign-off FAIL on record alone (20 exceptions against 19: split reset bound; one command again at a77b5ca) with ir open on the VDD tool row (4.0166%); views-check equal; 3 of 16 switched tile scan pins reach their clamp through an always-on repair buffer (runs/power_intent_scan.rst)
 guntur_crc_gated_clamps-try1,block,4_cts,,,,,,,release 1.2's block with each scan clamp fixed beside its switched tile pin and the pin's net dont_touch (b819af6): the clock tree stage stopped with ODB-0373 when repair_timing's pin swap reconnected switched_scan_out[14]; pin swapping left out at 8623fed (runs/scan_clamps.rst)
 guntur_crc_gated_clamps-hb2,block,6_final,,,,0,0,,the same at 8623fed with the first layout's swap ECO: sign-off lvs failed (net1290 open and shorted at the HB2xp67 port buffer of scan_in[4]) and the run was stopped; slack passed; flat timing passed (runs/scan_clamps.rst)
-guntur_crc_gated_clamps,block,6_final,0.0790,0.000,0.0013,0,0,3856,the same with eco_swap_clamps.tcl (5cb437f): sign-off OPEN on the VDD tool row alone (4.0149%); 132.05 mW; 513 hold buffers; flat timing passes (hold +1.8 ps at FF); each of the 16 switched tile pins drives its clamp alone at 1.58 to 1.69 um (make isolation-check); scan shift and four-state runs pass; targets and views pass (runs/scan_clamps.rst)
+guntur_crc_gated_clamps,block,6_final,0.0790,0.000,0.0013,0,0,3856,the same with the swap ECO less the scan_in[4] swap (5cb437f): sign-off OPEN on the VDD tool row alone (4.0149%); 132.05 mW; 513 hold buffers; flat timing passes (hold +1.8 ps at FF); each of the 16 switched tile pins drives its clamp alone at 1.58 to 1.69 um (make isolation-check); scan shift and four-state runs pass; targets and views pass (runs/scan_clamps.rst)

@@ -38,13 +38,13 @@ The mend
 - The release 1.2 layout's swap ECO took the port buffer of ``scan_in[4]`` to HB2xp67 on the
   router's database. On the new layout the router reached that BUFx2's output at a point that
   HB2xp67's pin does not cover, and sign-off's ``lvs`` failed (net1290 open from
-  ``u_tile0/scan_in[0]`` and shorted inside ``input1291``). The new layout's swap ECO,
-  ``flow/guntur_crc/eco_swap_clamps.tcl``, makes the other swaps of ``eco_swap.tcl`` and leaves
-  that buffer a BUFx2: flat timing of the new layout without the swap (sign-off's parasitics
+  ``u_tile0/scan_in[0]`` and shorted inside ``input1291``). ``flow/guntur_crc/eco_swap.tcl``
+  now makes the other swaps alone and leaves that buffer a BUFx2: flat timing of the new layout without the swap (sign-off's parasitics
   of a ``--only parasitics,lvs,slack`` run, func mode) holds ``scan_in[4]`` into tile 0 by
   +15.4 ps at FF, where the first layout needed the swap for +1.1 ps, and no scan input by
-  less than +4.2 ps. ``eco_swap.tcl`` stays in the tree, outside the build; it runs at commit
-  988e80c on the first layout.
+  less than +4.2 ps. The buffer's swap is ``flow/guntur_crc/eco_swap_scan_in.tcl``, in the tree
+  and outside the build; up to commit 988e80c it was part of ``eco_swap.tcl``, on the first
+  layout.
 
 Releases 1.0 and 1.1 keep their flow: ``BLOCK_ISOLATION_CLAMPS`` is unset there. Their
 placement stage now runs again by content, since ``place.tcl`` changed, and with the switch
@@ -89,7 +89,7 @@ block flow at b819af6, stopped by ODB-0373          22:16        9 min
 block flow at 8623fed, synthesis to GDS             22:34        48 min
 views                                               23:28        2 min
 block sign-off, record, stopped on ``lvs``          23:29        33 min
-final stage with ``eco_swap_clamps.tcl``, views     00:02        6 min
+final stage without the ``scan_in[4]`` swap, views  00:02        6 min
 sign-off ``--only parasitics,lvs,slack``            00:09        4 min
 flat timing of that run                             00:14        4 min
 block sign-off, record, ``-j 12``                   00:20        45 min
@@ -100,18 +100,22 @@ flat timing, targets, power table, isolation check  01:08        19 min
 ==================================================  ===========  ===========
 
 Each block flow run is ``make gated-block-final`` (8 threads); the one at 8623fed made the
-swaps of the first layout's ECO, the final stage after it those of ``eco_swap_clamps.tcl``.
+swaps of the first layout's ECO, the final stage after it the same swaps less that of
+``scan_in[4]``.
 The stopped record run is the one whose ``lvs`` found net1290 (above); the ``--only`` run
 wrote to ``build/signoff-probe/clamps``.
 
-The final stage ran with ``eco_swap_clamps.tcl`` before its header comment took the measured
-figures of flat timing; the script's commands are those of commit 5cb437f, so a later ``make``
-runs that stage again by content and makes the same layout.
+The swaps that the final stage made ran first from a copy of the swap ECO without the
+``scan_in[4]`` section (commit 5cb437f); afterwards that copy was folded back into
+``eco_swap.tcl``, whose ``scan_in[4]`` section moved to ``eco_swap_scan_in.tcl``, and the final
+stage and ``make gated-views`` ran again at 02:12 (5 min): the routed DEF and the netlist equal
+the signed-off ones byte for byte, outside the DEF's date line, and the pin and bump views equal
+the committed ones. The GDS was written again and not compared.
 
 The placement is a new one: of the 27,660 cells that both placements hold, 20,656 moved, by a
 median of 1.6 um and 700 by more than 10 um, since fixing 16 clamps changes the placer's
 start. The clock tree is built the same way and keeps its cell names, so every swap of
-``eco_swap_clamps.tcl`` found its cells (FLW 783: 86 drivers to LVT against 85; FLW 787, 789
+``eco_swap.tcl`` found its cells (FLW 783: 86 drivers to LVT against 85; FLW 787, 789
 and 791 as before). Hold repair at global route inserted 513 buffers (first layout: 523).
 
 Verdicts:

@@ -1,3 +1,8 @@
+# SWAP ECO OF RELEASE 1.2'S BLOCK
+# Master swaps on the router's database, chosen on release 1.2's layouts. On the first layout
+# (up to commit 988e80c) this script also took the port buffer of scan_in[4] to HB2xp67; that
+# swap is eco_swap_scan_in.tcl, outside the build since the layout with each scan clamp beside
+# its tile pin (runs/scan_clamps.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
@@ -91,27 +96,6 @@ swap_to_lvt {u_power_seq/u_good_sync/meta_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R "the p
 # FF, no other pclk endpoint changes its place among the worst (at least +35.8 ps at SS and
 # +6.6 ps at FF), and the worst setup and the clk group are unchanged in every mode.
 swap_to_rvt clkbuf_3_5_0_pclk_tap_u_tile3 BUFx8_ASAP7_75t_L "the fabric's pclk leaf over tile 3"
-
-# SCAN INPUT 4
-# Flat timing counts the scan inputs' budgets from a register inside tile 5, and tile 0's
-# first chain flops take their clock about 50 ps after it at FF. On the swap ECO of commit
-# 32bd181 (on the clean build of 69bfd29) scan_in[4], which enters tile 0's first chain, missed
-# hold at FF in flat timing by 0.6 ps (1.4 ps before that ECO), while the block's own timing
-# through the tile's fast view kept 3.6 ps. Its port buffer takes the kit's HB2xp67, which has
-# the BUFx2 footprint and pin shapes under the router's vias on that cell (the line inputs get
-# it at the clock tree stage). With the swap, flat timing of that extracted layout passes
-# at FF with +1.1 ps in func and shift.
-proc port_buffer {port master} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
-  if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $master} {
-    utl::error FLW 792 "ECO: $port does not drive one $master."
-  }
-  return [lindex $loads 0]
-}
-set buffer [port_buffer scan_in\[4\] BUFx2_ASAP7_75t_R]
-$buffer swapMaster [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
-utl::info FLW 796 "ECO: [$buffer getName], the port buffer of scan_in\[4\], swapped to HB2xp67_ASAP7_75t_R."
 
 # ISOLATION ENABLE TO THE SCAN OUTPUTS
 # The power sequencer's iso_q sits under the tap over tile 4 and launches about 15 ps after

@@ -73,12 +73,12 @@ build folder, where by content only the block's final stage and the steps after 
 (the swap ECO script is the one design input that changed).
 
 Release 1.2's block was then laid out again with each of its sixteen scan clamps fixed beside
-the switched tile pin that drives it, on a net that no repair may buffer
-(runs/scan_clamps.rst), so that no always-on cell stands between a switched tile output and
-its isolation. The tile, its layout and its figures are the release build's; the block's
-figures below are those of the new layout, built with the flow of commit 5cb437f on the kept
-build folder and signed off there (record and release runs). Its pins, outline, bump pattern
-and grids are unchanged.
+the switched tile pin that drives it, on a net that no repair may buffer (runs/scan_clamps.rst),
+so that no always-on cell stands between a switched tile output and its isolation. The tile, its
+layout and its figures are the release build's; the block's figures below are those of the new
+layout, built with the flow of commit 5cb437f (its swap ECO regrouped since, with the same
+layout) on the kept build folder and signed off there (record and release runs). Its pins,
+outline, bump pattern and grids are unchanged.
 
 - Tile (signoff/crc_tile_gated.toml): SIGNOFF PASS (28 passed), and SIGNOFF PASS at the
   release bars (29 passed, its 20 recorded figures within tolerance).
@@ -126,11 +126,10 @@ levels are laid out anew from it: the block's clock tree, hold repair and scan o
 changed at the causes of its hold buffers (runs/guntur_crc_hold-buffers.rst), the tile's chains
 take the flops of one gate in a row, the line inputs' port buffers are delay cells, and a
 scripted swap ECO on the block's router database sets the masters of a few clock and port cells
-(flow/guntur_crc/eco_swap_clamps.tcl on the layout with the clamps beside their pins;
-flow/guntur_crc/eco_swap.tcl, which also swaps the port buffer of `scan_in[4]`, is the first
-layout's and runs at commit 988e80c, outside the build since). The outlines, pins, pin order,
-bump pattern and grids are release 1.1's, and `make views-check` holds the pin and bump views to
-the committed ones.
+(flow/guntur_crc/eco_swap.tcl; flow/guntur_crc/eco_swap_scan_in.tcl, the first layout's swap of
+the `scan_in[4]` port buffer, was part of it up to commit 988e80c and stands outside the build
+since). The outlines, pins, pin order, bump pattern and grids are release 1.1's, and `make
+views-check` holds the pin and bump views to the committed ones.
 
 `make signoff` builds and signs off release 1.2; release 1.1 has `make signoff-1.1` and `make
 release-1.1`.
