@@ -26,7 +26,14 @@ a77b5ca  function sign-off at ``-j 5`` and the flow; a sign-off run    2,203 s (
          the machine
 5cb437f  function sign-off at ``-j 5`` and the flow; a block release   1,951 s (32 min 31 s)
          run at ``-j 8`` and the power table beside it throughout
+16f10a1  function sign-off at ``-j 5`` and the flow; release 1.2's      2,768 s (46 min 8 s)
+         tile flow (4 threads, ``make signoff-1.2``) beside it
+         throughout
 =======  ============================================================  ==================
+
+The run at 16f10a1 took 13 minutes longer than the three runs before it; its function checks
+took 1,250 to 2,759 s an item (mutants the longest at both levels), and the cause of the
+longer time was not analysed.
 
 The function checks of the run at 220a501:
 

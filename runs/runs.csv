@@ -49,3 +49,4 @@ guntur_crc_gated_rebuild,block,6_final,0.0703,0.000,0.0023,0,0,3849,release 1.2'
 guntur_crc_gated_clamps-try1,block,4_cts,,,,,,,release 1.2's block with each scan clamp fixed beside its switched tile pin and the pin's net dont_touch (b819af6): the clock tree stage stopped with ODB-0373 when repair_timing's pin swap reconnected switched_scan_out[14]; pin swapping left out at 8623fed (runs/scan_clamps.rst)
 guntur_crc_gated_clamps-hb2,block,6_final,,,,0,0,,the same at 8623fed with the first layout's swap ECO: sign-off lvs failed (net1290 open and shorted at the HB2xp67 port buffer of scan_in[4]) and the run was stopped; slack passed; flat timing passed (runs/scan_clamps.rst)
 guntur_crc_gated_clamps,block,6_final,0.0790,0.000,0.0013,0,0,3856,the same with the swap ECO less the scan_in[4] swap (5cb437f): sign-off OPEN on the VDD tool row alone (4.0149%); 132.05 mW; 513 hold buffers; flat timing passes (hold +1.8 ps at FF); each of the 16 switched tile pins drives its clamp alone at 1.58 to 1.69 um (make isolation-check); scan shift and four-state runs pass; targets and views pass (runs/scan_clamps.rst)
+guntur_crc_gated_clamps-clean,block,6_final,0.0790,0.000,0.0013,0,0,3856,"make signoff-1.2 from a clean checkout of 16f10a1 on an empty build folder: the same figures as the run above (runs/signoff.csv rewritten byte for byte); tile SIGNOFF PASS; block SIGNOFF OPEN on the VDD tool row alone (4.0149%); 513 hold buffers; flat timing, scan shift, four-state, targets, power table, views and isolation check pass (runs/scan_clamps.rst)"

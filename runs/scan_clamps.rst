@@ -202,3 +202,43 @@ Loads of the sixteen switched tile pins in the routed block (``make gated-isolat
    u_tile7/scan_out[0]    switched_scan_out\[14\]      true              1.65  u_scan_clamp/g_bit\[14\].u_and/A (AND2x4_ASAP7_75t_L)
    u_tile7/scan_out[1]    switched_scan_out\[15\]      true              1.69  u_scan_clamp/g_bit\[15\].u_and/A (AND2x4_ASAP7_75t_L)
    PASS isolation inputs (block, 16 switched tile pins): 0 problems
+
+Built from a clean checkout
+---------------------------
+
+``make signoff-1.2`` then ran from a clean checkout of commit 16f10a1 on an empty build folder,
+on this machine (15 cores), from 03:23 to 08:13 (4 h 50 min). A CI run (``.ci/run``, 46 min)
+shared the machine for its first 46 minutes, and the tile's sign-off ran beside the block's
+flow, as the target runs them.
+
+==================================================  ===========  ===========
+step                                                from         ends
+==================================================  ===========  ===========
+tile flow, synthesis to GDS, and tile views         03:23        04:40
+tile sign-off, record, ``-j 6``                     04:40        06:07
+block flow, synthesis to GDS, swap ECO, views       04:40        06:47
+block sign-off, record, ``-j 12``                   06:47        07:51
+scan shift and four-state runs                      06:47        07:10
+flat timing, targets, power table, isolation check  07:51        08:13
+==================================================  ===========  ===========
+
+The figures are those above; the routed DEF of the earlier build was gone with its machine and was
+not compared:
+
+- Tile: SIGNOFF PASS, 28 passed. Block: SIGNOFF OPEN, 29 passed, ``ir`` open on the VDD tool
+  row alone, tried again at 4.0149% at ``u_tile4`` with sign-off 1.6d; VDD_RX and VSS pass.
+- Both record runs rewrote runs/signoff.csv with the same 36 figures of the two levels, byte
+  for byte: setup +79.0 ps and hold +1.3 ps in the block, 132.05 mW, cell area 3,855.6 um2,
+  wire 214,918 um.
+- Hold repair at global route inserted 513 buffers, as before.
+- ``make gated-views`` found the block's pin and bump views and the tile's pin view equal to
+  the committed ones.
+- The loads of the sixteen switched tile pins equal the table above, and
+  ``make gated-isolation-check-selftest`` passes.
+- Scan shift (4 and 8 chains) and the four four-state runs pass.
+- Flat timing gives the same slacks to the tenth of a picosecond: setup func +50.4 / +212.0 ps,
+  hold +16.4 / +1.8 ps.
+- ``make targets`` gives VDD 1.624%, VDD_RX 1.978% and VSS 2.285% at 1.25 x peak, and the
+  power table gives the same mode figures.
+
+The release run at the release bars was not repeated on this build.

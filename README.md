@@ -77,8 +77,10 @@ the switched tile pin that drives it, on a net that no repair may buffer (runs/s
 so that no always-on cell stands between a switched tile output and its isolation. The tile, its
 layout and its figures are the release build's; the block's figures below are those of the new
 layout, built with the flow of commit 5cb437f (its swap ECO regrouped since, with the same
-layout) on the kept build folder and signed off there (record and release runs). Its pins,
-outline, bump pattern and grids are unchanged.
+layout) on the kept build folder and signed off there (record and release runs). `make
+signoff-1.2` from a clean checkout of 16f10a1 on an empty build folder then gave the same
+recorded figures, views and clamp loads (runs/scan_clamps.rst). Its pins, outline, bump pattern
+and grids are unchanged.
 
 - Tile (signoff/crc_tile_gated.toml): SIGNOFF PASS (28 passed), and SIGNOFF PASS at the
   release bars (29 passed, its 20 recorded figures within tolerance).
@@ -110,8 +112,7 @@ outline, bump pattern and grids are unchanged.
   gate read as an enable (`make gate-equiv`).
 - Open: the VDD tool row; thin hold margins at FF (+1.3 ps in the block, +1.8 ps in flat
   timing); downsizing and threshold recovery after the tree were not made; the build's
-  content stamps hold absolute paths (runs/release-1.2.rst lists each). The block's new layout
-  was built on the kept build folder, not from a clean checkout. No power-aware checker is
+  content stamps hold absolute paths (runs/release-1.2.rst lists each). No power-aware checker is
   installed, so the UPF of both levels was read against the stitched netlists by a probe
   (runs/power_intent_scan.rst), and `make isolation-check` holds the clamps' inputs.
 - Since 4ce1812: the power intent of both levels states the stitched scan outputs (the tile's
