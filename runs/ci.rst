@@ -31,9 +31,10 @@ a77b5ca  function sign-off at ``-j 5`` and the flow; a sign-off run    2,203 s (
          throughout
 =======  ============================================================  ==================
 
-The run at 16f10a1 took 13 minutes longer than the three runs before it; its function checks
-took 1,250 to 2,759 s an item (mutants the longest at both levels), and the cause of the
-longer time was not analysed.
+The run at 16f10a1 took 13 to 14 minutes longer than the runs at 680c791, 220a501 and
+5cb437f, and 9 minutes longer than the one at a77b5ca; its bench, coverage and mutants took
+1,250 to 2,759 s each (mutants the longest at both levels), and the cause of the longer time
+was not analysed.
 
 The function checks of the run at 220a501:
 
