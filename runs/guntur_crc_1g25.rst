@@ -128,7 +128,66 @@ Power is 165.19 mW on the peak workload (132.06 mW at 1.0 GHz), 25.1% more, as t
 The drops are release 1.2's grid at the grade's power, as the specification expected (1.89%
 on VDD_RX and 1.83% on VSS). VDD is the tool row of earlier releases, with each tile's whole
 19.52 mW charged to VDD. VDD_RX is over-counted the same way, by the tile's VDD current, while
-VSS carries the whole current and misses its 1.8% share by 0.02 points. The grid's split of
-the M8 and M9 groups between the rails is the planned fix, chosen with ``make grid-trial``,
-and was not tried in this session.
+VSS carries the whole current and misses its 1.8% share by 0.02 points. The grade's grid
+(section Grid) deals the M8 groups out by current.
 
+
+Grid
+----
+
+``make grid-trial`` (scripts/ir_grid_trial.py) builds a trial grid and the bump pattern on a
+block database and solves each rail as sign-off counts it, each tile's whole power on every
+supply. It ran on a floorplan of the grade's block built on the grade tile's placement-stage
+views (flow/crc_tile/early_views.tcl), whose outline and supply pins are the final tile's,
+with each tile at 19.52 mW, the grade tile's sign-off power above, and the block's own cells
+left out. The ``own`` column charges VDD with each tile's own VDD current, release 1.2's 3.21
+mW scaled by the grade's power (4.02 mW). Release 1.2's grid gave VDD_RX 1.88% and VSS 1.74%
+here, against sign-off's 1.887% and 1.82% on the routed trial 4 above: VDD_RX has no load in
+the block's own cells, and they add about 0.08 points to VSS.
+
+M8 spreads each bump's current along the row of tiles, and the worst points are the tiles'
+distance from their nearest bump of the net: VDD_RX at tile 0, whose nearest VDD_RX bump is 22
+um east of its centre, and VSS at tile 6. Figures in % of 0.7 V (drop at the measured power):
+
+==========================================================  =====  ======  =====  =======
+M8 groups (width / spacing um, offset um); tile M7 straps   VDD    VDD_RX  VSS    VDD own
+==========================================================  =====  ======  =====  =======
+release 1.2: VDD_RX VSS VDD, 1.6 / 1.0, 2.6                 4.82   1.88    1.74   0.99
+release 1.2, tile M7 VDD_RX VSS VDD_RX VSS VDD              5.19   1.92    1.62   1.07
+VDD_RX VSS VDD_RX VDD, 1.6 / 1.0, 2.6                       5.82   1.47    2.01   1.20
+VDD_RX VSS VDD_RX VSS VDD, 1.6 / 1.0, 0 to 10.4 (5)         6.72   1.63    1.42   1.38
+                                                            to     to      to     to
+                                                            7.30   1.87    1.58   1.50
+VDD_RX VSS VDD_RX VSS VDD, 2.0 / 1.0, 0 to 12 (6)           6.76   1.60    1.43   1.39
+                                                            to     to      to     to
+                                                            7.16   1.77    1.58   1.47
+three VDD_RX, three VSS, two VDD, 1.6 / 1.0, 0 to 7.8 (5)   5.75   1.69    1.47   1.18
+                                                            to     to      to     to
+                                                            6.26   1.94    1.64   1.29
+the same, 2.0 / 1.0, 0 to 9 (5)                             5.62   1.69    1.47   1.16
+                                                            to     to      to     to
+                                                            6.14   1.88    1.62   1.26
+the same, 1.8 / 1.0, 4.2 (the grade's grid)                 5.85   1.65    1.51   1.21
+the same, 1.8 / 1.0, 4.0, 4.4 and 5.6                       5.86   1.65    1.48   1.21
+                                                            to     to      to     to
+                                                            5.96   1.74    1.53   1.23
+the same, 1.8 / 1.0, 0 and 2.8                              6.18   1.75    1.47   1.27
+                                                            to     to      to     to
+                                                            6.34   1.80    1.49   1.30
+==========================================================  =====  ======  =====  =======
+
+The number in brackets counts the offsets tried; each range gives the lowest and the highest
+figure of each column over them, not one grid's row. Three more offsets of the eight-strap
+groups (1.3 um at 1.6 um wide, 1.5 um at 2.0 um and 1.4 um at 1.8 um) stopped in pdngen
+(PDN-0179, channels it could not repair). Giving VDD_RX and VSS more of the tiles' M7 moved
+VSS but not VDD_RX, whose current reaches tile 0 along M8.
+
+The grade's grid (flow/guntur_crc/pdn_1g25.tcl) gives of every eight M8 straps three to
+VDD_RX, three to VSS and two to VDD, 1.8 um wide and 1.0 um apart, from 4.2 um: the wide-metal
+spacing of M8, and narrower than the 1.805 um from which the technology asks two cuts of a via.
+Its neighbours at 4.0 and 4.4 um give the same figures within 0.03 points. With the block's
+own cells, VSS should read about 1.59% and VDD_RX 1.65%. VDD's own figure (1.21% here, with
+about 0.3 points more from the block's own cells at release 1.2's share) stays within 1.8%,
+while sign-off's count, which charges each tile's whole power to VDD, rises from 5.02% to about
+6%: that row stays a tool row (signoff/pending). M9 and the other layers are release 1.2's,
+so the bump sources equal signoff/guntur_crc.bumps.toml, which the floorplan step compares.

@@ -19,7 +19,9 @@ BLOCK_EXTRA_CONFIG ?=
 BLOCK_RTL   = $(BLOCK_RTL_SOURCE) $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(BLOCK_DESIGN))
 BLOCK_SDC   = $(wildcard constraints/guntur_crc/*.sdc)
 BLOCK_TILE  = $(addprefix $(TILE_VIEWS)/crc_tile,.lef _slow.lib _fast.lib)
-BLOCK_FP    = $(addprefix flow/guntur_crc/,floorplan.tcl pdn.tcl bumps.tcl)
+# A configuration's own grid file (PDN_TCL) joins the floorplan's inputs in BLOCK_FP_EXTRA.
+BLOCK_FP_EXTRA ?=
+BLOCK_FP    = $(addprefix flow/guntur_crc/,floorplan.tcl pdn.tcl bumps.tcl) $(BLOCK_FP_EXTRA)
 BLOCK_PL    = $(addprefix flow/guntur_crc/,place.tcl clamps.tcl scan_stitch.tcl) flow/lib/scan_stitch.tcl flow/lib/scan.tcl \
 	upf/crc_tile.upf $(TILE_VIEWS)/scan_chains.csv
 BLOCK_CTS   = $(addprefix flow/guntur_crc/,clock.tcl cts.tcl clock_tree.tcl global_route.tcl)
@@ -41,13 +43,20 @@ BLOCK_ECO ?= flow/guntur_crc/eco_slew.tcl
 # A later layout's own cell swaps on the router's database, after the first (empty: none)
 BLOCK_SWAP_ECO ?=
 
+# A layout's hold ECO after them (empty: none): the wires extracted once, each mode's SDC in
+# BLOCK_HOLD_SDC timed at the slow and the fast corner in a session of its own, then the delay
+# cells placed and routed on the router's database.
+BLOCK_HOLD_ECO ?=
+BLOCK_HOLD_SDC ?=
+block_hold_eco = $(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_HOLD_ECO) ECO_HOLD_SDC="$(addprefix $(CURDIR)/,$(BLOCK_HOLD_SDC))"
+
 BLOCK_STAMPS = $(BLOCK_WORK)/stamps
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk $(BLOCK_EXTRA_CONFIG)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(BLOCK_ECO) $(BLOCK_SWAP_ECO) \
-	$(TILE_VIEWS)/crc_tile.gds))
+	$(BLOCK_HOLD_ECO) $(if $(BLOCK_HOLD_ECO),$(BLOCK_HOLD_SDC)) $(TILE_VIEWS)/crc_tile.gds))
 
 # The tile's views are built first where the tile flow makes them.
 $(BLOCK_STAMPS)/synth: $(BLOCK_TILE)
@@ -81,6 +90,11 @@ $(BLOCK_RESULTS)/6_final.gds: $(BLOCK_RESULTS)/5_2_route.odb $(BLOCK_STAMPS)/fin
 	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco ECO_STEP=analyse)
 	$(if $(BLOCK_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_ECO) RUN_LOG_NAME_STEM=5_2_eco_apply ECO_STEP=apply)
 	$(if $(BLOCK_SWAP_ECO),$(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_SWAP_ECO) RUN_LOG_NAME_STEM=5_2_eco_swap)
+	$(if $(BLOCK_HOLD_ECO),$(block_hold_eco) RUN_LOG_NAME_STEM=5_2_eco_hold_extract ECO_STEP=extract)
+	$(foreach sdc,$(if $(BLOCK_HOLD_ECO),$(BLOCK_HOLD_SDC)),$(foreach corner,slow fast,$(block_hold_eco) \
+	    RUN_LOG_NAME_STEM=5_2_eco_hold_$(basename $(notdir $(sdc)))_$(corner) ECO_STEP=time ECO_SDC=$(CURDIR)/$(sdc) \
+	    ECO_CORNER=$(corner) &&)) true
+	$(if $(BLOCK_HOLD_ECO),$(block_hold_eco) RUN_LOG_NAME_STEM=5_2_eco_hold_apply ECO_STEP=apply)
 	$(BLOCK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 block-check:
