@@ -30,7 +30,7 @@ GRADE_BLOCK_VARS = $(GRADE_TILE_VARS) BLOCK_WORK=$(GRADE_BLOCK_WORK) \
 	BLOCK_EXTRA_CONFIG="flow/guntur_crc/gated_config.mk flow/guntur_crc/grade_config.mk" \
 	BLOCK_DESIGN=designs/guntur_crc_1g25.json BLOCK_RTL_SOURCE="designs/guntur_crc.json designs/crc_tile.json" \
 	BLOCK_FP_EXTRA=flow/guntur_crc/pdn_1g25.tcl BLOCK_HOLD_ECO=flow/guntur_crc/eco_hold.tcl \
-	BLOCK_HOLD_SDC="$(GRADE_BLOCK_MODES)"
+	BLOCK_HOLD_SDC="$(GRADE_BLOCK_MODES)" BLOCK_HOLD_CLOCKS=flow/guntur_crc/eco_clocks_1g25.tcl
 
 # The block's hold ECO times these modes as sign-off does (flow/guntur_crc/eco_hold.tcl).
 GRADE_BLOCK_MODES = $(addprefix constraints/guntur_crc/,func_1g25.sdc standby_1g25.sdc shift_1g25.sdc)

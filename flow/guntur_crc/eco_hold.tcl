@@ -27,6 +27,42 @@ set margin       10.0
 set setup_listed 200.0
 set setup_room   20.0
 
+# CLOCK MOVES
+# Where a delay cell cannot mend an endpoint, because its setup has no room, ECO_CLOCK_MOVES
+# may name a file whose clock_moves list moves registers' clock pins to an earlier net of
+# their tree. The timing sessions time the moved netlist, and the apply step makes the moves
+# and routes both nets again. It returns the nets that changed.
+proc move_clock_pins {} {
+  if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES) eq ""} { return {} }
+  source $::env(ECO_CLOCK_MOVES)
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {patterns driver} $clock_moves {
+    lassign [split $driver /] driver_inst driver_pin
+    set source [[$block findInst $driver_inst] findITerm $driver_pin]
+    if {$source eq "NULL" || [$source getNet] eq "NULL"} {
+      utl::error FLW 1002 "Hold ECO: no net on $driver for a clock move."
+    }
+    set target [$source getNet]
+    set cells [get_cells $patterns]
+    if {[llength $cells] != [llength $patterns]} {
+      utl::error FLW 1003 "Hold ECO: the clock move patterns $patterns match [llength $cells] registers."
+    }
+    foreach cell $cells {
+      set pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        utl::error FLW 1004 "Hold ECO: [get_full_name $cell] has no connected CLK pin."
+      }
+      set old [$pin getNet]
+      $pin disconnect
+      $pin connect $target
+      lappend nets [$old getName] [$target getName]
+      utl::info FLW 1005 "Hold ECO: [get_full_name $cell]/CLK moved from [$old getName] to [$target getName]."
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # EXTRACT
 if {$step eq "extract"} {
   source $::env(SCRIPTS_DIR)/load.tcl
@@ -59,6 +95,7 @@ if {$step eq "time"} {
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
   read_spef $spef
+  move_clock_pins
 
   # A net that the SPEF does not hold would be timed without wires. A driver without loads (a
   # dummy clock load) has no net in the SPEF and is not counted.
@@ -127,6 +164,7 @@ set block [ord::get_db_block]
 # that change are routed again.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+set moved [move_clock_pins]
 
 # TABLES
 # Each endpoint keeps its worst hold slack at each corner, and its worst setup slack at the
@@ -220,7 +258,7 @@ dict for {name corners} $hold {
 }
 # An endpoint left as it is stays for sign-off to judge.
 utl::info FLW 1000 "Hold ECO: $inserted delay cells inserted, $left endpoints below $trigger ps left as they are."
-if {!$inserted} {
+if {!$inserted && ![llength $moved]} {
   orfs_write_db $results/5_2_route.odb
   exit 0
 }
@@ -242,8 +280,9 @@ foreach cell $locked {
 check_placement -verbose
 
 # ROUTING
-# The nets that lost an endpoint are routed again; the new nets have no wires yet.
-foreach name $touched {
+# The nets that lost an endpoint and the clock nets of the moves are routed again; the new
+# nets have no wires yet.
+foreach name [concat $touched $moved] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -46,9 +46,13 @@ BLOCK_SWAP_ECO ?=
 # A layout's hold ECO after them (empty: none): the wires extracted once, each mode's SDC in
 # BLOCK_HOLD_SDC timed at the slow and the fast corner in a session of its own, then the delay
 # cells placed and routed on the router's database.
-BLOCK_HOLD_ECO ?=
-BLOCK_HOLD_SDC ?=
-block_hold_eco = $(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_HOLD_ECO) ECO_HOLD_SDC="$(addprefix $(CURDIR)/,$(BLOCK_HOLD_SDC))"
+# BLOCK_HOLD_CLOCKS may name the layout's clock moves, for endpoints whose setup leaves no
+# room for a delay cell.
+BLOCK_HOLD_ECO    ?=
+BLOCK_HOLD_SDC    ?=
+BLOCK_HOLD_CLOCKS ?=
+block_hold_eco = $(BLOCK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_HOLD_ECO) ECO_HOLD_SDC="$(addprefix $(CURDIR)/,$(BLOCK_HOLD_SDC))" \
+	ECO_CLOCK_MOVES=$(if $(BLOCK_HOLD_CLOCKS),$(CURDIR)/$(BLOCK_HOLD_CLOCKS))
 
 BLOCK_STAMPS = $(BLOCK_WORK)/stamps
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/synth,$(BLOCK_RTL) $(BLOCK_SDC) $(BLOCK_TILE) flow/guntur_crc/config.mk $(BLOCK_EXTRA_CONFIG)))
@@ -56,7 +60,7 @@ $(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(BLOCK_ECO) $(BLOCK_SWAP_ECO) \
-	$(BLOCK_HOLD_ECO) $(if $(BLOCK_HOLD_ECO),$(BLOCK_HOLD_SDC)) $(TILE_VIEWS)/crc_tile.gds))
+	$(BLOCK_HOLD_ECO) $(if $(BLOCK_HOLD_ECO),$(BLOCK_HOLD_SDC) $(BLOCK_HOLD_CLOCKS)) $(TILE_VIEWS)/crc_tile.gds))
 
 # The tile's views are built first where the tile flow makes them.
 $(BLOCK_STAMPS)/synth: $(BLOCK_TILE)
