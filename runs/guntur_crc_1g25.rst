@@ -191,3 +191,75 @@ about 0.3 points more from the block's own cells at release 1.2's share) stays w
 while sign-off's count, which charges each tile's whole power to VDD, rises from 5.02% to about
 6%: that row stays a tool row (signoff/pending). M9 and the other layers are release 1.2's,
 so the bump sources equal signoff/guntur_crc.bumps.toml, which the floorplan step compares.
+
+Hold ECO
+--------
+
+On release 1.2's grid a clean checkout's ``make signoff`` left the block short of hold at FF on
+``scan_in[6]`` into ``u_tile4/scan_in[2]`` (-0.4 ps in ``func`` and ``standby``) and on
+``pwr_rx_good`` into ``u_power_seq/u_good_sync/meta_q`` (-5.9 ps in ``shift``). The flow
+repairs hold on the global route's estimate in functional mode only, with its own constraints,
+so the grade's block takes a scripted stage on the routed database after the slew ECO
+(flow/guntur_crc/eco_hold.tcl): the wires are extracted once, each mode's SDC is timed at SS and
+at FF in a session of its own as sign-off reads it, and every endpoint below 5 ps in any of the
+six sessions takes the smallest hold buffer that brings it to 10 ps where its setup slack at SS
+has room for the buffer, after which the new cells are legalized with every other cell locked
+and the changed nets routed again.
+
+On this build's layout (the grade's grid) the six sessions found, before any change:
+
+==========================================  =============  ==============================
+endpoint                                    worst hold     change
+==========================================  =============  ==============================
+``u_power_seq/u_good_sync/meta_q`` D        -18.86 ps FF   clock moved (below)
+                                            shift
+``u_power_seq/reset_n_q`` D                 -10.93 ps FF,  HB3xp67
+                                            -16.76 ps SS,
+                                            shift
+``u_tile4/scan_in[2]``                      -6.66 ps FF    HB2xp67
+``u_tile4/scan_in[1]``                      +2.95 ps FF    HB1xp67
+``u_clk_reset_sync/sync_q`` RESETN          +3.26 ps FF    HB1xp67
+``u_clk_reset_sync/meta_q`` RESETN          +4.06 ps FF    HB1xp67
+``u_fabric/pready`` SI                      +4.07 ps FF    HB1xp67
+``u_counters4/word_eof_q[0]`` SI            +4.69 ps FF    HB1xp67
+``u_tile4/rx_lane_valid[7]``                +4.72 ps FF    HB1xp67
+==========================================  =============  ==============================
+
+``meta_q`` could not take a buffer: in shift mode power-good's bound leaves its path 53 ps of
+setup at SS, and a trial with the path's three BUFx2 hold buffers as HB2xp67 gave +9.6 ps of
+hold at FF and -21.7 ps of setup at SS. Its leaf of tile 3's tap tree comes 55 ps after the
+reference register at FF. The bound ignores the capture clock, so the synchronizer's two
+registers take their clock from the root buffer of the tap's tree
+(flow/guntur_crc/eco_clocks_1g25.tcl), 35 ps earlier: timed with the move on the same
+database, ``meta_q`` held +16.05 ps at FF in shift mode, its setup at SS rose from 53.15 to
+54.46 ps, the worst hold of every mode at FF was unchanged apart from it, and the first-to-second
+register path kept its skew. The timing sessions of the stage then time the moved netlist.
+
+Result on this build
+~~~~~~~~~~~~~~~~~~~~
+
+The build ran on an empty build folder at commit 8788a3f: ``make grade-tile-views``, the tile's
+record run from ``make signoff``, then the block's final stage again with the clock move (the
+first pass of the stage, without it, was stopped in its routing). The stage's apply step put in
+the eight cells and the move above, legalized them (no placement failure) and started the
+detailed router on the whole block, which after 65 min ended in its third iteration with 315
+violations left and stopped on ``DRT-1231`` (no access point) for four scan pins of counter
+registers that the stage did not touch::
+
+   [ERROR DRT-1231] Pin u_counters0/fcs_count_q\[15\]$_SDFF_PP0_/SI does not have access point
+   [ERROR DRT-1231] Pin u_counters4/hold_q\[83\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_counters5/fcs_count_q\[12\]$_SDFF_PP0_/SI does not have access point
+   [ERROR DRT-1231] Pin u_counters6/hold_q\[53\]$_DFF_P_/SE does not have access point
+
+So ``make grade-block-final`` fails at that step, no final block exists in this build, and the
+block's sign-off, simulations, flat timing, targets, power table and isolation check did not
+run on the grade's grid. The cause was not found: the block's first routing used the same
+router settings and ended with 0 violations, and the tile's ECO, which routes the same way,
+ended with 0. The grid's and the hold ECO's figures above are the trial's and the stage's own
+timing, not sign-off's.
+
+The tile's record run of the same build (``signoff run signoff/crc_tile_1g25.toml --record -j
+6``, with the tile's ECO of flow/crc_tile/eco_grade.tcl) ended SIGNOFF OPEN, 24 passed, open
+on the locked bench's three runs and the items that they hold up (signoff/pending): setup func
++23.4 / +124.6 ps and standby +18.4 / +119.6 ps (SS / FF), hold func and shift +31.7 / +1.0 ps
+and standby +34.7 / +7.4 ps, 19.52 mW, drop 0.599% at its worst rail against 0.6%.

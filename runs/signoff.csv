@@ -22,19 +22,19 @@ crc_tile_1g25,bench_latency_cycles,7
 crc_tile_1g25,bench_words_per_cycle,1
 crc_tile_1g25,bench_workload_from_ns,1876
 crc_tile_1g25,bench_workload_to_ns,5076
-crc_tile_1g25,cell_area_um2,3385.24
+crc_tile_1g25,cell_area_um2,3385.42
 crc_tile_1g25,core_area_um2,6296.9
 crc_tile_1g25,die_area_um2,6644.37
 crc_tile_1g25,excepted_endpoints,426
 crc_tile_1g25,exceptions,14
-crc_tile_1g25,hold_slack_ns,-0.007228
+crc_tile_1g25,hold_slack_ns,0.000957
 crc_tile_1g25,max_delays_ns,0.8
 crc_tile_1g25,period_ns,0.8
-crc_tile_1g25,power_mw,19.5198
-crc_tile_1g25,setup_slack_ns,0.024827
+crc_tile_1g25,power_mw,19.5201
+crc_tile_1g25,setup_slack_ns,0.018355
 crc_tile_1g25,synth_cells,18605
 crc_tile_1g25,timed_endpoints,17561
-crc_tile_1g25,wire_length_um,142024
+crc_tile_1g25,wire_length_um,142034
 crc_tile_gated,bench_cycles,8833
 crc_tile_gated,bench_latency_cycles,7
 crc_tile_gated,bench_words_per_cycle,1

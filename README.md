@@ -28,39 +28,36 @@ committed files byte for byte.
 ## Status
 
 The 1.25 GHz grade (release 1.3, clk at 0.8 ns with release 1.2's function, pins, outlines and
-bump pattern) is laid out but not yet released or signed off. Its constraints, budgets,
-configurations and flow are in place (guntur-crc specification, section Speed grade 1.25 GHz),
-and a working build has taken both levels to GDS (runs/crc_tile_1g25.rst,
-runs/guntur_crc_1g25.rst): the tile from `make grade-tile-views`, the block from the grade's
-flow steps on release 1.2's tile views as stand-ins, re-merged with the grade tile's GDS, and
-both judged by sign-off with the grade tile's views. No RTL change was needed. On that build:
+bump pattern) is not released or signed off. Its constraints, budgets, configurations and flow
+are in place (guntur-crc specification, section Speed grade 1.25 GHz; runs/crc_tile_1g25.rst,
+runs/guntur_crc_1g25.rst), and no RTL change was needed. `make signoff` builds and signs off the
+grade. On a build of commit 8788a3f from an empty build folder:
 
-- Setup passes in every mode at SS and FF at both levels: tile func +24.8 / +135.1 ps, block
-  func +44.2 / +202.4 ps (SS / FF), TNS 0.
-- Tile: hold misses by 7.2 ps at FF on `pwr_stop_q` (and 5.2 and 4.2 ps on `pwr_srst_q`
-  and `pwr_iso_q`), and six scan enable pins are up to 11 ps over the slew limit at SS. The
-  scripted ECO that mends both (flow/crc_tile/eco_grade.tcl) is part of the grade's flow and
-  was not finished on this build.
-- Block (SIGNOFF FAIL in two sign-off runs): hold misses in shift mode only, on `rst_n` and `pwr_rx_good` into the sequencer
-  and the reset synchronizer (-26.7 ps at SS, -22.5 ps at FF).
-- Three runs of the locked testbench miss at 0.8 ns on clk-cycle constants that stand for pclk
-  times. They stand in signoff/pending, and the grade's own bench patch checks the same rules
-  at the stated period (runs/speed_grade_bench.rst).
-- The tile's hold buffers fall from 1,807 to 1,383 (runs/crc_tile_1g25.rst, section Hold
-  buffers). The tile draws 19.52 mW on the peak workload (15.60 mW at 1.0 GHz), its drop is
-  0.524% on VDD, 0.451% on VDD_RX and 0.599% on VSS against 0.6%, and 1.5% of its cells are
-  SLVT.
-- Own checks on that build: scan shift passes through every chain of both levels, the
-  four-state reset run passes at 0.8 ns, and flat timing passes setup in every mode and
-  misses hold on the block's shift-mode paths above and on one scan input into tile 4 (-5.3
-  ps at FF). The other four-state runs, `make targets` and the power table did not finish
-  in this session.
-- Block power 165.19 mW on the peak workload (132.06 mW at 1.0 GHz). On release 1.2's grid
-  the drop as sign-off counts it is VDD_RX 1.887% and VSS 1.82% against 1.8%, and VDD 5.02%
-  (the tool row); the grid split for the grade is still to be chosen.
-- The grade's block flow now fixes each scan clamp beside its tile pin and swaps no pins in
-  timing repair, as release 1.2's does (runs/scan_clamps.rst); the grade's block has not been
-  laid out with that flow.
+- Tile: SIGNOFF OPEN (24 passed) in its record run, open only on the locked testbench's three
+  runs that miss at 0.8 ns on clk-cycle constants standing for pclk times and on the gatesim,
+  coverage and mutants items that they hold up. They stand in signoff/pending, and the grade's
+  own bench patch checks the same rules at the stated period (runs/speed_grade_bench.rst).
+  Setup func +23.4 / +124.6 ps (SS / FF), hold +31.7 / +1.0 ps, TNS 0; 19.52 mW on the peak
+  workload (15.60 mW at 1.0 GHz); drop 0.599% at its worst rail against 0.6%. The tile's ECO
+  (flow/crc_tile/eco_grade.tcl) mends its power control inputs' hold and the scan enable slew.
+- Block grid: release 1.2's grid read VDD_RX 1.887% and VSS 1.82% against 1.8% at the grade's
+  165.19 mW. The grade's grid (flow/guntur_crc/pdn_1g25.tcl) gives of every eight M8 straps
+  three to VDD_RX, three to VSS and two to VDD; `make grid-trial` on the grade's floorplan reads
+  VDD_RX 1.65% and VSS 1.51% with the tiles alone (about 1.59% for VSS with the block's own
+  cells), and VDD 1.21% with the tiles' own VDD current. Sign-off's VDD count, which charges each
+  tile's whole power to VDD, reads about 5.9% there and is a tool row in signoff/pending
+  (runs/guntur_crc_1g25.rst, section Grid). These are trial figures, not sign-off's.
+- Block hold: a scripted ECO on the routed block (flow/guntur_crc/eco_hold.tcl) times each mode
+  at SS and FF as sign-off does and mends every endpoint below 5 ps, with a delay cell where
+  setup has room and, for power-good's synchronizer, a clock move
+  (flow/guntur_crc/eco_clocks_1g25.tcl). On this build it chose eight cells and the move, and
+  then its detailed routing stopped with `DRT-1231` (four scan pins of counter registers
+  without an access point) after 65 min, so `make grade-block-final` fails and the grade's
+  block has no final layout (runs/guntur_crc_1g25.rst, section Hold ECO). The block's
+  sign-off, its simulations and the own scripts did not run on the grade's grid.
+- Open: the ECO's routing failure; sign-off of the block on the grade's grid, with its hold and
+  drop; thin tile hold at FF (+1.0 ps); the power table, four-state runs and `make targets` of
+  the grade.
 
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
