@@ -99,26 +99,14 @@ if {$step eq "time"} {
 
   # A net that the SPEF does not hold would be timed without wires. A driver without loads (a
   # dummy clock load) has no net in the SPEF and is not counted.
+  source [file join [file dirname [info script]] .. lib parasitics.tcl]
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found \d+ unannotated drivers} $annotation]} {
     utl::error FLW 991 "Hold ECO: no parasitic annotation report."
   }
-  set unannotated {}
-  foreach line [split $annotation \n] {
-    if {![regexp {^ (\S+)$} $line -> driver]} continue
-    set pin [sta::find_pin $driver]
-    if {$pin ne "NULL"} {
-      if {[$pin net] eq "NULL"} continue
-      set loads 0
-      set pins [[$pin net] connected_pin_iterator]
-      while {[$pins has_next]} { if {[[$pins next] is_load]} { incr loads } }
-      $pins finish
-      if {!$loads} continue
-    }
-    lappend unannotated $driver
-  }
+  set unannotated [loaded_unannotated_drivers $annotation]
   if {[llength $unannotated] > 10} {
     utl::error FLW 992 "Hold ECO: [llength $unannotated] loaded drivers without parasitics, [lrange $unannotated 0 4] among them."
   }

@@ -91,24 +91,12 @@ if {$::env(WHATIF_TASK) eq "swap"} {
 # PARASITICS CHECK
 # A database that is not the extracted layout leaves nets without parasitics. A driver without
 # loads (a dummy clock load) has no net in the SPEF and is not counted.
+source [file join [file dirname [info script]] .. lib parasitics.tcl]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
-set report [sta::redirect_string_end]
-set unannotated 0
-foreach line [split $report \n] {
-  if {![regexp {^ (\S+)$} $line -> driver]} continue
-  set pin [sta::find_pin $driver]
-  if {$pin ne "NULL"} {
-    if {[$pin net] eq "NULL"} continue
-    set loads 0
-    set pins [[$pin net] connected_pin_iterator]
-    while {[$pins has_next]} { if {[[$pins next] is_load]} { incr loads } }
-    $pins finish
-    if {!$loads} continue
-  }
-  incr unannotated
-  if {$unannotated <= 10} { puts "unannotated $driver" }
-}
+set drivers [loaded_unannotated_drivers [sta::redirect_string_end]]
+set unannotated [llength $drivers]
+foreach driver [lrange $drivers 0 9] { puts "unannotated $driver" }
 puts "whatif_unannotated $unannotated"
 
 # FIGURES

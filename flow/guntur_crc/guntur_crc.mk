@@ -60,7 +60,7 @@ $(eval $(call content_stamp,$(BLOCK_STAMPS)/floorplan,$(BLOCK_FP)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/place,$(BLOCK_PL)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/cts,$(BLOCK_CTS)))
 $(eval $(call content_stamp,$(BLOCK_STAMPS)/final,flow/guntur_crc/final_report.tcl $(BLOCK_ECO) $(BLOCK_SWAP_ECO) \
-	$(BLOCK_HOLD_ECO) $(if $(BLOCK_HOLD_ECO),$(BLOCK_HOLD_SDC) $(BLOCK_HOLD_CLOCKS)) $(TILE_VIEWS)/crc_tile.gds))
+	$(BLOCK_HOLD_ECO) $(if $(BLOCK_HOLD_ECO),flow/lib/parasitics.tcl $(BLOCK_HOLD_SDC) $(BLOCK_HOLD_CLOCKS)) $(TILE_VIEWS)/crc_tile.gds))
 
 # The tile's views are built first where the tile flow makes them.
 $(BLOCK_STAMPS)/synth: $(BLOCK_TILE)
