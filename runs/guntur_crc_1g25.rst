@@ -238,9 +238,10 @@ register path kept its skew. The timing sessions of the stage then time the move
 Result on this build
 ~~~~~~~~~~~~~~~~~~~~
 
-The build ran on an empty build folder at commit 8788a3f: ``make grade-tile-views``, the tile's
-record run from ``make signoff``, then the block's final stage again with the clock move (the
-first pass of the stage, without it, was stopped in its routing). The stage's apply step put in
+The build ran on an empty build folder: ``make grade-tile-views`` on the tile's flow files,
+which are the same at 2a0aeef and 8788a3f; ``make signoff`` at 2a0aeef, which ran the tile's
+record run and took the block through routing, and whose first pass of this stage, without the
+clock move, was stopped in its routing; then the block's final stage again at 8788a3f. The stage's apply step put in
 the eight cells and the move above, legalized them (no placement failure) and started the
 detailed router on the whole block, which after 65 min ended in its third iteration with 315
 violations left and stopped on ``DRT-1231`` (no access point) for four scan pins of counter

@@ -50,6 +50,6 @@ guntur_crc_gated_clamps-try1,block,4_cts,,,,,,,release 1.2's block with each sca
 guntur_crc_gated_clamps-hb2,block,6_final,,,,0,0,,the same at 8623fed with the first layout's swap ECO: sign-off lvs failed (net1290 open and shorted at the HB2xp67 port buffer of scan_in[4]) and the run was stopped; slack passed; flat timing passed (runs/scan_clamps.rst)
 guntur_crc_gated_clamps,block,6_final,0.0790,0.000,0.0013,0,0,3856,the same with the swap ECO less the scan_in[4] swap (5cb437f): sign-off OPEN on the VDD tool row alone (4.0149%); 132.05 mW; 513 hold buffers; flat timing passes (hold +1.8 ps at FF); each of the 16 switched tile pins drives its clamp alone at 1.58 to 1.69 um (make isolation-check); scan shift and four-state runs pass; targets and views pass (runs/scan_clamps.rst)
 guntur_crc_gated_clamps-clean,block,6_final,0.0790,0.000,0.0013,0,0,3856,"make signoff-1.2 from a clean checkout of 16f10a1 on an empty build folder: the same figures as the run above (runs/signoff.csv rewritten byte for byte); tile SIGNOFF PASS; block SIGNOFF OPEN on the VDD tool row alone (4.0149%); 513 hold buffers; flat timing, scan shift, four-state, targets, power table, views and isolation check pass (runs/scan_clamps.rst)"
-crc_tile_1g25-8788a3f,tile,6_final,0.0184,0.000,0.0010,0,0,3385,grade tile from an empty build folder at 8788a3f with its ECO (flow/crc_tile/eco_grade.tcl): sign-off OPEN on the locked bench's three runs alone (24 passed); setup func +23.4 / +124.6 ps; hold +1.0 ps at FF; 19.52 mW; drop 0.599%
+crc_tile_1g25-8788a3f,tile,6_final,0.0184,0.000,0.0010,0,0,3385,grade tile from an empty build folder (tile flow files as at 8788a3f; record run from make signoff at 2a0aeef) with its ECO (flow/crc_tile/eco_grade.tcl): sign-off OPEN on the locked bench's three runs alone (24 passed); setup func +23.4 / +124.6 ps; hold +1.0 ps at FF; 19.52 mW; drop 0.599%
 guntur_crc_1g25-grid,block,2_floorplan,,,,,,,"make grid-trial on the grade's floorplan (tile placement views; tiles at 19.52 mW; block cells left out): release 1.2's grid VDD_RX 1.88% VSS 1.74%; grade's grid (three VDD_RX, three VSS, two VDD of eight M8 straps, 1.8 um from 4.2 um) VDD_RX 1.65% VSS 1.51%, VDD own 1.21%"
-guntur_crc_1g25-8788a3f,block,5_1_grt,0.031,0.000,0.009,0,,,"grade block on the grade's grid at 8788a3f: global route setup +31 ps hold +9 ps, routed with 0 violations; hold ECO chose eight delay cells and a clock move of power-good's synchronizer, and its detailed routing stopped after 65 min with DRT-1231 on four counter scan pins: no final block, no block sign-off"
+guntur_crc_1g25-8788a3f,block,5_1_grt,0.031,0.000,0.009,0,,,"grade block on the grade's grid (make signoff at 2a0aeef through routing; final stage at 8788a3f): global route setup +31 ps hold +9 ps, routed with 0 violations; hold ECO chose eight delay cells and a clock move of power-good's synchronizer, and its detailed routing stopped after 65 min with DRT-1231 on four counter scan pins: no final block, no block sign-off"

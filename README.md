@@ -31,7 +31,9 @@ The 1.25 GHz grade (release 1.3, clk at 0.8 ns with release 1.2's function, pins
 bump pattern) is not released or signed off. Its constraints, budgets, configurations and flow
 are in place (guntur-crc specification, section Speed grade 1.25 GHz; runs/crc_tile_1g25.rst,
 runs/guntur_crc_1g25.rst), and no RTL change was needed. `make signoff` builds and signs off the
-grade. On a build of commit 8788a3f from an empty build folder:
+grade. On a build from an empty build folder (tile flow files as at 8788a3f; the tile's record
+run and the block through routing from `make signoff` at 2a0aeef, the block's final stage at
+8788a3f):
 
 - Tile: SIGNOFF OPEN (24 passed) in its record run, open only on the locked testbench's three
   runs that miss at 0.8 ns on clk-cycle constants standing for pclk times and on the gatesim,
