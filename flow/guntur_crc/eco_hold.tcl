@@ -11,8 +11,8 @@
 #            (ECO_CORNER, slow or fast): the endpoints below the hold margin and, at the slow
 #            corner, every setup slack below the listed bound, to a table;
 #   apply    the delay cells from the tables of every mode in ECO_HOLD_SDC at both corners,
-#            placed beside their endpoints with every other cell locked, and the changed nets
-#            routed again.
+#            placed beside their endpoints with every other cell locked; the changed nets take
+#            new guides, and every net is routed again in detail.
 set step    $::env(ECO_STEP)
 set results $::env(RESULTS_DIR)
 set spef    $results/5_2_eco_hold.spef
@@ -277,6 +277,18 @@ foreach name [concat $touched $moved] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+# The detailed router then routes every net again from its guide, as the flow's routing step
+# does. Over the kept wires of the other nets, it stopped on this block in its third pass with
+# 315 spacing violations on M1 and M2 and no access point (DRT-1231) for four scan pins that
+# the stage had not touched.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 1006 "Hold ECO: wires of $cleared nets cleared; their guides are kept."
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 orfs_write_db $results/5_2_route.odb
