@@ -203,8 +203,8 @@ so the grade's block takes a scripted stage on the routed database after the sle
 (flow/guntur_crc/eco_hold.tcl): the wires are extracted once, each mode's SDC is timed at SS and
 at FF in a session of its own as sign-off reads it, and every endpoint below 5 ps in any of the
 six sessions takes the smallest hold buffer that brings it to 10 ps where its setup slack at SS
-has room for the buffer, after which the new cells are legalized with every other cell locked
-and the changed nets routed again.
+has room for the buffer, after which the new cells are legalized with every other cell locked,
+the changed nets take new guides and every net is routed again in detail.
 
 On this build's layout (the grade's grid) the six sessions found, before any change:
 
@@ -238,26 +238,87 @@ register path kept its skew. The timing sessions of the stage then time the move
 Result on this build
 ~~~~~~~~~~~~~~~~~~~~
 
-The build ran on an empty build folder: ``make grade-tile-views`` on the tile's flow files,
-which are the same at 2a0aeef and 8788a3f; ``make signoff`` at 2a0aeef, which ran the tile's
-record run and took the block through routing, and whose first pass of this stage, without the
-clock move, was stopped in its routing; then the block's final stage again at 8788a3f. The stage's apply step put in
-the eight cells and the move above, legalized them (no placement failure) and started the
-detailed router on the whole block, which after 65 min ended in its third iteration with 315
-violations left and stopped on ``DRT-1231`` (no access point) for four scan pins of counter
-registers that the stage did not touch::
+The build ran on an empty build folder: ``make grade-tile-views`` and the tile's record run
+from ``make signoff`` at 2a0aeef (the tile's flow files are unchanged since), the block through
+routing from the same ``make signoff``, then ``make grade-block-final`` and ``make grade-views``
+at 43e7952, the block's record run (``signoff run signoff/guntur_crc_1g25.toml --record -j
+12``), the simulations and the own scripts, each step as ``make signoff`` runs it.
+
+The apply step put in the eight cells and the move above and legalized them (no placement
+failure). Routing only the changed nets over the other nets' kept wires, at 8788a3f, stopped
+after 65 min in the router's third pass with 315 spacing violations on M1 and M2 and
+``DRT-1231`` (no access point) on four scan pins of counter registers that the stage had not
+touched::
 
    [ERROR DRT-1231] Pin u_counters0/fcs_count_q\[15\]$_SDFF_PP0_/SI does not have access point
    [ERROR DRT-1231] Pin u_counters4/hold_q\[83\]$_DFF_P_/SE does not have access point
    [ERROR DRT-1231] Pin u_counters5/fcs_count_q\[12\]$_SDFF_PP0_/SI does not have access point
    [ERROR DRT-1231] Pin u_counters6/hold_q\[53\]$_DFF_P_/SE does not have access point
 
-So ``make grade-block-final`` fails at that step, no final block exists in this build, and the
-block's sign-off, simulations, flat timing, targets, power table and isolation check did not
-run on the grade's grid. The cause was not found: the block's first routing used the same
-router settings and ended with 0 violations, and the tile's ECO, which routes the same way,
-ended with 0. The grid's and the hold ECO's figures above are the trial's and the stage's own
-timing, not sign-off's.
+The router's pin access had found an access point for every pin (``#stdCellPinNoAp = 0``), and
+the four instances have no new or swapped cell beside them; the cause inside the router was
+not found. Since 43e7952 the stage clears the wires of every net after the incremental global
+route and the router routes the whole block again from the guides, as the flow's routing step
+does: 8,313 violations after the first pass, 576 after the third, 1 after the fourth and 0 at
+the end, in 83 min on 8 threads, against 8,289 and 83 min in the block's first routing. The
+layout then went through fill, the final report and GDS with the flow's steps.
+
+Sign-off
+--------
+
+The record run on that layout ended SIGNOFF OPEN, 24 passed, open only on signoff/pending rows:
+the locked bench's three runs at 0.8 ns and the gatesim, coverage and mutants items that they
+hold up, the VDD count (tool row) and levels, which reads the tile's OPEN report::
+
+   PASS  slack        57 of 57 items passed
+   OPEN  bench        13 of 16 items passed
+   OPEN  gatesim      18 of 24 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  ir           2 of 3 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN guntur_crc_1g25 (not signed off): 24 passed; open: bench, coverage, mutants,
+   gatesim, ir, levels; not applicable: frozen, antenna, faults, record
+
+=========================  ====================================================================
+figure                     record run, layout of 43e7952
+=========================  ====================================================================
+setup, func and standby    +34.7 / +256.4 ps (SS / FF), ``iso_q`` to ``u_tile1/scan_in[1]`` at SS
+setup, shift               +31.4 / +375.3 ps, ``pwr_rx_good`` to ``u_good_sync/meta_q`` at SS
+hold, every mode           +27.2 / +6.4 ps, ``u_counters4/length_count_q[1]`` to
+                           ``word_frame_err_q[2]`` SI at FF
+removal, shift             +61.9 / +17.7 ps, ``rst_n`` to ``u_clk_reset_sync/sync_q``
+drop VDD_RX                1.6744% at u_tile0 (1.8%)
+drop VSS                   1.5959% at u_tile6 (1.8%)
+drop VDD, as counted       5.9893% at u_tile4 (tool row, each tile's whole power on VDD)
+power                      165.27 mW on the peak workload
+cells                      18,958 synthesized; 3,871.4 um2 of the block's own cell area
+=========================  ====================================================================
+
+The misses that the clean checkout of b941068 showed are met: ``scan_in[6]`` into
+``u_tile4/scan_in[2]`` and ``pwr_rx_good`` into ``meta_q`` are no longer among the worst
+paths, the worst hold at FF is +6.4 ps in every mode, and VDD_RX and VSS read 0.21 and 0.22
+points better than on release 1.2's grid. Sign-off's VDD count stays over its limit: it
+charges each tile's whole 19.52 mW to VDD, where a tile draws 3.72 mW from it. ``make
+grade-targets`` reproduces that count within 0.021 points at every tile (6.010% against
+5.989%) and, with each tile's own VDD current, reads VDD 1.517% in the block (at the top
+cells) and 2.259% over both levels at 1.25 times peak (u_tile4), against 1.8% and 3%; VDD_RX
+and VSS with their own currents read 1.332% and 1.547% in the block.
+
+The own scripts on the same layout (``make signoff``'s steps, at 43e7952):
+
+- ``make grade-scan-shift``: tile 4 chains, 3,721 flops; block 8 chains, 35,413 flops; pass.
+- ``make grade-fourstate-final``: reset, standby, rail and rail-at-fall runs pass.
+- ``make grade-flat-timing`` (both netlists, each level's sign-off parasitics): pass; setup
+  func +3.8 / +164.1 ps, standby +22.1 / +196.6 ps, shift +54.5 / +370.6 ps (SS / FF); hold
+  func +27.2 / +4.2 ps, standby +27.2 / +6.4 ps, shift +14.7 / +0.3 ps. Flat hold inside the
+  tiles is thin at FF: +0.3 ps in shift mode and +4.2 ps in ``func``.
+- ``make grade-targets``: 0 failed (the drops above; the VDD count at 1.25 times peak, 8.142%
+  at u_tile4, is listed and not judged there, as the tool row says).
+- ``make grade-power-table``: 165.27 mW, of which 156.16 mW in the eight tiles and 9.10 mW in
+  the block's own cells (build/power/release-1.3).
+- ``make grade-isolation-check``: 118 clamp inputs in the tile and the 16 switched tile pins of
+  the block, 0 problems.
 
 The tile's record run of the same build (``signoff run signoff/crc_tile_1g25.toml --record -j
 6``, with the tile's ECO of flow/crc_tile/eco_grade.tcl) ended SIGNOFF OPEN, 24 passed, open

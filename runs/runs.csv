@@ -53,3 +53,4 @@ guntur_crc_gated_clamps-clean,block,6_final,0.0790,0.000,0.0013,0,0,3856,"make s
 crc_tile_1g25-8788a3f,tile,6_final,0.0184,0.000,0.0010,0,0,3385,grade tile from an empty build folder (tile flow files as at 8788a3f; record run from make signoff at 2a0aeef) with its ECO (flow/crc_tile/eco_grade.tcl): sign-off OPEN on the locked bench's three runs alone (24 passed); setup func +23.4 / +124.6 ps; hold +1.0 ps at FF; 19.52 mW; drop 0.599%
 guntur_crc_1g25-grid,block,2_floorplan,,,,,,,"make grid-trial on the grade's floorplan (tile placement views; tiles at 19.52 mW; block cells left out): release 1.2's grid VDD_RX 1.88% VSS 1.74%; grade's grid (three VDD_RX, three VSS, two VDD of eight M8 straps, 1.8 um from 4.2 um) VDD_RX 1.65% VSS 1.51%, VDD own 1.21%"
 guntur_crc_1g25-8788a3f,block,5_1_grt,0.031,0.000,0.009,0,,,"grade block on the grade's grid (make signoff at 2a0aeef through routing; final stage at 8788a3f): global route setup +31 ps hold +9 ps, routed with 0 violations; hold ECO chose eight delay cells and a clock move of power-good's synchronizer, and its detailed routing stopped after 65 min with DRT-1231 on four counter scan pins: no final block, no block sign-off"
+guntur_crc_1g25-43e7952,block,6_final,0.0314,0.000,0.0064,0,0,3871,"grade block on the grade's grid (make grade-block-final at 43e7952, whose hold ECO routes every net again from its guides): 83 min detailed routing to 0 violations; sign-off OPEN on signoff/pending rows alone (24 passed): hold +6.4 ps at FF, setup +31.4 ps, VDD_RX 1.6744%, VSS 1.5959%, VDD counted 5.9893% (tool row; own per-rail 1.517%); 165.27 mW; flat timing, scan shift, four-state, targets, power table and isolation check pass (runs/guntur_crc_1g25.rst)"

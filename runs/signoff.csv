@@ -71,6 +71,24 @@ guntur_crc,setup_slack_ns,0.054055
 guntur_crc,synth_cells,24287
 guntur_crc,timed_endpoints,50506
 guntur_crc,wire_length_um,228899
+guntur_crc_1g25,bench_cycles,10000
+guntur_crc_1g25,bench_latency_cycles,7
+guntur_crc_1g25,bench_words_per_cycle,1
+guntur_crc_1g25,bench_workload_from_ns,1876
+guntur_crc_1g25,bench_workload_to_ns,5076
+guntur_crc_1g25,cell_area_um2,3871.4
+guntur_crc_1g25,core_area_um2,73898.2
+guntur_crc_1g25,die_area_um2,74961.8
+guntur_crc_1g25,excepted_endpoints,15882
+guntur_crc_1g25,exceptions,19
+guntur_crc_1g25,hold_slack_ns,0.006355
+guntur_crc_1g25,max_delays_ns,5.6
+guntur_crc_1g25,period_ns,0.8
+guntur_crc_1g25,power_mw,165.265
+guntur_crc_1g25,setup_slack_ns,0.031398
+guntur_crc_1g25,synth_cells,18958
+guntur_crc_1g25,timed_endpoints,50746
+guntur_crc_1g25,wire_length_um,214465
 guntur_crc_eco,bench_cycles,8833
 guntur_crc_eco,bench_latency_cycles,7
 guntur_crc_eco,bench_words_per_cycle,1

@@ -28,38 +28,45 @@ committed files byte for byte.
 ## Status
 
 The 1.25 GHz grade (release 1.3, clk at 0.8 ns with release 1.2's function, pins, outlines and
-bump pattern) is not released or signed off. Its constraints, budgets, configurations and flow
-are in place (guntur-crc specification, section Speed grade 1.25 GHz; runs/crc_tile_1g25.rst,
-runs/guntur_crc_1g25.rst), and no RTL change was needed. `make signoff` builds and signs off the
-grade. On a build from an empty build folder (tile flow files as at 8788a3f; the tile's record
-run and the block through routing from `make signoff` at 2a0aeef, the block's final stage at
-8788a3f):
+bump pattern) is not released or signed off: both levels sign off OPEN, on signoff/pending rows
+alone. Its constraints, budgets, configurations and flow are in place (guntur-crc
+specification, section Speed grade 1.25 GHz; runs/crc_tile_1g25.rst, runs/guntur_crc_1g25.rst),
+and no RTL change was needed. `make signoff` builds and signs off the grade. Figures from a
+build on an empty build folder: the tile and its record run from `make signoff` at 2a0aeef
+(the tile's flow files are unchanged since), the block from `make grade-block-final` at
+43e7952, then the block's record run, simulations and own scripts as `make signoff` runs them.
 
-- Tile: SIGNOFF OPEN (24 passed) in its record run, open only on the locked testbench's three
-  runs that miss at 0.8 ns on clk-cycle constants standing for pclk times and on the gatesim,
-  coverage and mutants items that they hold up. They stand in signoff/pending, and the grade's
-  own bench patch checks the same rules at the stated period (runs/speed_grade_bench.rst).
-  Setup func +23.4 / +124.6 ps (SS / FF), hold +31.7 / +1.0 ps, TNS 0; 19.52 mW on the peak
-  workload (15.60 mW at 1.0 GHz); drop 0.599% at its worst rail against 0.6%. The tile's ECO
+![guntur_crc_1g25 routed](doc/images/guntur_crc_1g25.png)
+
+The grade's routed block from that build, drawn by `scripts/layout_png.py` from its
+`6_final.def` (width 1200).
+
+- Tile: SIGNOFF OPEN (24 passed), open only on the locked testbench's three runs that miss at
+  0.8 ns on clk-cycle constants standing for pclk times and on the gatesim, coverage and
+  mutants items that they hold up. They stand in signoff/pending, and the grade's own bench
+  patch checks the same rules at the stated period (runs/speed_grade_bench.rst). Setup func
+  +23.4 / +124.6 ps (SS / FF), hold +31.7 / +1.0 ps, TNS 0; 19.52 mW on the peak workload
+  (15.60 mW at 1.0 GHz); drop 0.599% at its worst rail against 0.6%. The tile's ECO
   (flow/crc_tile/eco_grade.tcl) mends its power control inputs' hold and the scan enable slew.
-- Block grid: release 1.2's grid read VDD_RX 1.887% and VSS 1.82% against 1.8% at the grade's
-  165.19 mW. The grade's grid (flow/guntur_crc/pdn_1g25.tcl) gives of every eight M8 straps
-  three to VDD_RX, three to VSS and two to VDD; `make grid-trial` on the grade's floorplan reads
-  VDD_RX 1.65% and VSS 1.51% with the tiles alone (about 1.59% for VSS with the block's own
-  cells), and VDD 1.21% with the tiles' own VDD current. Sign-off's VDD count, which charges each
-  tile's whole power to VDD, reads about 5.9% there and is a tool row in signoff/pending
-  (runs/guntur_crc_1g25.rst, section Grid). These are trial figures, not sign-off's.
-- Block hold: a scripted ECO on the routed block (flow/guntur_crc/eco_hold.tcl) times each mode
-  at SS and FF as sign-off does and mends every endpoint below 5 ps, with a delay cell where
-  setup has room and, for power-good's synchronizer, a clock move
-  (flow/guntur_crc/eco_clocks_1g25.tcl). On this build it chose eight cells and the move, and
-  then its detailed routing stopped with `DRT-1231` (four scan pins of counter registers
-  without an access point) after 65 min, so `make grade-block-final` fails and the grade's
-  block has no final layout (runs/guntur_crc_1g25.rst, section Hold ECO). The block's
-  sign-off, its simulations and the own scripts did not run on the grade's grid.
-- Open: the ECO's routing failure; sign-off of the block on the grade's grid, with its hold and
-  drop; thin tile hold at FF (+1.0 ps); the power table, four-state runs and `make targets` of
-  the grade.
+- Block: SIGNOFF OPEN (24 passed), open on the same bench rows, on levels (the tile's OPEN
+  report) and on the VDD tool row. Setup +34.7 ps in func and standby and +31.4 ps in shift at
+  SS, hold +27.2 / +6.4 ps (SS / FF) in every mode, TNS 0; 165.27 mW. The grade's grid
+  (flow/guntur_crc/pdn_1g25.tcl: of every eight M8 straps three VDD_RX, three VSS, two VDD)
+  reads VDD_RX 1.6744% and VSS 1.5959% against 1.8%. Sign-off's VDD count charges each tile's
+  whole 19.52 mW to VDD, where a tile draws 3.72 mW from it, and reads 5.9893%: a tool row in
+  signoff/pending, for which the per-rail analysis of `make grade-targets` stands in (VDD
+  1.517% in the block, 2.259% over both levels at 1.25 times peak).
+- Block hold ECO (flow/guntur_crc/eco_hold.tcl): after the slew ECO it times each mode at SS and
+  FF as sign-off does and mends every endpoint below 5 ps, with a delay cell where setup has
+  room and, for power-good's synchronizer, a clock move (flow/guntur_crc/eco_clocks_1g25.tcl);
+  it then routes the whole block again in detail from the guides (83 min on 8 threads). On
+  this build it chose eight cells and the move.
+- Own scripts on the same layout: scan shift (8 chains, 35,413 flops), the four-state runs,
+  flat timing (hold +0.3 ps at FF in shift mode, +4.2 ps in func), targets, power table and
+  isolation check pass.
+- Open: the locked bench rows at 0.8 ns and the items they hold up; the VDD tool row; thin hold
+  at FF inside the tile (+1.0 ps alone, +0.3 ps in flat timing); release 1.3 is not built or
+  declared (runs/guntur_crc_1g25.rst, section Sign-off).
 
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
