@@ -255,9 +255,10 @@ touched::
    [ERROR DRT-1231] Pin u_counters5/fcs_count_q\[12\]$_SDFF_PP0_/SI does not have access point
    [ERROR DRT-1231] Pin u_counters6/hold_q\[53\]$_DFF_P_/SE does not have access point
 
-The router's pin access had found an access point for every pin (``#stdCellPinNoAp = 0``), and
-the four instances have no new or swapped cell beside them; the cause inside the router was
-not found. Since 43e7952 the stage clears the wires of every net after the incremental global
+The router's pin access had found an access point for every pin (``#stdCellPinNoAp = 0``). In
+the final layout, whose new cells the same legalization placed, the nearest delay cell stands
+6.2 um from the four instances (centre to centre, along x plus y) and the nearest cell of the
+slew ECO's swaps 15.9 um; the cause inside the router was not found. Since 43e7952 the stage clears the wires of every net after the incremental global
 route and the router routes the whole block again from the guides, as the flow's routing step
 does: 8,313 violations after the first pass, 576 after the third, 1 after the fourth and 0 at
 the end, in 83 min on 8 threads, against 8,289 and 83 min in the block's first routing. The

@@ -65,8 +65,9 @@ The grade's routed block from that build, drawn by `scripts/layout_png.py` from 
   flat timing (hold +0.3 ps at FF in shift mode, +4.2 ps in func), targets, power table and
   isolation check pass.
 - Open: the locked bench rows at 0.8 ns and the items they hold up; the VDD tool row; thin hold
-  at FF inside the tile (+1.0 ps alone, +0.3 ps in flat timing); release 1.3 is not built or
-  declared (runs/guntur_crc_1g25.rst, section Sign-off).
+  at FF inside the tile (+1.0 ps alone, +0.3 ps in flat timing) and thin flat setup at SS in
+  func (+3.8 ps); release 1.3 is not built or declared (runs/guntur_crc_1g25.rst, section
+  Sign-off).
 
 Release 1.2 is commit 4ce1812: release 1.1's function, pins and outlines with power recovery
 by clock gating. The registers that reload their own value are clocked through the kit's
